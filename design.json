@@ -1,0 +1,47 @@
+{
+  "top": "wishram",
+  "files": [
+    "rtl/wishram_pkg.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_bit.sv",
+    "rtl/clock_gate.sv",
+    "rtl/bank_ram.sv",
+    "rtl/list_ram.sv",
+    "rtl/rf_ram.sv",
+    "rtl/ctx_state.sv",
+    "rtl/enq_unit.sv",
+    "rtl/rpt_unit.sv",
+    "rtl/range_queue.sv",
+    "rtl/walk_engine.sv",
+    "rtl/bank_arbiter.sv",
+    "rtl/rtx_fifo.sv",
+    "rtl/egress.sv",
+    "rtl/free_unit.sv",
+    "rtl/ring_node.sv",
+    "rtl/reg_bridge.sv",
+    "rtl/reg_file.sv",
+    "rtl/wishram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "wishram_tb",
+    "files": ["model/wishram_ref.sv", "tb/wishram_tb.sv"],
+    "inc": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wishram_ref.sv",
+  "macros": ["fakeram_256x64", "fakeram_32x46", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,471 @@
+Wishram-RTX interface
+=====================
+
+This page gives everything that can be seen at the ports and through the
+register ring. A testbench and a reference model are written from it, so
+every number and rule that they need stands here once. The block and its
+pipelines are explained in the plan (Wishram-RTX plan).
+
+One slice serves 64 radio bearers. For each bearer it retains up to 32
+downlink descriptors that it has forwarded, retransmits those that a
+delivery-status report calls lost, and returns each buffer pointer once its
+packet is delivered and no retransmission of it is in flight.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.25 ns (800 MHz). Every port except the ring and scan
+       ports is sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous to everything.
+   * - ``ring_clk``
+     - in
+     - Register-ring clock, 5 ns (200 MHz), asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - Register-ring reset, active low, asynchronous to everything.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held low in functional operation.
+   * - ``test_mode``
+     - in
+     - Opens every clock gate and selects the scan configuration. Held low
+       in functional operation.
+   * - ``scan_in[15:0]``
+     - in
+     - Scan chain inputs: chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``.
+   * - ``scan_out[15:0]``
+     - out
+     - Scan chain outputs. They are low until the chains are stitched in the
+       layout.
+
+Each reset is synchronized into its own domain and applied synchronously.
+The internal reset of a domain is asserted within three cycles of that
+domain's clock after its reset pin falls, and released two to three cycles
+after the pin rises.
+
+.. list-table:: Reset requirements
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 20 ns, with both clocks running
+     - Every core-domain register: rings (all empty), fences, delivery
+       state, walk engines, range queue, retransmit FIFO, egress credits
+       (back to 8), counters and ``CTRL``. Also the ring-side half of the
+       register handshake.
+   * - ``ring_rst_n``
+     - 20 ns, with both clocks running
+     - The register ring's frame logic (a frame in progress is dropped) and
+       the core-side half of the register handshake. Rings, counters and
+       ``CTRL`` are kept.
+
+The 20 ns covers four ``ring_clk`` cycles, so that the reset of either
+domain passes the two-stage synchronizer into the other domain even when it
+is the slower clock. A reset may be longer, and both may overlap in any way.
+
+While a domain is in reset its ports accept nothing: ``enq_ready``,
+``rpt_ready``, ``free_valid`` and ``egr_valid`` are low during the core
+reset, ``ring_out_valid`` is low during the ring reset, and ``egr_credit``
+and ``ring_in_valid`` are ignored. The memories are not cleared. No word
+stored before a core reset is used after it, because every ring restarts
+empty.
+
+Enqueue port (north)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``enq_valid``
+     - in
+     - A descriptor is offered.
+   * - ``enq_ready``
+     - out
+     - The block takes it at this rising edge. Driven from a register.
+   * - ``enq_data[71:0]``
+     - in
+     - Bearer and descriptor, below.
+
+A transfer happens at a rising edge of ``clk`` where ``enq_valid`` and
+``enq_ready`` are both high. The source holds ``enq_valid`` and
+``enq_data`` until the transfer. ``enq_ready`` does not depend on
+``enq_valid`` in the same cycle.
+
+.. list-table:: Descriptor and ``enq_data`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - ``sn``
+     - NR-U sequence number, modulo 2^24
+   * - 47:24
+     - ``ptr``
+     - Buffer pointer
+   * - 61:48
+     - ``len``
+     - Packet length in bytes
+   * - 62
+     - ``no_rtx``
+     - The packet is retained and freed like any other, but never
+       retransmitted
+   * - 63
+     - ``mark``
+     - Carried unchanged
+   * - 69:64
+     - ``bearer``
+     - Radio bearer, 0 to 63 (not part of the stored descriptor)
+   * - 71:70
+     - reserved
+     - Ignored
+
+Bits 63:0 are the descriptor, which is stored and sent unchanged.
+
+While a bearer's ring is not empty, the source gives it consecutive SNs
+(each one the previous plus one, modulo 2^24). The first descriptor into an
+empty ring may have any SN and starts the ring's window there. A ring holds
+32 descriptors, and a descriptor is retained from its acceptance until its
+pointer is returned on ``free_ptr``. When the accepted descriptor's ring is
+full, enqueue holds it, stops accepting (``enq_ready`` low) until the free
+unit makes room, and counts each such cycle in ``ENQ_FULL_STALLS``.
+
+Every accepted descriptor is sent once on egress as new traffic
+(``rtx`` = 0), in the order of acceptance across all bearers.
+
+Report port (south)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rpt_valid``
+     - in
+     - A delivery-status beat is offered.
+   * - ``rpt_ready``
+     - out
+     - The block takes it at this rising edge. Driven from a register.
+   * - ``rpt_data[79:0]``
+     - in
+     - The beat, below.
+
+The handshake rules are those of the enqueue port.
+
+.. list-table:: ``rpt_data`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 5:0
+     - ``bearer``
+     - Radio bearer
+   * - 29:6
+     - ``hds``
+     - Highest delivered SN
+   * - 53:30
+     - ``lost_first``
+     - First SN of the lost range
+   * - 77:54
+     - ``lost_last``
+     - Last SN of the lost range
+   * - 78
+     - ``range_valid``
+     - The beat carries a lost range
+   * - 79
+     - reserved
+     - Ignored
+
+Each bearer has a window, its retained SNs that are not yet delivered. A
+beat is applied in one step to the bearer's state as it stands after every
+descriptor accepted in the same cycle as the beat or before it (unless that
+descriptor's write was held by a full ring or a full egress buffer), and
+after every earlier beat. The step, with all SN arithmetic modulo 2^24:
+
+- ``T`` is the SN of the bearer's last retained descriptor, ``O`` the number
+  retained, ``D`` the recorded highest delivered SN and ``V`` whether one is
+  recorded. The base is ``D`` when ``V`` is set, else ``T - O``. The window
+  is the SNs ``base + 1`` to ``T``, of size ``dt = T - base``. An empty ring
+  has an empty window.
+- Delivery: with ``dn = hds - base``, a beat with ``1 <= dn <= dt`` records
+  ``D = hds``, sets ``V`` and makes the ``dn`` SNs ``base + 1`` to ``hds``
+  delivered. ``dn = 0`` changes nothing. A larger ``dn`` (an old SN, or one
+  not yet enqueued) is ignored and the beat counts in ``RPT_IGNORED``.
+- Loss: when ``range_valid`` is set and ``CTRL.RTX_EN`` is 1, the range is
+  ``lost_first`` to ``lost_last``, of ``len = lost_last - lost_first + 1``
+  SNs. A range of more than 32 SNs is ignored and the beat counts in
+  ``RPT_IGNORED`` (once, even when its delivery was ignored too). Otherwise
+  the range is cut to the SNs that this beat makes delivered, ``base + 1``
+  to ``hds``, so a beat whose delivery changes nothing accepts no range.
+  The SNs left, if any, are one contiguous run. They are accepted for
+  retransmission and count once in ``RANGE_COUNT``. Because every SN is
+  made delivered once, it is accepted for retransmission at most once.
+
+A ring's window restarts when a descriptor enters an empty ring: ``V`` is
+cleared and the new SN is the only one retained.
+
+Retransmission
+--------------
+
+Each accepted SN is read from its ring. If the stored descriptor's ``sn``
+equals the SN and its ``no_rtx`` bit is 0, it is a hit and is sent on egress
+with ``rtx`` = 1 and the stored descriptor unchanged. Otherwise it is a
+miss and nothing is sent. Hits count in ``WALK_HITS`` and misses in
+``WALK_MISSES``. The SNs of one accepted range are sent in ascending SN
+order. Ranges that are walked at the same time, of one bearer or of
+several, interleave in any order.
+
+A bearer's SN is settled when its check misses or when the credit for its
+retransmission returns. Until every accepted SN of a bearer is settled, no
+pointer of that bearer is returned. When the sink returns the credit of a
+retransmission, the block no longer needs that copy.
+
+The first retransmission of a beat leaves within 11 cycles of the beat,
+when nothing else is queued: a beat accepted in cycle 0 whose range holds a
+hit gives ``egr_valid`` with that hit in cycle 8, if the walk engines, the
+retransmit FIFO and the egress are idle, a credit is held, and no enqueue
+or free uses the hit's bank in its read cycle.
+
+Egress port (south)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``egr_valid``
+     - out
+     - A beat is sent. Driven from a register.
+   * - ``egr_data[71:0]``
+     - out
+     - Bits 63:0 the descriptor, 69:64 the bearer, 70 ``rtx``
+       (1 for a retransmission), 71 zero.
+   * - ``egr_credit``
+     - in
+     - One credit returned, for each cycle that it is high.
+
+The sink takes every beat. The block sends a beat only while it holds a
+credit, and holds 8 after reset. The sink returns one credit for each beat,
+in the order of the beats. A credit that arrives while no beat awaits one
+(for instance in the first cycles after a reset) is ignored, so the block
+never holds more than 8. In a cycle with a credit, a waiting retransmission
+is sent ahead of waiting new traffic. Retransmissions count in
+``RTX_SENT`` and new traffic in ``NEW_SENT``.
+
+Free-list port (north)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``free_valid``
+     - out
+     - A buffer pointer is returned. Driven from a register.
+   * - ``free_ready``
+     - in
+     - The buffer manager takes it at this rising edge.
+   * - ``free_ptr[23:0]``
+     - out
+     - The ``ptr`` field of a retained descriptor.
+
+Once ``free_valid`` is high, it and ``free_ptr`` hold until the transfer.
+When ``CTRL.FREE_EN`` is 1, every delivered SN is freed: its descriptor's
+pointer is returned exactly once, after its delivery and after every
+accepted SN of its bearer is settled, and its ring slot becomes free. The
+order of returned pointers is free, within a bearer and across bearers.
+Each returned pointer counts in ``FREE_COUNT``. Pointers of SNs that are
+retained but not delivered are never returned.
+
+Register ring (west)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ring_in[7:0]``
+     - in
+     - Frame byte from the previous slice or the ring controller
+   * - ``ring_in_valid``
+     - in
+     - ``ring_in`` holds a frame byte
+   * - ``ring_out[7:0]``
+     - out
+     - Frame byte to the next slice. Driven from a register.
+   * - ``ring_out_valid``
+     - out
+     - ``ring_out`` holds a frame byte. Driven from a register.
+
+Both sides are sampled and driven on the rising edge of ``ring_clk``. A
+frame is six bytes on six consecutive cycles with ``ring_in_valid`` high.
+A frame whose valid falls before its sixth byte is dropped. The ring carries
+one frame at a time: a controller sends the next frame only after the last
+one has come back.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - Hop count. The slice that receives 0 executes the frame.
+   * - 1
+     - Bit 7 write (1) or read (0), bit 6 done, bits 5:0 register address
+   * - 2 to 5
+     - Data, least significant byte first
+
+Every slice sends every complete frame on with the hop count decreased by
+one (0 becomes 255). The executing slice performs the access in the core
+domain, sets the done bit, and for a read replaces the data with the
+register's value. When the core is in reset, or enters it before the
+access is acknowledged, the frame goes on with the done bit and the data as
+received, and no register changes. The first byte of the outgoing frame
+leaves between 2 and 24 ``ring_clk`` cycles after the last byte of the
+incoming one, and the six bytes are consecutive.
+
+.. list-table:: Registers (32 bits, in the core domain)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x57524D31
+     - Block identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x3
+     - Bit 0 ``RTX_EN``: lost ranges are accepted. Bit 1 ``FREE_EN``: the
+       free unit returns pointers. Other bits read 0.
+   * - 0x02
+     - ``SCRATCH``
+     - RW
+     - 0
+     - No effect
+   * - 0x04
+     - ``ENQ_COUNT``
+     - counter
+     - 0
+     - Descriptors accepted
+   * - 0x05
+     - ``ENQ_FULL_STALLS``
+     - counter
+     - 0
+     - Cycles in which enqueue held a descriptor for a full ring
+   * - 0x06
+     - ``RPT_COUNT``
+     - counter
+     - 0
+     - Beats accepted
+   * - 0x07
+     - ``RANGE_COUNT``
+     - counter
+     - 0
+     - Lost ranges accepted (at least one SN left after the cut)
+   * - 0x08
+     - ``RPT_IGNORED``
+     - counter
+     - 0
+     - Beats with an ignored delivery or range
+   * - 0x09
+     - ``WALK_HITS``
+     - counter
+     - 0
+     - Checks that hit
+   * - 0x0A
+     - ``WALK_MISSES``
+     - counter
+     - 0
+     - Checks that missed
+   * - 0x0B
+     - ``RTX_SENT``
+     - counter
+     - 0
+     - Retransmissions sent
+   * - 0x0C
+     - ``NEW_SENT``
+     - counter
+     - 0
+     - New descriptors sent
+   * - 0x0D
+     - ``FREE_COUNT``
+     - counter
+     - 0
+     - Pointers returned
+   * - 0x10 + n
+     - ``WALK_CHECKS_n``
+     - counter
+     - 0
+     - Checks made by walk engine n, for n below ``WALK_ENGINES``
+
+Counters are 32 bits and wrap. A write of any value clears a counter, and
+an event in the same cycle as the clear is lost. Writes to read-only and
+unused addresses are ignored, and reads of unused addresses return 0.
+Counters, ``CTRL`` and ``SCRATCH`` are cleared by ``rst_n`` only.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Enqueue write, free read and walk reads on one bank in one cycle
+     - The enqueue write goes first, then the free read, then the walks in
+       round-robin order. The others wait and keep their requests. Seen at
+       the ports only as throughput.
+   * - Enqueue, report and free on one bearer in one cycle
+     - All three take effect. The report sees the bearer as the report port
+       section states, so a descriptor accepted after the beat is outside
+       the beat's window.
+   * - A walk hit and a free of the same SN
+     - Cannot happen. An SN is freed only once delivered before its range
+       was accepted, or once every accepted SN of its bearer is settled.
+   * - Two lost ranges of one bearer in flight
+     - Both are walked. Pointers wait until both are settled.
+   * - A lost range of an SN that is already delivered
+     - That SN is cut from the range.
+   * - Retransmission and new traffic waiting in one cycle
+     - The retransmission is sent.
+   * - Retransmit FIFO full
+     - The walk engines wait. Nothing is lost.
+   * - No credit
+     - Nothing is sent until a credit returns. Enqueue stops when its egress
+       buffer is full.
+   * - A ring frame during a core reset
+     - Forwarded with done 0 and its data unchanged.
+   * - A credit during or just after a core reset
+     - Ignored. The block holds 8 credits after the reset.
+   * - A counter event and a clear of that counter in one cycle
+     - The counter reads 0 afterwards.

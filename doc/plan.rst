@@ -1,0 +1,340 @@
+Wishram-RTX plan
+================
+
+Wishram-RTX is one slice of the F1-U lost-packet retransmission manager in
+the CU-UP processor. It keeps a copy of each downlink descriptor that it
+forwards to the F1-U termination, retransmits the descriptors that a
+delivery-status report calls lost, and returns buffer pointers to the
+buffer manager once their packets are delivered. A slice serves 64 radio
+bearers with a 32-deep ring each, and the chip carries 32 slices for 2,048
+bearers. The block is one flat level, ``wishram``, built in ASAP7 at
+800 MHz. What the ports and registers do is specified in Wishram-RTX
+interface; this page explains how the block does it.
+
+Data flow
+---------
+
+A descriptor enters at the enqueue port on the north edge. Enqueue writes it
+into one of eight descriptor banks and passes it to egress as new traffic.
+A delivery-status beat enters at the report port on the south edge. The
+report unit compares it with the bearer's context, records the new highest
+delivered SN, and hands any lost range to a walk engine. The walk engine
+reads the range's descriptors back from the banks one per cycle and queues
+the hits in the retransmit FIFO. Egress sends retransmissions ahead of new
+traffic on the south edge. The free unit reads the pointers of delivered
+descriptors from the banks and returns them on the north edge.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Enqueue
+     - ``enq_unit``
+     - Input skid buffer, room check, bank write, ``ctx_enq`` write, push to
+       the egress new-traffic buffer
+   * - Context state
+     - ``ctx_state``
+     - Per-bearer flops: occupancy, fence, delivered-valid bit, pending
+       frees, head slot
+   * - Report
+     - ``rpt_unit``
+     - Context read, window arithmetic, fence raise, ``ctx_dlv`` write,
+       range dispatch
+   * - Range queue
+     - ``range_queue``
+     - 64 ranges in two 32x46 lists (even and odd entries)
+   * - Walk engines
+     - ``walk_engine``
+     - ``WALK_ENGINES`` copies, each reads one range in SN order
+   * - Bank arbiters
+     - ``bank_arbiter``
+     - One per bank: grant, row select, macro drive
+   * - Retransmit FIFO
+     - ``rtx_fifo``
+     - Round-robin merge of hits, 64-entry two-port macro, bearer tags in
+       flops, output register with bypass
+   * - Egress
+     - ``egress``
+     - New-traffic buffer, credits, beats awaiting credit
+   * - Free unit
+     - ``free_unit``
+     - Bearer selection, eight-slot lookahead, pointer queue
+   * - Register ring
+     - ``ring_node``, ``reg_bridge``, ``reg_file``
+     - Frame handling on ``ring_clk``, request and acknowledge crossing,
+       ``CTRL``, ``SCRATCH`` and counters on ``clk``
+
+Memories
+--------
+
+Every macro sits behind a wrapper module. The kit's views of these macros
+are typical-only, so every figure that depends on their timing is an
+estimate, and their paths carry a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Wrapper
+     - Use
+   * - ``fakeram_256x64``
+     - 8
+     - ``bank_ram``
+     - Descriptor bank ``k`` holds the SNs with ``sn[2:0] = k``, at row
+       ``{bearer, sn[4:3]}``
+   * - ``fakeram_32x46``
+     - 2
+     - ``list_ram``
+     - Range queue, even and odd entries. An entry is bearer (6), first SN
+       (24) and count minus one (5), 35 bits.
+   * - ``fakeregfile_64x64``
+     - 1
+     - ``rf_ram``
+     - Retransmit FIFO descriptors
+   * - ``fakeregfile_64x64``
+     - 2
+     - ``rf_ram``
+     - ``ctx_enq`` (tail SN, written by enqueue, read by report) and
+       ``ctx_dlv`` (highest delivered SN, written and read by report)
+
+A read presents ``ce`` with the address in cycle n; the word is on the
+wrapper's output in cycle n+1 only, 218 ps after the edge. No unit uses a
+macro output in any other cycle. A two-port read of the word written at
+the same edge returns the old word, so each read-modify-write of a context
+macro carries a one-cycle bypass.
+
+The macros are not cleared at reset. Occupancy, fences, the
+delivered-valid bits and the free unit's progress are flops, so every ring
+is empty after ``rst_n``, the head is derived from the tail and the
+occupancy, and no stored word is read before it has been written again.
+
+Context state
+-------------
+
+.. list-table:: Per-bearer flops (64 of each)
+   :header-rows: 1
+
+   * - State
+     - Bits
+     - Raised by
+     - Lowered by
+   * - ``occ``
+     - 6
+     - enqueue write (+1)
+     - free grant (-1)
+   * - ``fence``
+     - 6
+     - report commit (+count of the accepted range)
+     - walk miss (-1 each), credit of a retransmission (-1)
+   * - ``dlv_valid``
+     - 1
+     - report commit with a delivery
+     - enqueue write into an empty ring
+   * - ``pend``
+     - 6
+     - report commit (+``dn``)
+     - free grant (-1)
+   * - ``head_slot``
+     - 5
+     - free grant of the head slot (+1)
+     - set to ``sn[4:0]`` by an enqueue write into an empty ring
+
+All updates of one cycle apply together, so an enqueue and a free of one
+bearer in one cycle leave ``occ`` unchanged, and up to ``WALK_ENGINES`` misses
+and one credit can lower one fence in one cycle. The fence never exceeds 32,
+because a range is cut to the SNs that its beat newly delivers and every SN
+is delivered once.
+
+Enqueue
+-------
+
+``enq_ready`` comes from a flop and stays high while the two-entry input
+skid buffer has room. Stage E0 holds the oldest descriptor and checks its
+ring: there is room when ``occ[b]`` plus the write held in E1 for the same
+bearer is below 32. Without room, E0 holds and counts a stall cycle. Stage
+E1 is the bank request flop. It holds bearer, descriptor, bank one-hot and
+row. In cycle E1 the bank arbiter writes the descriptor, ``ctx_enq[b]``
+takes the SN, ``occ[b]`` rises, and the descriptor enters the egress
+buffer, all at the end of E1. E1 holds its descriptor and drives no request
+while the egress buffer is full. A descriptor accepted at the port in cycle
+a is in E0 in cycle a+1 and in E1 in cycle a+2, when nothing stalls.
+
+Report
+------
+
+.. list-table:: Report pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - R0
+     - 0
+     - Beat accepted at the port and registered
+   * - R1
+     - 1
+     - ``ctx_enq`` and ``ctx_dlv`` read addresses driven
+   * - R2
+     - 2
+     - Context words arrive. The tail takes the enqueue write of the last
+       edge for the same bearer, and ``D`` takes the report commit of the
+       last edge. Differences that do not depend on ``occ`` are formed and
+       registered.
+   * - R3
+     - 3
+     - Commit: again taking the last edge's enqueue write and report
+       commit for the same bearer, ``occ`` and ``dlv_valid`` are read, the
+       window, ``dn`` and the cut range are formed, and at the end of the
+       cycle ``fence``, ``pend``, ``dlv_valid`` and ``ctx_dlv`` are written
+       and the range goes to an idle walk engine (the lowest numbered) or
+       to the range queue
+
+So a beat sees exactly the enqueue writes that end in cycle 2 or before,
+which without stalls are the descriptors accepted in the beat's cycle or
+before, as the interface page states. The range goes straight to a walk
+engine only while the range queue is empty. ``rpt_ready`` is a flop and
+falls while the range queue holds 60 or more ranges, so the three beats in
+flight always find room.
+
+Bank access
+-----------
+
+Each requester holds its request in a flop: valid, bank one-hot, row and,
+for enqueue, the write data. In the next cycle each bank's arbiter chooses
+one request (enqueue first, then the free unit, then the walk engines from
+a round-robin pointer that moves past each granted walk), drives the
+macro's pins, and returns the grant in the same cycle. A denied requester
+keeps its request. A requester reloads its request flop at the edge where
+it is granted, so it can issue one read a cycle. It records the granted
+bank, and in the next cycle registers that bank's word through an 8-to-1
+select.
+
+This is the one-cycle path of the design: requester flop, wire to the bank
+(up to 165 um), arbitration, macro pins. The grant returns over the same
+distance to the requester's next-state logic.
+
+Walk engines
+------------
+
+A walk engine takes a range (bearer, first SN, count) and requests the
+range's SNs in order, one per cycle while granted. Reads return to a
+three-stage pipeline: request (cycle A), word registered (A+1), check
+(A+2). The check compares the word's ``sn`` with the requested SN and
+tests ``no_rtx``. A hit enters the engine's four-entry hit queue, with the
+bearer. A miss lowers the fence. The engine issues a request only while its
+hit queue and its reads in flight together hold fewer than four, so a full
+FIFO stops it without loss. It takes a new range at the edge where its last
+SN has been checked and it is idle.
+
+Retransmit FIFO and egress
+--------------------------
+
+The FIFO writer takes one hit a cycle from the engines' hit queues in
+round-robin order. Descriptors go to the 64-entry regfile and bearer tags
+to flops. An output register in front holds the FIFO's head. While the FIFO
+is empty a hit is written straight into that register (the bypass, counted
+as a FIFO write). Egress holds one credit counter (8 after reset), the
+four-entry new-traffic buffer that enqueue pushes, and a queue of the
+bearer and kind of each beat that awaits its credit. In each cycle with a
+credit it sends the FIFO head if there is one, else the oldest new
+descriptor. A credit is registered at the port. Its return pops the kind
+queue and, for a retransmission, lowers that bearer's fence.
+
+Free unit
+---------
+
+The free unit serves one bearer at a time, chosen round-robin among the
+bearers with ``pend`` above zero, a closed fence and ``CTRL.FREE_EN`` set.
+It holds the next eight slots of that bearer from ``head_slot``, limited to
+``pend``, and each cycle requests one slot not yet freed whose bank is not
+used by the descriptors in E0 and E1, if there is one, else the oldest. A
+granted slot lowers ``occ`` and ``pend``. ``head_slot`` moves past freed
+slots in order. The pointer is registered one cycle after the grant and
+enters a four-entry output queue in front of ``free_ptr``. The unit issues
+only while the queue and the reads in flight leave room.
+
+The free unit selects a new slot only while the bearer's fence is closed.
+A request already in its flop when the fence opens still completes. Its
+slot was delivered before the range that opened the fence, so it cannot be
+in that range. The unit moves to another bearer only when no freed slot
+lies beyond an unfreed one.
+
+Fixed latency
+-------------
+
+.. list-table:: First retransmission of a beat, without contention
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - Beat accepted and registered
+   * - 1
+     - ``ctx_enq`` and ``ctx_dlv`` read addresses
+   * - 2
+     - Context words, bypasses
+   * - 3
+     - Window, range cut, commit, range to an idle walk engine
+   * - 4
+     - Bank arbitration, row select, read launched
+   * - 5
+     - Descriptor registered at the walk engine
+   * - 6
+     - SN check, hit merged into the FIFO output register (bypass)
+   * - 7
+     - Egress selects the retransmission
+   * - 8
+     - ``egr_valid`` at the port
+
+The required bound is 11 cycles, so three cycles are left for stages that
+placement may call for.
+
+Clocks and resets
+-----------------
+
+``clk`` is 1.25 ns and ``ring_clk`` 5 ns, asynchronous to each other.
+Setup uncertainty is 38 ps and hold 10 ps on both, with a 5% OCV derate on
+cells and nets. Timing is signed off at SS (0.63 V, 100 C) and FF, and read
+at TT.
+
+Each reset passes a two-flop synchronizer (``reset_sync``) in its own
+domain and is applied synchronously, because the kit's scan flops have no
+asynchronous reset. Each reset is also synchronized into the other domain,
+where it clears that side of the register handshake. The 20 ns minimum
+length is four ``ring_clk`` cycles, which covers the synchronizer into the
+slower domain with a cycle to spare.
+
+The register handshake is a toggle pair. The ring side holds address,
+command and data stable and toggles its request. The core side sees the
+toggle through ``sync_bit``, performs the access, holds the read data and
+toggles its acknowledge back. The held words cross as qualified data.
+
+Clock gates (``clock_gate``, an ``ICGx1_ASAP7_75t_L`` with ``SE`` on
+``test_mode``) gate the counter bank and the FIFO's bearer tags.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
+``scan_en`` and ``test_mode`` are high, and every port has half the period
+outside. All flops are scanned in 15 chains on ``clk`` and one on
+``ring_clk``. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The block is a 4:1 strip between the PDCP engines (north) and the F1-U
+termination (south). The core is sized from the first synthesis at 50%
+utilization (cells and macros over the core area). The macro row holds banks
+0 to 3 west of centre and 4 to 7 east, in facing pairs whose pin edges share
+a channel of at least 14 um, where each bank's arbiter and read path sit.
+The central column holds ``ctx_enq``, ``ctx_dlv``, the FIFO and both range
+lists, with the walk engines, report pipeline and context state around
+them. The register ring sits at the west end beside its pins, and the
+egress buffers and port stages spread along their edges. The column is
+sized so that no region starts above 60% placement density.
+
+Signals cross the macro row on M5 to M7, because the banks' pins are on M4
+and M1 to M4 are blocked over them. The power grid has M1 and M2 rails, M5
+straps over and between the macros, M6 and M7 straps, and an M8 and M9 mesh
+that stands for the chip's grid.
