@@ -130,3 +130,41 @@ and were checked in the same way.
        side of the handshake, and the frame goes on with its done bit
        clear.
      - Bench run ``resets``.
+   * - R12
+     - Bearer 0 holds SN 2 to 5 and a beat delivers 2 and 3. The free unit
+       frees SN 3 first, ``occ`` falls to 3, and enqueue writes SN 6 into
+       slot 2, which still holds SN 2. SN 2's pointer leaks and SN 6's is
+       later returned undelivered. Found by the message model and in the
+       lockstep profile.
+     - high
+     - ``occ`` counts the span from the head to the tail and falls only as
+       the head advances. Slots freed out of order are kept in a per-bearer
+       ``freed`` mask.
+     - Message and pipeline models. Bench runs ``lockstep`` and ``limits``
+       (full ring).
+   * - R13
+     - With 64 bearers at equal SN, enqueue holds one bank for 64 cycles.
+       A free unit that stays on its bearer until no freed slot lies beyond
+       an unfreed one waits on that bank, and enqueue measured 0.58 a cycle.
+     - high
+     - The free unit moves on when every slot left lies in a busy bank, and
+       the ``freed`` mask keeps its progress for a later visit.
+     - Bench run ``lockstep`` (enqueue and free rates).
+   * - R14
+     - All 8 credits are in use and SN 100 waits in the egress buffer. A
+       beat with highest delivered 100 frees its pointer, and the
+       descriptor then leaves from a returned buffer. Found by the message
+       model.
+     - medium
+     - The interface states that a beat reports only SNs already sent as
+       new traffic, as a sink can only report what it received.
+     - Message model. The bench's reporter keeps to the rule.
+   * - R15
+     - After reset, bearer 3 has never been used and its ``ctx_enq`` word
+       is random. A beat whose highest delivered SN happens to equal that
+       word would be taken as ``dn = 0`` and one that differs as ignored,
+       so the outcome depended on the macro's contents.
+     - low
+     - A beat for an empty ring with no recorded SN is always ignored and
+       counted.
+     - Bench runs ``registers`` and ``resets`` (``RPT_IGNORED``).

@@ -141,8 +141,11 @@ While a bearer's ring is not empty, the source gives it consecutive SNs
 (each one the previous plus one, modulo 2^24). The first descriptor into an
 empty ring may have any SN and starts the ring's window there. A ring holds
 32 descriptors, and a descriptor is retained from its acceptance until its
-pointer is returned on ``free_ptr``. When the accepted descriptor's ring is
-full, enqueue holds it, stops accepting (``enq_ready`` low) until the free
+pointer is returned on ``free_ptr``. The ring is full when the next SN is
+32 or more beyond the oldest SN of the bearer whose pointer has not been
+returned. Pointers can be returned out of order, and a slot behind the
+oldest unreturned SN is not reused until that SN's pointer is returned.
+When the accepted descriptor's ring is full, enqueue holds it, stops accepting (``enq_ready`` low) until the free
 unit makes room, and counts each such cycle in ``ENQ_FULL_STALLS``.
 
 Every accepted descriptor is sent once on egress as new traffic
@@ -194,7 +197,11 @@ The handshake rules are those of the enqueue port.
      - reserved
      - Ignored
 
-Each bearer has a window, its retained SNs that are not yet delivered. A
+Each bearer has a window, its retained SNs that are not yet delivered.
+The sink reports on descriptors that it has received, so a beat may make
+delivered (or lost) only SNs that have already left on ``egr_valid`` as new
+traffic. A beat that breaks this rule can free a pointer before its
+descriptor is sent. A
 beat is applied in one step to the bearer's state as it stands after every
 descriptor accepted in the same cycle as the beat or before it (unless that
 descriptor's write was held by a full ring or a full egress buffer), and
@@ -204,7 +211,9 @@ after every earlier beat. The step, with all SN arithmetic modulo 2^24:
   retained, ``D`` the recorded highest delivered SN and ``V`` whether one is
   recorded. The base is ``D`` when ``V`` is set, else ``T - O``. The window
   is the SNs ``base + 1`` to ``T``, of size ``dt = T - base``. An empty ring
-  has an empty window.
+  has an empty window. A beat for a bearer whose ring is empty and which
+  has no recorded SN (``O = 0`` and ``V`` clear, as after reset) changes
+  nothing and counts in ``RPT_IGNORED``, because such a bearer has no tail.
 - Delivery: with ``dn = hds - base``, a beat with ``1 <= dn <= dt`` records
   ``D = hds``, sets ``V`` and makes the ``dn`` SNs ``base + 1`` to ``hds``
   delivered. ``dn = 0`` changes nothing. A larger ``dn`` (an old SN, or one

@@ -124,7 +124,7 @@ Context state
    * - ``occ``
      - 6
      - enqueue write (+1)
-     - free grant (-1)
+     - head advance (by the slots that ``head_slot`` moves past)
    * - ``fence``
      - 6
      - report commit (+count of the accepted range)
@@ -139,11 +139,17 @@ Context state
      - free grant (-1)
    * - ``head_slot``
      - 5
-     - free grant of the head slot (+1)
+     - free grant of the head slot, and past every freed slot behind it
      - set to ``sn[4:0]`` by an enqueue write into an empty ring
+   * - ``freed``
+     - 8
+     - free grant of a slot beyond the head (one bit per slot ahead)
+     - head advance (the mask shifts with the head)
 
-All updates of one cycle apply together, so an enqueue and a free of one
-bearer in one cycle leave ``occ`` unchanged, and up to ``WALK_ENGINES`` misses
+``occ`` counts the slots from the head to the tail, freed or not. A slot
+freed out of order stays counted until the head passes it, because
+enqueue writes the slot after the tail and would otherwise overwrite a
+retained descriptor at the head. All updates of one cycle apply together, so up to ``WALK_ENGINES`` misses
 and one credit can lower one fence in one cycle. The fence never exceeds 32,
 because a range is cut to the SNs that its beat newly delivers and every SN
 is delivered once.
@@ -251,16 +257,20 @@ bearers with ``pend`` above zero, a closed fence and ``CTRL.FREE_EN`` set.
 It holds the next eight slots of that bearer from ``head_slot``, limited to
 ``pend``, and each cycle requests one slot not yet freed whose bank is not
 used by the descriptors in E0 and E1, if there is one, else the oldest. A
-granted slot lowers ``occ`` and ``pend``. ``head_slot`` moves past freed
-slots in order. The pointer is registered one cycle after the grant and
+granted slot lowers ``pend`` and sets its bit in the bearer's ``freed``
+mask. ``head_slot`` moves past the freed slots at the head, and ``occ``
+falls by as many. The pointer is registered one cycle after the grant and
 enters a four-entry output queue in front of ``free_ptr``. The unit issues
 only while the queue and the reads in flight leave room.
 
 The free unit selects a new slot only while the bearer's fence is closed.
 A request already in its flop when the fence opens still completes. Its
 slot was delivered before the range that opened the fence, so it cannot be
-in that range. The unit moves to another bearer only when no freed slot
-lies beyond an unfreed one.
+in that range. The unit moves to the next bearer when every slot left in
+its window lies in a bank that enqueue is using, and the ``freed`` mask
+keeps the slots freed out of order until a later visit fills the holes. In
+the lockstep profile enqueue holds one bank for 64 cycles at a time, and a
+unit that waited for the holes kept enqueue near 0.58 a cycle.
 
 Fixed latency
 -------------
