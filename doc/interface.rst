@@ -220,7 +220,9 @@ after every earlier beat. The step, with all SN arithmetic modulo 2^24:
   not yet enqueued) is ignored and the beat counts in ``RPT_IGNORED``.
 - Loss: when ``range_valid`` is set and ``CTRL.RTX_EN`` is 1, the range is
   ``lost_first`` to ``lost_last``, of ``len = lost_last - lost_first + 1``
-  SNs. A range of more than 32 SNs is ignored and the beat counts in
+  SNs, where the difference is taken modulo 2^24 (so ``lost_last`` one below
+  ``lost_first`` is a range of 2^24 SNs). A range of more than 32 SNs is
+  ignored and the beat counts in
   ``RPT_IGNORED`` (once, even when its delivery was ignored too). Otherwise
   the range is cut to the SNs that this beat makes delivered, ``base + 1``
   to ``hds``, so a beat whose delivery changes nothing accepts no range.
@@ -374,8 +376,11 @@ incoming one, and the six bytes are consecutive.
      - ``CTRL``
      - RW
      - 0x3
-     - Bit 0 ``RTX_EN``: lost ranges are accepted. Bit 1 ``FREE_EN``: the
-       free unit returns pointers. Other bits read 0.
+     - Bit 0 ``RTX_EN``: lost ranges are accepted. While it is 0 a beat's
+       range is not looked at, and a long one is not counted. Bit 1
+       ``FREE_EN``: the free unit returns pointers. Other bits read 0.
+       Change it only while no beat is in flight, because its effect on
+       a beat in the report pipeline is not defined.
    * - 0x02
      - ``SCRATCH``
      - RW

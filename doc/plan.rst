@@ -256,7 +256,11 @@ The free unit serves one bearer at a time, chosen round-robin among the
 bearers with ``pend`` above zero, a closed fence and ``CTRL.FREE_EN`` set.
 It holds the next eight slots of that bearer from ``head_slot``, limited to
 ``pend``, and each cycle requests one slot not yet freed whose bank is not
-used by the descriptors in E0 and E1, if there is one, else the oldest. A
+used by the descriptors in E0 and E1, if there is one, else the oldest.
+A descriptor that E0 holds for a full ring writes nothing, so its bank does
+not count as used. Its bank is always that of its bearer's head slot, and
+avoiding it left the free unit circling bearers whose only unfreed slot
+was that head, with enqueue waiting on it. A
 granted slot lowers ``pend`` and sets its bit in the bearer's ``freed``
 mask. ``head_slot`` moves past the freed slots at the head, and ``occ``
 falls by as many. The pointer is registered one cycle after the grant and

@@ -133,9 +133,13 @@ module enq_unit
   assign write_sn = stage_entry.desc[DESC_SN_LSB +: SN_W];
 
   // banks of E0 and E1 for the free unit
+  // A descriptor held for a full ring writes nothing until the free unit
+  // reads its bearer's head, which is in the same bank, so that bank is not
+  // reported once the stall is seen. Otherwise the free unit can pass over
+  // the head of every bearer for good.
   always_comb begin
     busy_banks = '0;
-    if (head_valid) begin
+    if (head_valid && !stall_event) begin
       busy_banks[head_entry.desc[2:0]] = 1'b1;
     end
     if (stage_valid) begin
