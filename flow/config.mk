@@ -1,0 +1,50 @@
+# Wishram-RTX on ASAP7, OpenROAD-flow-scripts configuration
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = wishram
+export DESIGN_NICKNAME = wishram
+export FLOW_VARIANT ?= base
+
+# Sources
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x64 fakeram_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x64 fakeram_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Synthesis
+# The slow corner sets the mapping. Full adders and half adders from the
+# adder map are slow at 800 MHz, so ABC maps the arithmetic itself.
+export SYNTH_HDL_FRONTEND = slang
+export WALK_ENGINES ?= 4
+export VERILOG_TOP_PARAMS = WALK_ENGINES $(WALK_ENGINES)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Timing corners for every OpenROAD step; the macros have one view, used in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The outline is sized by flow/die_size.tcl from the first full synthesis:
+# 50% of the core for cells (flops at their scan twin's area) and macros,
+# in a 4:1 die with a 1.08 um margin.
+export DIE_AREA ?= 0 0 326.16 81.54
+export CORE_AREA ?= 1.08 1.08 325.08 80.46
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
