@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
-WALK_ENGINES ?= 4
+WALK_ENGINES ?= 3
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/wishram/$(FLOW_VARIANT)
 
@@ -89,3 +89,24 @@ place-timing:
 	mkdir -p build/check
 	ODB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc REPORT=build/check/place_timing.rpt FLOW_HOME=$(FLOW_HOME) \
 		$(OPENROAD) flow/report_timing.tcl
+
+# Function checks: lock, design rules, bench and mutants
+.PHONY: function model
+function:
+	signoff run signoff/wishram.toml --only lock,design,bench,mutants --out build/signoff_function -j 8
+
+# Protocol models (rumur), outside CI
+model:
+	$(MAKE) -C model
+
+# Everything that CI runs, with a closing count
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in function ci-place early; do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

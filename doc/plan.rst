@@ -334,6 +334,69 @@ Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 outside. All flops are scanned in 15 chains on ``clk`` and one on
 ``ring_clk``. No chain ends on a synchronizer's first stage.
 
+Size and walk engines
+---------------------
+
+The plan asked for four walk engines and accepts two to six, chosen so that
+the placed design comes nearest 48,000 instances. We synthesized the RTL
+with each count (runs ``synth_walk*`` and ``synth_03`` in the run table);
+placement adds buffers and removes about 2.5% of the synthesized cells.
+
+.. list-table:: Synthesized cells (RTL at commit b417efe, flow settings of run place_03)
+   :header-rows: 1
+
+   * - ``WALK_ENGINES``
+     - Cells
+     - Estimated placed
+   * - 2
+     - 46,970
+     - 45,800
+   * - 3
+     - 49,520
+     - 48,300
+   * - 4
+     - 53,191
+     - 51,838 (placed, run place_03)
+
+Three engines come nearest, so ``WALK_ENGINES`` is 3. Three engines still
+check three descriptors a cycle against a FIFO that takes one, so the
+retransmit rate is set by the FIFO and egress, not by the engines.
+
+The ECO adds a 2-bit denial counter and an urgent flag to each engine, an
+urgent term in front of enqueue at each bank arbiter, the enqueue grant
+return, and the denial term in enqueue's existing hold. Counted from that
+structure (not yet synthesized), it needs about 8 cells an engine, 2W + 4
+an arbiter and 12 for enqueue, plus about 30% for buffering and repair.
+
+.. list-table:: ECO estimate (cells, against the limit of 250)
+   :header-rows: 1
+
+   * - ``WALK_ENGINES``
+     - Counters
+     - Arbiters
+     - Enqueue
+     - With repair
+   * - 2
+     - 16
+     - 64
+     - 12
+     - about 120
+   * - 3
+     - 24
+     - 80
+     - 12
+     - about 150
+   * - 4
+     - 32
+     - 96
+     - 12
+     - about 180
+   * - 6
+     - 48
+     - 128
+     - 12
+     - about 245
+
 Floorplan
 ---------
 

@@ -17,7 +17,7 @@ export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x64 fakeram_32x46 fakeregfil
 # The slow corner sets the mapping. Full adders and half adders from the
 # adder map are slow at 800 MHz, so ABC maps the arithmetic itself.
 export SYNTH_HDL_FRONTEND = slang
-export WALK_ENGINES ?= 4
+export WALK_ENGINES ?= 3
 export VERILOG_TOP_PARAMS = WALK_ENGINES $(WALK_ENGINES)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -44,6 +44,9 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+
+# Scan chains are stitched by location once the cells are legal.
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

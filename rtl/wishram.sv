@@ -2,7 +2,7 @@
 module wishram
   import wishram_pkg::*;
 #(
-  parameter int WALK_ENGINES = 4
+  parameter int WALK_ENGINES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
