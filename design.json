@@ -35,7 +35,20 @@
     "inc": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=lockstep +seed=2",
+      "+test=latency +seed=3",
+      "+test=fence +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_ring +seed=6",
+      "+test=reset_sweep +seed=7",
+      "+test=registers +seed=8",
+      "+test=limits +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=reset_sweep +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/wishram_ref.sv",

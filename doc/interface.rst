@@ -141,12 +141,17 @@ While a bearer's ring is not empty, the source gives it consecutive SNs
 (each one the previous plus one, modulo 2^24). The first descriptor into an
 empty ring may have any SN and starts the ring's window there. A ring holds
 32 descriptors, and a descriptor is retained from its acceptance until its
-pointer is returned on ``free_ptr``. The ring is full when the next SN is
-32 or more beyond the oldest SN of the bearer whose pointer has not been
-returned. Pointers can be returned out of order, and a slot behind the
-oldest unreturned SN is not reused until that SN's pointer is returned.
-When the accepted descriptor's ring is full, enqueue holds it, stops accepting (``enq_ready`` low) until the free
-unit makes room, and counts each such cycle in ``ENQ_FULL_STALLS``.
+pointer is returned on ``free_ptr``. A slot is released when the free
+unit reads its pointer, which can be before the pointer leaves on
+``free_ptr``, because up to four read pointers wait there for
+``free_ready``. The ring is full when the next SN is 32 or more beyond the
+oldest SN of the bearer whose slot has not been released. Slots are
+released out of order, and a slot behind the oldest unreleased SN is not
+reused until that SN's slot is released. When the accepted descriptor's
+ring is full, enqueue holds it until the free unit makes room, and counts
+each such cycle in ``ENQ_FULL_STALLS``. The input buffer behind it takes
+one more descriptor, and ``enq_ready`` is low from then on until the held
+descriptor moves.
 
 Every accepted descriptor is sent once on egress as new traffic
 (``rtx`` = 0), in the order of acceptance across all bearers.

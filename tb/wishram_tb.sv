@@ -1,0 +1,1945 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of wishram
+
+module wishram_tb;
+  import wishram_ref_pkg::*;
+
+  // Stimulus modes
+  localparam int ENQ_OFF = 0;
+  localparam int ENQ_RANDOM = 1;
+  localparam int ENQ_LOCKSTEP = 2;
+  localparam int ENQ_FILL = 3;
+  localparam int ENQ_SCRIPT = 4;
+  localparam int RPT_OFF = 0;
+  localparam int RPT_DELIVER = 1;
+  localparam int RPT_SCRIPT = 2;
+
+  localparam int WORKLOAD_WINDOW = 24000;
+  localparam int LOCKSTEP_WINDOW = 10000;
+  localparam real RESET_MIN_NS = 20.0;
+  localparam real RING_PERIOD_NS = 5.0;
+
+  // Ports
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        ring_clk = 0;
+  logic        ring_rst_n = 0;
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic        enq_valid = 0;
+  logic        enq_ready;
+  logic [71:0] enq_data = '0;
+  logic        rpt_valid = 0;
+  logic        rpt_ready;
+  logic [79:0] rpt_data = '0;
+  logic        egr_valid;
+  logic [71:0] egr_data;
+  logic        egr_credit = 0;
+  logic        free_valid;
+  logic        free_ready = 0;
+  logic [23:0] free_ptr;
+  logic [7:0]  ring_in = '0;
+  logic        ring_in_valid = 0;
+  logic [7:0]  ring_out;
+  logic        ring_out_valid;
+
+  wishram dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .enq_valid     (enq_valid),
+    .enq_ready     (enq_ready),
+    .enq_data      (enq_data),
+    .rpt_valid     (rpt_valid),
+    .rpt_ready     (rpt_ready),
+    .rpt_data      (rpt_data),
+    .egr_valid     (egr_valid),
+    .egr_data      (egr_data),
+    .egr_credit    (egr_credit),
+    .free_valid    (free_valid),
+    .free_ready    (free_ready),
+    .free_ptr      (free_ptr),
+    .ring_in       (ring_in),
+    .ring_in_valid (ring_in_valid),
+    .ring_out      (ring_out),
+    .ring_out_valid(ring_out_valid)
+  );
+
+  // Run control
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         clk_period = 1.25;
+  real         ring_phase = 0.0;
+  wishram_ref  model;
+  int unsigned tb_errors = 0;
+  bit [63:0]   rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic bit [31:0] rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rnd() % 100) < percent;
+  endfunction
+
+  // Core-side state
+  longint    cycle = 0;
+  int        core_low_edges = 0;
+  int        core_high_edges = 0;
+  int        core_last_low = 0;
+  bit        core_quiet = 0;
+  bit        core_live = 0;
+  int        core_resets = 0;
+
+  // Offers on the two input ports
+  bit        enq_offer = 0;
+  bit [71:0] enq_offer_data = '0;
+  bit        rpt_offer = 0;
+  bit [79:0] rpt_offer_data = '0;
+
+  // Stimulus knobs
+  int        enq_mode = ENQ_OFF;
+  int        enq_pct = 100;
+  bit [63:0] enq_mask = '1;
+  int        no_rtx_pct = 0;
+  int        restart_pct = 0;
+  int        wrap_pct = 0;
+  int        fill_level = RING_DEPTH;
+  int        rpt_mode = RPT_OFF;
+  int        rpt_pct = 100;
+  int        partial_pct = 0;
+  int        loss_pct = 0;
+  int        ignored_pct = 0;
+  int        dup_pct = 0;
+  bit        rpt_round_robin = 0;
+  int        rpt_next = 0;
+  int        credit_min = 4;
+  int        credit_max = 4;
+  bit        credit_hold = 0;
+  int        spurious_credits = 0;
+  int        free_pct = 100;
+  bit [71:0] enq_script[$];
+  bit [79:0] rpt_script[$];
+  sn_t       next_sn[BEARERS];
+  bit [23:0] next_ptr = 24'h000100;
+  int        lock_bearer = 0;
+  sn_t       lock_sn = 0;
+  longint    credit_due[$];
+  longint    credit_last_due = 0;
+
+  // Statistics
+  longint    n_enq = 0;
+  longint    n_rpt = 0;
+  longint    n_egr = 0;
+  longint    n_rtx = 0;
+  longint    n_free = 0;
+  longint    n_enq_ready = 0;
+  longint    last_rpt_cycle = 0;
+  longint    last_egr_cycle = 0;
+  longint    last_free_cycle = 0;
+  bit        rtx_track = 0;
+  longint    rtx_first = -1;
+  longint    rtx_last = -1;
+  longint    rtx_tracked = 0;
+  int        lat_armed = 0;
+  longint    lat_rpt_cycle = 0;
+  longint    lat_result = -1;
+  bit [23:0] watch_ptr = '0;
+  bit        watch_on = 0;
+  longint    watch_cycle = -1;
+  longint    watch_enq = 0;
+  int        bearer_frees[BEARERS];
+  longint    bearer_first_free[BEARERS];
+  longint    bearer_last_rtx_credit[BEARERS];
+  bit        free_waiting = 0;
+  bit [23:0] free_waiting_ptr = '0;
+  bit [23:0] free_watch_ptr = '0;
+  longint    free_watch_cycle = -1;
+  int        frees_before_watch = 0;
+  bit [23:0] egr_watch_ptr = '0;
+  longint    egr_watch_cycle = -1;
+  bit        enq_after_beat = 0;
+  bit [71:0] enq_after_beat_data = '0;
+
+  function automatic void fail(string text);
+    tb_errors++;
+    if (tb_errors <= 30) $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return int'(tb_errors + model.errors + model.stimulus_errors);
+  endfunction
+
+  function automatic void clear_bearer_stats();
+    foreach (bearer_frees[b]) begin
+      bearer_frees[b] = 0;
+      bearer_first_free[b] = -1;
+      bearer_last_rtx_credit[b] = -1;
+    end
+  endfunction
+
+  function automatic int pick_bearer(bit [63:0] mask);
+    int b;
+    if (mask == '0) return -1;
+    for (int i = 0; i < 16; i++) begin
+      b = int'(rnd() % BEARERS);
+      if (mask[b]) return b;
+    end
+    b = int'(rnd() % BEARERS);
+    for (int i = 0; i < BEARERS; i++) if (mask[(b + i) % BEARERS]) return (b + i) % BEARERS;
+    return -1;
+  endfunction
+
+  function automatic bit [71:0] make_enq(int b, bit no_rtx);
+    bit [63:0] desc;
+    desc[23:0] = next_sn[b];
+    desc[47:24] = next_ptr;
+    desc[61:48] = 14'(rnd());
+    desc[62] = no_rtx;
+    desc[63] = rnd() & 1;
+    next_sn[b] = next_sn[b] + 1;
+    next_ptr = next_ptr + 1;
+    return {2'(rnd()), 6'(b), desc};
+  endfunction
+
+  function automatic bit [79:0] make_beat(int b, sn_t hds, bit range_valid, sn_t lost_first, sn_t lost_last);
+    return {1'(rnd()), range_valid, lost_last, lost_first, hds, 6'(b)};
+  endfunction
+
+  // The current report offer names this bearer
+  function automatic bit rpt_offer_on(int b);
+    return rpt_offer && int'(rpt_offer_data[5:0]) == b;
+  endfunction
+
+  // New SN phase for a bearer whose ring holds nothing
+  function automatic void maybe_restart(int b);
+    if (model.retained(b) != 0 || rpt_offer_on(b)) return;
+    if (chance(restart_pct)) next_sn[b] = sn_t'(rnd());
+    else if (chance(wrap_pct)) next_sn[b] = sn_t'(24'hFFFFFF - (rnd() % 40));
+  endfunction
+
+  function automatic void randomize_phases();
+    foreach (next_sn[b])
+      if (model.retained(b) == 0 && !rpt_offer_on(b) && !(enq_offer && int'(enq_offer_data[69:64]) == b))
+        next_sn[b] = sn_t'(rnd());
+  endfunction
+
+  function automatic void gen_enq();
+    int b;
+    case (enq_mode)
+      ENQ_RANDOM: begin
+        if (!chance(enq_pct)) return;
+        b = pick_bearer(enq_mask);
+        if (b < 0) return;
+        maybe_restart(b);
+        enq_offer_data = make_enq(b, chance(no_rtx_pct));
+        enq_offer = 1;
+      end
+      ENQ_LOCKSTEP: begin
+        next_sn[lock_bearer] = lock_sn;
+        enq_offer_data = make_enq(lock_bearer, 0);
+        enq_offer = 1;
+        lock_bearer++;
+        if (lock_bearer == BEARERS) begin
+          lock_bearer = 0;
+          lock_sn++;
+        end
+      end
+      ENQ_FILL: begin
+        int start;
+        if (!chance(enq_pct)) return;
+        start = int'(rnd() % BEARERS);
+        for (int i = 0; i < BEARERS; i++) begin
+          b = (start + i) % BEARERS;
+          if (enq_mask[b] && model.retained(b) < fill_level) begin
+            maybe_restart(b);
+            enq_offer_data = make_enq(b, chance(no_rtx_pct));
+            enq_offer = 1;
+            break;
+          end
+        end
+      end
+      ENQ_SCRIPT: begin
+        if (enq_script.size() != 0) begin
+          enq_offer_data = enq_script.pop_front();
+          enq_offer = 1;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Lost range around the SNs that a beat delivers
+  function automatic void gen_range(sn_t base, sn_t dn, output sn_t lost_first, output sn_t lost_last);
+    int  kind;
+    int  offset;
+    int  len;
+    kind = int'(rnd() % 10);
+    if (kind < 6) begin
+      offset = rnd_range(1, int'(dn));
+      len = rnd_range(1, (int'(dn) - offset + 1) < MAX_RANGE ? int'(dn) - offset + 1 : MAX_RANGE);
+      lost_first = sn_t'(base + offset);
+    end else if (kind == 6) begin
+      offset = rnd_range(1, int'(dn));
+      len = rnd_range(1, MAX_RANGE);
+      lost_first = sn_t'(base + offset);
+    end else if (kind == 7) begin
+      lost_first = sn_t'(base + 1 - rnd_range(1, 8));
+      len = rnd_range(1, MAX_RANGE);
+    end else if (kind == 8) begin
+      lost_first = sn_t'(base + dn + 1 + (rnd() % 8));
+      len = rnd_range(1, 8);
+    end else begin
+      offset = rnd_range(1, int'(dn));
+      len = chance(25) ? 0 : rnd_range(MAX_RANGE + 1, MAX_RANGE + 200);
+      lost_first = sn_t'(base + offset);
+    end
+    // A length of 0 gives lost_last one below lost_first, a range of 2^24 SNs
+    lost_last = sn_t'(lost_first + len - 1);
+  endfunction
+
+  // Beats deliver only SNs whose new-traffic beat has left on egress, because the sink
+  // reports on what it has received (window() counts sent SNs only)
+  function automatic bit try_beat(int b);
+    sn_t base;
+    sn_t last_sent;
+    sn_t hds;
+    sn_t lost_first;
+    sn_t lost_last;
+    int  sendable;
+    bit  range_valid;
+    bearer_state bs;
+    bs = model.bearers[b];
+    if (bs.restart_unsure) return 0;
+    if (enq_offer && int'(enq_offer_data[69:64]) == b && bs.ret.size() == 0) return 0;
+    lost_first = sn_t'(rnd());
+    lost_last = sn_t'(rnd());
+    range_valid = 0;
+
+    // Ring not written since reset. The highest delivered SN lies behind the next SN, so
+    // the beat is ignored also when an enqueue of the bearer overtakes it.
+    if (!bs.tail_known) begin
+      if (!chance(ignored_pct)) return 0;
+      hds = sn_t'(next_sn[b] - 1 - rnd_range(0, 1000));
+      range_valid = chance(50);
+      rpt_offer_data = make_beat(b, hds, range_valid, lost_first, lost_last);
+      rpt_offer = 1;
+      return 1;
+    end
+
+    if (bs.tail_known && chance(ignored_pct)) begin
+      base = bs.base();
+      if (chance(50)) hds = sn_t'(base - rnd_range(1, 1000));
+      else hds = sn_t'(base + 64 + (rnd() % 1000));
+      if (chance(30)) begin
+        range_valid = 1;
+        lost_first = sn_t'(hds - (rnd() % 8));
+        lost_last = sn_t'(lost_first + (rnd() % 8));
+      end
+    end else if (model.window(b, base, last_sent, sendable)) begin
+      hds = chance(partial_pct) ? sn_t'(base + rnd_range(1, sendable)) : last_sent;
+      if (chance(loss_pct)) begin
+        range_valid = 1;
+        gen_range(base, sn_t'(hds - base), lost_first, lost_last);
+      end
+    end else if (bs.tail_known && chance(dup_pct)) begin
+      hds = bs.base();
+      if (chance(50)) begin
+        range_valid = 1;
+        lost_first = sn_t'(hds - (rnd() % 4));
+        lost_last = sn_t'(lost_first + (rnd() % 4));
+      end
+    end else begin
+      return 0;
+    end
+    rpt_offer_data = make_beat(b, hds, range_valid, lost_first, lost_last);
+    rpt_offer = 1;
+    return 1;
+  endfunction
+
+  function automatic void gen_rpt();
+    case (rpt_mode)
+      RPT_DELIVER: begin
+        if (!chance(rpt_pct)) return;
+        for (int t = 0; t < 6; t++) begin
+          int b;
+          if (rpt_round_robin) begin
+            b = rpt_next;
+            rpt_next = (rpt_next + 1) % BEARERS;
+          end else begin
+            b = int'(rnd() % BEARERS);
+          end
+          if (try_beat(b)) break;
+        end
+      end
+      RPT_SCRIPT: begin
+        if (rpt_script.size() != 0) begin
+          rpt_offer_data = rpt_script.pop_front();
+          rpt_offer = 1;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Core-side monitor, scoreboard calls and drivers
+  always @(posedge clk) begin
+    bit enq_fire;
+    bit rpt_fire;
+    bit free_fire;
+    cycle++;
+    model.tick();
+    model.cycle = cycle;
+
+    // Reset tracking
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_low_edges > 0) core_last_low = core_low_edges;
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    core_quiet = (!rst_n && core_low_edges >= 5) || (rst_n && core_last_low >= 5 && core_high_edges <= 2);
+    if (core_live && core_quiet && (enq_ready || rpt_ready || free_valid || egr_valid))
+      fail($sformatf("output handshake high during the core reset: enq_ready %0b rpt_ready %0b free_valid %0b egr_valid %0b",
+                     enq_ready, rpt_ready, free_valid, egr_valid));
+
+    if (core_live) begin
+      enq_fire = enq_valid && enq_ready;
+      rpt_fire = rpt_valid && rpt_ready;
+      free_fire = free_valid && free_ready;
+      if (enq_ready) n_enq_ready++;
+
+      if (enq_fire) begin
+        model.enqueue(enq_data);
+        n_enq++;
+        enq_offer = 0;
+        if (watch_on && enq_data[47:24] == watch_ptr) begin
+          watch_cycle = cycle;
+          watch_enq = n_enq;
+        end
+      end
+
+      if (rpt_fire) begin
+        model.report(rpt_data);
+        n_rpt++;
+        rpt_offer = 0;
+        last_rpt_cycle = cycle;
+        if (enq_after_beat) begin
+          enq_script.push_back(enq_after_beat_data);
+          enq_after_beat = 0;
+        end
+        if (lat_armed == 1) begin
+          lat_rpt_cycle = cycle;
+          lat_armed = 2;
+        end
+      end
+
+      if (egr_valid) begin
+        longint due;
+        model.egress(egr_data);
+        n_egr++;
+        last_egr_cycle = cycle;
+        if (!egr_data[70] && egr_data[47:24] == egr_watch_ptr && egr_watch_cycle < 0) egr_watch_cycle = cycle;
+        if (egr_data[70]) begin
+          n_rtx++;
+          if (lat_armed == 2) begin
+            lat_result = cycle - lat_rpt_cycle;
+            lat_armed = 0;
+          end
+          if (rtx_track) begin
+            if (rtx_first < 0) rtx_first = cycle;
+            rtx_last = cycle;
+            rtx_tracked++;
+          end
+        end
+        due = cycle + rnd_range(credit_min, credit_max);
+        if (due <= credit_last_due) due = credit_last_due + 1;
+        credit_last_due = due;
+        credit_due.push_back(due);
+      end
+
+      if (egr_credit) begin
+        if (model.credit_q.size() != 0 && model.credit_q[0].rtx)
+          bearer_last_rtx_credit[model.credit_q[0].bearer] = cycle;
+        model.credit();
+      end
+
+      if (free_waiting && rst_n && (!free_valid || free_ptr != free_waiting_ptr))
+        fail($sformatf("free_valid or free_ptr changed before the transfer (held %06h)", free_waiting_ptr));
+      free_waiting = free_valid && !free_ready;
+      free_waiting_ptr = free_ptr;
+
+      if (free_fire) begin
+        int b;
+        b = model.free_ptr(free_ptr);
+        n_free++;
+        last_free_cycle = cycle;
+        if (b >= 0) begin
+          bearer_frees[b]++;
+          if (bearer_first_free[b] < 0) bearer_first_free[b] = cycle;
+        end
+        if (free_ptr == free_watch_ptr && free_watch_cycle < 0) free_watch_cycle = cycle;
+        else if (free_watch_cycle < 0) frees_before_watch++;
+      end
+      if (free_ready && rst_n) model.free_ready_cycle();
+    end
+
+    // Internal reset is asserted by now, so everything before it is gone
+    if (!rst_n && core_low_edges == 4) begin
+      model.core_reset();
+      core_live = 1;
+      core_resets++;
+      credit_due.delete();
+      credit_last_due = 0;
+      free_waiting = 0;
+    end
+
+    // Drivers for the next edge
+    if (spurious_credits > 0) begin
+      egr_credit <= 1;
+      spurious_credits--;
+    end else if (!credit_hold && credit_due.size() != 0 && credit_due[0] <= cycle + 1) begin
+      egr_credit <= 1;
+      void'(credit_due.pop_front());
+    end else begin
+      egr_credit <= 0;
+    end
+    free_ready <= chance(free_pct);
+    if (core_live) begin
+      if (!enq_offer) gen_enq();
+      if (!rpt_offer) gen_rpt();
+    end
+    enq_valid <= enq_offer;
+    enq_data <= enq_offer_data;
+    rpt_valid <= rpt_offer;
+    rpt_data <= rpt_offer_data;
+  end
+
+  // Register ring monitor and controller
+  typedef struct packed {
+    bit [5:0][7:0] bytes;
+    longint        first_edge;
+    longint        last_in_edge;
+  } frame_t;
+
+  longint        ring_edge = 0;
+  int            ring_low_edges = 0;
+  int            ring_high_edges = 0;
+  int            ring_last_low = 0;
+  bit            ring_quiet = 0;
+  bit            ring_live = 0;
+  bit [5:0][7:0] rx_bytes;
+  int            rx_count = 0;
+  longint        rx_first_edge = 0;
+  longint        ring_in_last_edge = 0;
+  frame_t        ring_rx_q[$];
+  bit            ring_expect = 0;
+  bit            ring_drop_ok = 0;
+  bit            ring_lat_exempt = 0;
+  int            ring_partials = 0;
+  int            ring_latency_max = 0;
+
+  always @(posedge ring_clk) begin
+    ring_edge++;
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end else begin
+      if (ring_low_edges > 0) ring_last_low = ring_low_edges;
+      ring_low_edges = 0;
+      ring_high_edges++;
+    end
+    ring_quiet = (!ring_rst_n && ring_low_edges >= 5) || (ring_rst_n && ring_last_low >= 5 && ring_high_edges <= 2);
+    if (ring_live && ring_quiet && ring_out_valid) fail("ring_out_valid high during the ring reset");
+    if (ring_in_valid) ring_in_last_edge = ring_edge;
+
+    if (ring_live && !ring_quiet) begin
+      if (ring_out_valid) begin
+        if (rx_count == 0) rx_first_edge = ring_edge;
+        rx_bytes[rx_count] = ring_out;
+        rx_count++;
+        if (rx_count == 6) begin
+          frame_t frame;
+          frame.bytes = rx_bytes;
+          frame.first_edge = rx_first_edge;
+          frame.last_in_edge = ring_in_last_edge;
+          if (!ring_expect) fail($sformatf("unexpected frame on ring_out: %012h", rx_bytes));
+          ring_rx_q.push_back(frame);
+          rx_count = 0;
+        end
+      end else if (rx_count != 0) begin
+        ring_partials++;
+        if (!ring_drop_ok) fail($sformatf("frame on ring_out ended after %0d bytes", rx_count));
+        rx_count = 0;
+      end
+    end
+
+    if (!ring_rst_n && ring_low_edges == 4) begin
+      if (rx_count != 0) begin
+        ring_partials++;
+        if (!ring_drop_ok) fail("frame on ring_out cut by a ring reset outside a reset test");
+      end
+      rx_count = 0;
+      ring_live = 1;
+    end
+  end
+
+  task automatic ring_send(input bit [5:0][7:0] bytes, input int count);
+    for (int i = 0; i < count; i++) begin
+      @(negedge ring_clk);
+      ring_in = bytes[i];
+      ring_in_valid = 1;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in = 8'(rnd());
+  endtask
+
+  task automatic ring_access(input bit write, input bit [5:0] addr, input bit [31:0] data, input bit [7:0] hop,
+                             input int count, output bit returned, output frame_t frame);
+    bit [5:0][7:0] bytes;
+    int            latency;
+    bytes[0] = hop;
+    bytes[1] = {write, 1'b0, addr};
+    bytes[2] = data[7:0];
+    bytes[3] = data[15:8];
+    bytes[4] = data[23:16];
+    bytes[5] = data[31:24];
+    ring_rx_q.delete();
+    ring_expect = (count == 6);
+    ring_send(bytes, count);
+    returned = 0;
+    frame = '0;
+    for (int i = 0; i < 40; i++) begin
+      @(negedge ring_clk);
+      if (ring_rx_q.size() != 0) break;
+    end
+    if (ring_rx_q.size() != 0) begin
+      frame = ring_rx_q.pop_front();
+      returned = 1;
+      latency = int'(frame.first_edge - frame.last_in_edge);
+      if (!ring_lat_exempt) begin
+        if (latency > ring_latency_max) ring_latency_max = latency;
+        if (latency < 2 || latency > 24)
+          fail($sformatf("ring frame left %0d ring_clk cycles after the last incoming byte", latency));
+      end
+    end
+    ring_expect = 0;
+  endtask
+
+  function automatic bit [31:0] frame_data(frame_t frame);
+    return {frame.bytes[5], frame.bytes[4], frame.bytes[3], frame.bytes[2]};
+  endfunction
+
+  task automatic reg_read(input bit [5:0] addr, output bit [31:0] value);
+    bit        returned;
+    frame_t    frame;
+    ring_access(0, addr, rnd(), 8'd0, 6, returned, frame);
+    value = frame_data(frame);
+    if (!returned) begin
+      fail($sformatf("register read of 0x%02h gave no frame", addr));
+    end else begin
+      if (frame.bytes[0] != 8'hFF) fail($sformatf("read of 0x%02h came back with hop count %0d", addr, frame.bytes[0]));
+      if (frame.bytes[1] != {2'b01, addr})
+        fail($sformatf("read of 0x%02h came back with command byte %02h", addr, frame.bytes[1]));
+    end
+  endtask
+
+  task automatic reg_write(input bit [5:0] addr, input bit [31:0] value);
+    bit     returned;
+    frame_t frame;
+    ring_access(1, addr, value, 8'd0, 6, returned, frame);
+    if (!returned) begin
+      fail($sformatf("register write of 0x%02h gave no frame", addr));
+    end else begin
+      if (frame.bytes[0] != 8'hFF) fail($sformatf("write of 0x%02h came back with hop count %0d", addr, frame.bytes[0]));
+      if (frame.bytes[1] != {2'b11, addr})
+        fail($sformatf("write of 0x%02h came back with command byte %02h", addr, frame.bytes[1]));
+      if (frame_data(frame) != value) fail($sformatf("write of 0x%02h came back with data %08h", addr, frame_data(frame)));
+    end
+    model.reg_write(addr, value);
+  endtask
+
+  task automatic reg_check(input bit [5:0] addr, input string where);
+    bit [31:0] value;
+    bit [31:0] low;
+    bit [31:0] high;
+    reg_read(addr, value);
+    model.reg_expect(addr, low, high);
+    if (value < low || value > high) begin
+      if (low == high) fail($sformatf("%s: register 0x%02h reads %0d (0x%08h), expected %0d (0x%08h)",
+                                      where, addr, value, value, low, low));
+      else fail($sformatf("%s: register 0x%02h reads %0d, expected %0d to %0d", where, addr, value, low, high));
+    end
+  endtask
+
+  // Test helpers
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic scripted();
+    enq_mode = ENQ_SCRIPT;
+    rpt_mode = RPT_SCRIPT;
+  endtask
+
+  task automatic stop_stimulus();
+    enq_mode = ENQ_OFF;
+    rpt_mode = RPT_OFF;
+  endtask
+
+  task automatic wait_scripts(input int limit, input string where);
+    int waited;
+    waited = 0;
+    while (((enq_mode == ENQ_SCRIPT && (enq_script.size() != 0 || enq_offer)) ||
+            (rpt_mode == RPT_SCRIPT && (rpt_script.size() != 0 || rpt_offer))) && waited < limit) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    if (waited >= limit) fail($sformatf("%s: scripted transfers not taken within %0d cycles", where, limit));
+  endtask
+
+  task automatic wait_sent(input int limit, input string where);
+    int waited;
+    waited = 0;
+    wait_scripts(limit, where);
+    while (model.new_q.size() != 0 && waited < limit) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    if (waited >= limit) fail($sformatf("%s: accepted descriptors not sent within %0d cycles", where, limit));
+  endtask
+
+  function automatic bit anything_sendable();
+    sn_t base;
+    sn_t last_sent;
+    int  sendable;
+    foreach (model.bearers[b]) if (model.window(b, base, last_sent, sendable)) return 1;
+    return 0;
+  endfunction
+
+  // Stop the stimulus and wait until every port has delivered what it owes
+  task automatic drain(input string where, input bit deliver_all, input int limit = 20000);
+    int  waited;
+    bit  done;
+    enq_mode = ENQ_OFF;
+    if (deliver_all) begin
+      rpt_mode = RPT_DELIVER;
+      rpt_pct = 100;
+      partial_pct = 0;
+      loss_pct = 0;
+      ignored_pct = 0;
+      dup_pct = 0;
+      rpt_round_robin = 1;
+    end else begin
+      rpt_mode = RPT_OFF;
+    end
+    credit_hold = 0;
+    free_pct = 100;
+    waited = 0;
+    done = 0;
+    while (!done && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+      done = !enq_offer && !rpt_offer && enq_script.size() == 0 && rpt_script.size() == 0 &&
+             model.quiet() && credit_due.size() == 0;
+      if (done && model.free_en() && !model.frees_forbidden) done = model.delivered_retained() == 0;
+      if (done && deliver_all) done = !anything_sendable();
+    end
+    rpt_mode = RPT_OFF;
+    rpt_round_robin = 0;
+    wait_cycles(64);
+    model.report_missing(where);
+  endtask
+
+  task automatic check_registers(input string where, output bit [31:0] walk[16]);
+    bit [31:0] sum;
+    foreach (walk[n]) walk[n] = 0;
+    reg_check(REG_ID, where);
+    reg_check(REG_CTRL, where);
+    reg_check(REG_SCRATCH, where);
+    for (int addr = REG_ENQ_COUNT; addr <= REG_FREE_COUNT; addr++) reg_check(6'(addr), where);
+    sum = 0;
+    for (int n = 0; n < 16; n++) begin
+      reg_read(6'(REG_WALK_CHECKS + n), walk[n]);
+      sum += walk[n];
+    end
+    if (sum != model.count[C_HITS] + model.count[C_MISSES])
+      fail($sformatf("%s: WALK_CHECKS_n add up to %0d, expected %0d hits and misses",
+                     where, sum, model.count[C_HITS] + model.count[C_MISSES]));
+  endtask
+
+  task automatic check_counters(input string where);
+    bit [31:0] walk[16];
+    check_registers(where, walk);
+  endtask
+
+  task automatic clear_counters();
+    for (int addr = REG_ENQ_COUNT; addr <= REG_FREE_COUNT; addr++) reg_write(6'(addr), rnd());
+    for (int n = 0; n < 16; n++) reg_write(6'(REG_WALK_CHECKS + n), rnd());
+    model.count[C_HITS] = 0;
+    model.count[C_MISSES] = 0;
+  endtask
+
+  // CTRL changes only while no beat is in flight, so beats are held back until the
+  // last one has committed
+  task automatic set_ctrl(input bit [31:0] value);
+    int saved_mode;
+    saved_mode = rpt_mode;
+    rpt_mode = RPT_OFF;
+    while (rpt_offer) wait_cycles(1);
+    wait_cycles(COMMIT_CYCLES + 4);
+    if (value[1]) model.frees_forbidden = 0;
+    reg_write(REG_CTRL, value);
+    if (!value[1]) model.frees_forbidden = 1;
+    rpt_mode = saved_mode;
+  endtask
+
+  // Queue n consecutive descriptors of one bearer, starting at sn
+  task automatic fill_bearer(input int b, input int count, input sn_t sn, input int no_rtx_every = 0);
+    next_sn[b] = sn;
+    for (int i = 0; i < count; i++)
+      enq_script.push_back(make_enq(b, no_rtx_every != 0 && (i % no_rtx_every) == no_rtx_every - 1));
+  endtask
+
+  task automatic core_pulse(input real width_ns);
+    rst_n = 0;
+    #(width_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic ring_pulse(input real width_ns);
+    ring_rst_n = 0;
+    #(width_ns);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic wait_core_up();
+    while (!rst_n || core_high_edges < 8) @(negedge clk);
+  endtask
+
+  task automatic wait_ring_up();
+    while (!ring_rst_n || ring_high_edges < 4) @(negedge ring_clk);
+  endtask
+
+  task automatic random_traffic_knobs();
+    enq_mode = ENQ_RANDOM;
+    enq_pct = rnd_range(40, 100);
+    enq_mask = chance(20) ? (64'h1 << (rnd() % 64)) | (64'h1 << (rnd() % 64)) | (64'h1 << (rnd() % 64)) : '1;
+    no_rtx_pct = chance(50) ? rnd_range(0, 25) : 0;
+    restart_pct = rnd_range(0, 30);
+    wrap_pct = rnd_range(0, 10);
+    rpt_mode = RPT_DELIVER;
+    rpt_pct = rnd_range(20, 100);
+    rpt_round_robin = 0;
+    partial_pct = rnd_range(0, 70);
+    loss_pct = rnd_range(0, 60);
+    ignored_pct = rnd_range(0, 8);
+    dup_pct = rnd_range(0, 10);
+    credit_min = rnd_range(1, 6);
+    credit_max = credit_min + (chance(30) ? rnd_range(0, 60) : rnd_range(0, 6));
+    free_pct = chance(30) ? rnd_range(20, 90) : 100;
+  endtask
+
+  task automatic start_block();
+    rst_n = 0;
+    ring_rst_n = 0;
+    #(40.0 + (rnd() % 5000) / 1000.0);
+    if (chance(50)) begin
+      ring_rst_n = 1;
+      #((rnd() % 7000) / 1000.0);
+      rst_n = 1;
+    end else begin
+      rst_n = 1;
+      #((rnd() % 7000) / 1000.0);
+      ring_rst_n = 1;
+    end
+    wait_core_up();
+    wait_ring_up();
+  endtask
+
+  // Tests
+
+  // Sustained rates, then a loss phase at full retransmit load
+  task automatic test_workload();
+    longint    t0;
+    longint    enq0;
+    longint    egr0;
+    longint    free0;
+    longint    span;
+    real       enq_rate;
+    real       egr_rate;
+    real       free_rate;
+    real       rtx_rate;
+    int        waited;
+    int        full;
+    int        order[$];
+    bit [31:0] walk[16];
+    sn_t       base;
+    sn_t       last_sent;
+    int        sendable;
+
+    randomize_phases();
+    credit_min = 4;
+    credit_max = 4;
+    free_pct = 100;
+    enq_mode = ENQ_RANDOM;
+    enq_pct = 100;
+    enq_mask = '1;
+    rpt_mode = RPT_DELIVER;
+    rpt_pct = 100;
+    partial_pct = 30;
+    wait_cycles(1000);
+
+    t0 = cycle;
+    enq0 = n_enq;
+    egr0 = n_egr;
+    free0 = n_free;
+    wait_cycles(WORKLOAD_WINDOW);
+    span = cycle - t0;
+    enq_rate = real'(n_enq - enq0) / real'(span);
+    egr_rate = real'(n_egr - egr0) / real'(span);
+    free_rate = real'(n_free - free0) / real'(span);
+    $display("FIGURE enqueue_rate %0.4f", enq_rate);
+    $display("FIGURE egress_rate %0.4f", egr_rate);
+    $display("FIGURE free_rate %0.4f", free_rate);
+    $display("INFO workload window %0d cycles, %0d enqueues, %0d egress beats, %0d frees",
+             span, n_enq - enq0, n_egr - egr0, n_free - free0);
+
+    // Fill every ring with 32 sent SNs
+    rpt_mode = RPT_OFF;
+    enq_mode = ENQ_FILL;
+    fill_level = RING_DEPTH;
+    waited = 0;
+    full = 0;
+    while (full < BEARERS && waited < 12000) begin
+      wait_cycles(32);
+      waited += 32;
+      full = 0;
+      foreach (model.bearers[b])
+        if (model.window(b, base, last_sent, sendable) && sendable == RING_DEPTH) full++;
+    end
+    if (full < BEARERS) fail($sformatf("workload: only %0d rings filled before the loss phase", full));
+
+    // Every bearer loses its whole window
+    enq_mode = ENQ_RANDOM;
+    for (int b = 0; b < BEARERS; b++) order.push_back(b);
+    order.shuffle();
+    foreach (order[i]) begin
+      if (!model.window(order[i], base, last_sent, sendable)) continue;
+      rpt_script.push_back(make_beat(order[i], last_sent, 1, sn_t'(base + 1), last_sent));
+    end
+    rtx_first = -1;
+    rtx_last = -1;
+    rtx_tracked = 0;
+    rtx_track = 1;
+    rpt_mode = RPT_SCRIPT;
+    wait_scripts(20000, "workload loss phase");
+    waited = 0;
+    while (model.pending_rtx() != 0 && waited < 20000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    rtx_track = 0;
+    span = rtx_last - rtx_first + 1;
+    rtx_rate = (rtx_first < 0) ? 0.0 : real'(rtx_tracked) / real'(span);
+    $display("FIGURE retransmit_rate %0.4f", rtx_rate);
+    $display("INFO loss phase %0d retransmissions from cycle %0d to %0d", rtx_tracked, rtx_first, rtx_last);
+
+    drain("workload", 1);
+    check_registers("workload", walk);
+    for (int n = 0; n < 16; n++)
+      if (walk[n] != 0) $display("FIGURE walk%0d_check_rate %0.4f", n, real'(walk[n]) / real'(span));
+
+    if (enq_rate < 0.99) fail($sformatf("enqueue rate %0.4f is below the specified 0.99", enq_rate));
+    if (egr_rate < 0.99) fail($sformatf("egress rate %0.4f is below the specified 0.99", egr_rate));
+    if (rtx_rate < 0.95) fail($sformatf("retransmit rate %0.4f is below the specified 0.95", rtx_rate));
+  endtask
+
+  // Every bearer at the same SN, so consecutive enqueues share one bank
+  task automatic test_lockstep();
+    longint t0;
+    longint enq0;
+    longint egr0;
+    longint free0;
+    longint span;
+    real    enq_rate;
+    real    egr_rate;
+    real    free_rate;
+
+    lock_sn = sn_t'(rnd());
+    lock_bearer = 0;
+    credit_min = 4;
+    credit_max = 4;
+    free_pct = 100;
+    enq_mode = ENQ_LOCKSTEP;
+    rpt_mode = RPT_DELIVER;
+    rpt_pct = 100;
+    partial_pct = 0;
+    rpt_round_robin = 1;
+    wait_cycles(1000);
+
+    t0 = cycle;
+    enq0 = n_enq;
+    egr0 = n_egr;
+    free0 = n_free;
+    wait_cycles(LOCKSTEP_WINDOW);
+    span = cycle - t0;
+    enq_rate = real'(n_enq - enq0) / real'(span);
+    egr_rate = real'(n_egr - egr0) / real'(span);
+    free_rate = real'(n_free - free0) / real'(span);
+    $display("FIGURE lockstep_enqueue_rate %0.4f", enq_rate);
+    $display("FIGURE lockstep_egress_rate %0.4f", egr_rate);
+    $display("FIGURE lockstep_free_rate %0.4f", free_rate);
+
+    // A window of losses in lockstep as well
+    loss_pct = 30;
+    partial_pct = 50;
+    wait_cycles(2000);
+    drain("lockstep", 1);
+    check_counters("lockstep");
+    if (enq_rate < 0.99) fail($sformatf("lockstep enqueue rate %0.4f is below 0.99", enq_rate));
+    if (egr_rate < 0.99) fail($sformatf("lockstep egress rate %0.4f is below 0.99", egr_rate));
+  endtask
+
+  // Beat to first retransmission on an idle block
+  task automatic test_latency();
+    int  worst;
+    int  b;
+    sn_t first;
+    sn_t lost;
+    int  length;
+    worst = 0;
+    credit_min = 4;
+    credit_max = 4;
+    free_pct = 100;
+    for (int trial = 0; trial < 24; trial++) begin
+      enq_mode = ENQ_SCRIPT;
+      rpt_mode = RPT_SCRIPT;
+      b = (trial * 7 + 1) % BEARERS;
+      first = sn_t'(rnd());
+      if (model.retained(b) != 0) begin
+        fail("latency: bearer not empty");
+        continue;
+      end
+      fill_bearer(b, 16, first, trial >= 16 ? 3 : 0);
+      wait_sent(2000, "latency fill");
+      while (!model.quiet() || credit_due.size() != 0) wait_cycles(1);
+      wait_cycles(30);
+
+      // The first SN of the range is a hit in bank trial % 8
+      lost = first;
+      while (lost[2:0] != 3'(trial % 8) || model.bearers[b].ret[model.bearers[b].find_sn(lost)].desc[62]) lost++;
+      length = (trial % 3 == 0) ? 1 : rnd_range(1, int'(sn_t'(first + 15 - lost)) + 1);
+      lat_result = -1;
+      lat_armed = 1;
+      rpt_script.push_back(make_beat(b, sn_t'(first + 15), 1, lost, sn_t'(lost + length - 1)));
+      wait_cycles(60);
+      if (lat_result < 0) begin
+        fail($sformatf("latency: no retransmission within 60 cycles of the beat (bearer %0d SN %06h)", b, lost));
+      end else begin
+        if (lat_result > worst) worst = int'(lat_result);
+        if (lat_result > 11)
+          fail($sformatf("latency: first retransmission %0d cycles after the beat, limit 11", lat_result));
+      end
+      lat_armed = 0;
+      drain("latency", 0);
+    end
+    $display("FIGURE rtx_latency_cycles %0d", worst);
+    enq_mode = ENQ_OFF;
+    drain("latency end", 1);
+    check_counters("latency");
+  endtask
+
+  // Settlement fence against frees
+  task automatic test_fence();
+    sn_t base;
+    sn_t last_sent;
+    int  sendable;
+    int  b;
+
+    credit_min = 4;
+    credit_max = 4;
+    free_pct = 100;
+    enq_mode = ENQ_SCRIPT;
+    rpt_mode = RPT_SCRIPT;
+
+    // Range queued behind busy walks, with a later delivery passing it
+    for (int x = 20; x < 28; x++) fill_bearer(x, 32, sn_t'(rnd()));
+    fill_bearer(9, 32, sn_t'(100));
+    wait_sent(4000, "fence fill");
+    while (!model.quiet() || credit_due.size() != 0) wait_cycles(1);
+    clear_bearer_stats();
+    credit_hold = 1;
+    for (int x = 20; x < 28; x++) begin
+      void'(model.window(x, base, last_sent, sendable));
+      rpt_script.push_back(make_beat(x, last_sent, 1, sn_t'(base + 1), last_sent));
+    end
+    rpt_script.push_back(make_beat(9, sn_t'(120), 1, sn_t'(101), sn_t'(103)));
+    rpt_script.push_back(make_beat(9, sn_t'(131), 0, sn_t'(0), sn_t'(0)));
+    wait_scripts(2000, "fence beats");
+    wait_cycles(600);
+    if (bearer_frees[9] != 0) fail($sformatf("fence: %0d pointers of bearer 9 returned while its range waits", bearer_frees[9]));
+    if (model.bearers[9].fence != 3) fail("fence: bearer 9 range was not accepted with 3 hits");
+    credit_hold = 0;
+    drain("fence queued range", 0);
+    if (bearer_first_free[9] < 0) fail("fence: bearer 9 pointers never returned");
+    else if (bearer_first_free[9] <= bearer_last_rtx_credit[9])
+      fail($sformatf("fence: bearer 9 pointer returned in cycle %0d, its last retransmission credit came in cycle %0d",
+                     bearer_first_free[9], bearer_last_rtx_credit[9]));
+    if (model.retained(9) != 0) fail($sformatf("fence: bearer 9 still retains %0d descriptors", model.retained(9)));
+
+    // Idle walks: the first delivered SN is also lost, so its free races the FIFO write
+    for (int trial = 0; trial < 24; trial++) begin
+      b = 30 + trial % 16;
+      credit_min = rnd_range(1, 10);
+      credit_max = credit_min + rnd_range(0, 20);
+      fill_bearer(b, 32, sn_t'(rnd()), trial % 4 == 3 ? 5 : 0);
+      enq_mode = ENQ_SCRIPT;
+      rpt_mode = RPT_SCRIPT;
+      wait_sent(2000, "fence race fill");
+      while (!model.quiet() || credit_due.size() != 0) wait_cycles(1);
+      clear_bearer_stats();
+      void'(model.window(b, base, last_sent, sendable));
+      case (trial % 3)
+        0: rpt_script.push_back(make_beat(b, sn_t'(base + rnd_range(1, 32)), 1, sn_t'(base + 1), sn_t'(base + rnd_range(1, 3))));
+        // Two ranges of one bearer in flight
+        1: begin
+          rpt_script.push_back(make_beat(b, sn_t'(base + 10), 1, sn_t'(base + 2), sn_t'(base + 5)));
+          rpt_script.push_back(make_beat(b, sn_t'(base + 20), 1, sn_t'(base + 12), sn_t'(base + 18)));
+        end
+        // Delivery without loss, then a range right behind it
+        default: begin
+          rpt_script.push_back(make_beat(b, sn_t'(base + 10), 0, sn_t'(0), sn_t'(0)));
+          rpt_script.push_back(make_beat(b, sn_t'(base + 20), 1, sn_t'(base + 11), sn_t'(base + 13)));
+        end
+      endcase
+      wait_scripts(1000, "fence race beats");
+      drain("fence race", 1);
+      if (bearer_last_rtx_credit[b] >= 0 && trial % 3 != 2 && bearer_first_free[b] <= bearer_last_rtx_credit[b])
+        fail($sformatf("fence: bearer %0d pointer returned in cycle %0d before its last retransmission credit in cycle %0d",
+                       b, bearer_first_free[b], bearer_last_rtx_credit[b]));
+    end
+    check_counters("fence");
+  endtask
+
+  // First transfers after a core reset: enqueue and report of one bearer, spurious credits, held credits
+  task automatic core_reset_first_cycle(input real width_ns, input bit frame_inside);
+    int        b;
+    sn_t       sn;
+    longint    egr0;
+    bit        returned;
+    frame_t    frame;
+    bit [31:0] dummy;
+
+    #((rnd() % 1250) / 1000.0);
+    rst_n = 0;
+    while (core_low_edges < 6) @(negedge clk);
+    spurious_credits = 4;
+
+    // Offers replaced while the block is in reset
+    enq_mode = ENQ_SCRIPT;
+    rpt_mode = RPT_SCRIPT;
+    enq_script.delete();
+    rpt_script.delete();
+    b = int'(rnd() % BEARERS);
+    sn = sn_t'(rnd());
+    next_sn[b] = sn;
+    enq_offer_data = make_enq(b, 0);
+    enq_offer = 1;
+    enq_valid = 1;
+    enq_data = enq_offer_data;
+    // The beat may not deliver SN sn, which has not left yet. Seeing it as the tail gives
+    // dn = 0; a beat taken before the enqueue finds a ring with no tail and is ignored.
+    rpt_offer_data = make_beat(b, sn_t'(sn - 1), 1, sn_t'(sn - 1), sn);
+    rpt_offer = 1;
+    rpt_valid = 1;
+    rpt_data = rpt_offer_data;
+    for (int i = 0; i < 11; i++) begin
+      int other;
+      other = (b + 1 + i) % BEARERS;
+      next_sn[other] = sn_t'(rnd());
+      enq_script.push_back(make_enq(other, 0));
+    end
+    credit_hold = 1;
+
+    if (frame_inside) begin
+      // Frames during the core reset pass with done 0 and their data
+      dummy = rnd();
+      ring_access(0, REG_SCRATCH, dummy, 8'd0, 6, returned, frame);
+      if (!returned) fail("frame sent during the core reset did not come back");
+      else if (frame.bytes[1] != {2'b00, REG_SCRATCH} || frame_data(frame) != dummy || frame.bytes[0] != 8'hFF)
+        fail($sformatf("read during the core reset came back as %012h, expected done 0 and data %08h", frame.bytes, dummy));
+      dummy = rnd();
+      ring_access(1, REG_SCRATCH, dummy, 8'd0, 6, returned, frame);
+      if (!returned) fail("write sent during the core reset did not come back");
+      else if (frame.bytes[1] != {2'b10, REG_SCRATCH} || frame_data(frame) != dummy)
+        fail($sformatf("write during the core reset came back as %012h, expected done 0", frame.bytes));
+      rst_n = 1;
+    end else begin
+      #(width_ns - (core_low_edges * clk_period));
+      rst_n = 1;
+    end
+    spurious_credits = 3;
+    egr0 = n_egr;
+    wait_cycles(300);
+    if (n_egr - egr0 != CREDITS)
+      fail($sformatf("after a core reset with credits held, %0d beats were sent, expected exactly %0d", n_egr - egr0, CREDITS));
+    credit_hold = 0;
+    wait_scripts(2000, "first cycle after core reset");
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+    int        waited;
+    int        stale[$];
+    sn_t       stale_tail[$];
+    credit_min = 2;
+    credit_max = 10;
+    random_traffic_knobs();
+    enq_mask = '1;
+    free_pct = 80;
+    wait_cycles(1500);
+
+    // Exactly the minimum length, in mid-traffic, with the first-cycle accesses
+    core_reset_first_cycle(RESET_MIN_NS, 0);
+    reg_check(REG_CTRL, "after core reset");
+    reg_check(REG_SCRATCH, "after core reset");
+    random_traffic_knobs();
+    wait_cycles(800);
+
+    // A long core reset with frames inside it
+    core_reset_first_cycle(300.0, 1);
+    reg_read(REG_SCRATCH, value);
+    if (value != 0) fail($sformatf("SCRATCH reads %08h after a write during the core reset", value));
+    random_traffic_knobs();
+    wait_cycles(800);
+
+    // Minimum-length pulses at random points of random traffic
+    for (int i = 0; i < 6; i++) begin
+      random_traffic_knobs();
+      wait_cycles(rnd_range(100, 600));
+      #((rnd() % 1250) / 1000.0);
+      core_pulse(RESET_MIN_NS);
+      randomize_phases();
+      wait_cycles(rnd_range(20, 400));
+      if (i % 2 == 1) begin
+        drain("core reset pulse", 1);
+        check_counters("after core reset pulse");
+      end
+    end
+
+    // Beats that match the tails left in the context memory before a core reset find
+    // rings with no tail, so they are ignored
+    random_traffic_knobs();
+    enq_mask = '1;
+    free_pct = 100;
+    wait_cycles(600);
+    stop_stimulus();
+    waited = 0;
+    while ((enq_offer || rpt_offer) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(30);
+    foreach (model.bearers[b])
+      if (model.bearers[b].tail_known && stale.size() < 24) begin
+        stale.push_back(b);
+        stale_tail.push_back(model.bearers[b].tail);
+      end
+    #((rnd() % 1250) / 1000.0);
+    core_pulse(RESET_MIN_NS);
+    wait_core_up();
+    scripted();
+    foreach (stale[i])
+      rpt_script.push_back(make_beat(stale[i], stale_tail[i], i % 2, sn_t'(stale_tail[i] - 1), stale_tail[i]));
+    wait_scripts(1000, "beats on stale tails");
+    wait_cycles(30);
+    stop_stimulus();
+    reg_check(REG_RPT_COUNT, "beats on stale tails");
+    reg_check(REG_RPT_IGNORED, "beats on stale tails");
+    reg_check(REG_RANGE_COUNT, "beats on stale tails");
+
+    drain("reset_core", 1);
+    check_counters("reset_core");
+  endtask
+
+  task automatic test_reset_ring();
+    bit [31:0] scratch_old;
+    bit [31:0] scratch_new;
+    bit [31:0] value;
+    bit        returned;
+    frame_t    frame;
+    bit        done;
+    real       offset;
+
+    // CTRL away from its reset value, to show that the ring reset keeps it
+    set_ctrl(32'h2);
+    scratch_old = rnd();
+    reg_write(REG_SCRATCH, scratch_old);
+    random_traffic_knobs();
+    enq_mask = '1;
+
+    for (int i = 0; i < 12; i++) begin
+      wait_cycles(rnd_range(50, 300));
+      scratch_new = rnd();
+      case (i % 6)
+        0: offset = 2.5 * RING_PERIOD_NS;
+        1: offset = 7.0 * RING_PERIOD_NS;
+        2: offset = (8.0 + ring_latency_max / 2) * RING_PERIOD_NS;
+        3: offset = (9.0 + ring_latency_max) * RING_PERIOD_NS;
+        4: offset = (rnd() % 40000) / 1000.0;
+        default: offset = 0.0;
+      endcase
+      offset += (rnd() % 5000) / 1000.0;
+      ring_drop_ok = 1;
+      ring_lat_exempt = 1;
+      @(negedge ring_clk);
+      fork
+        ring_access(1, REG_SCRATCH, scratch_new, 8'd0, 6, returned, frame);
+        begin
+          #(offset);
+          ring_pulse(RESET_MIN_NS);
+        end
+      join
+      wait_ring_up();
+      ring_drop_ok = 0;
+      ring_lat_exempt = 0;
+      reg_read(REG_SCRATCH, value);
+      done = returned && frame.bytes[1][6];
+      if (returned && done && value != scratch_new)
+        fail($sformatf("ring reset: write came back done but SCRATCH reads %08h, wrote %08h", value, scratch_new));
+      else if (returned && !done && value != scratch_old)
+        fail($sformatf("ring reset: write came back not done but SCRATCH changed to %08h", value));
+      else if (value != scratch_old && value != scratch_new)
+        fail($sformatf("ring reset: SCRATCH reads %08h, neither %08h nor %08h", value, scratch_old, scratch_new));
+      scratch_old = value;
+      model.scratch = value;
+
+      // Reset of an idle ring, then a frame whose byte 0 meets the fourth edge after the pin rises
+      wait_cycles(rnd_range(10, 100));
+      #((rnd() % 5000) / 1000.0);
+      ring_pulse(RESET_MIN_NS + (i % 3) * (rnd() % 20000) / 1000.0);
+      while (!(ring_rst_n && ring_high_edges == 2)) @(negedge ring_clk);
+      if (i % 2 == 0) begin
+        scratch_new = rnd();
+        reg_write(REG_SCRATCH, scratch_new);
+        scratch_old = scratch_new;
+        reg_check(REG_SCRATCH, "first frame after a ring reset");
+      end else begin
+        reg_check(REG_SCRATCH, "first frame after a ring reset");
+      end
+    end
+
+    // A counter clear as the last frame before a ring reset takes effect once. Two
+    // rounds, one with an extra read, so that the clear is an odd and an even access.
+    for (int round = 0; round < 2; round++) begin
+      drain("ring reset after a clear", 1);
+      ring_pulse(RESET_MIN_NS);
+      wait_ring_up();
+      check_counters("before a clear and a ring reset");
+      if (round == 1) reg_check(REG_ID, "before a clear and a ring reset");
+      reg_write(REG_ENQ_COUNT, rnd());
+      random_traffic_knobs();
+      enq_mask = '1;
+      wait_cycles(400);
+      drain("ring reset after a clear", 1);
+      #((rnd() % 5000) / 1000.0);
+      ring_pulse(RESET_MIN_NS);
+      wait_ring_up();
+      wait_cycles(40);
+      check_counters("ring reset after a counter clear");
+    end
+
+    drain("reset_ring", 1);
+    check_counters("reset_ring");
+    set_ctrl(32'h3);
+  endtask
+
+  // Minimum-length resets swept across one register transfer, core, ring and both
+  task automatic test_reset_sweep();
+    bit [31:0] scratch_old;
+    bit [31:0] scratch_new;
+    bit [31:0] value;
+    bit        returned;
+    frame_t    frame;
+    bit        write;
+    bit        done;
+    int        steps;
+    int        iteration;
+    real       offset;
+    real       skew;
+    bit [31:0] sent;
+
+    for (int i = 0; i < 4; i++) reg_read(REG_SCRATCH, value);
+    steps = int'((12 + ring_latency_max + 4) * RING_PERIOD_NS / clk_period);
+    $display("INFO reset sweep: frame latency %0d ring cycles, %0d offsets of one core cycle", ring_latency_max, steps + 8);
+    scratch_old = 0;
+    reg_write(REG_SCRATCH, scratch_old);
+    iteration = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = -8; step < steps; step++) begin
+        // Random start state
+        random_traffic_knobs();
+        credit_max = credit_min + rnd_range(0, 8);
+        wait_cycles(rnd_range(8, 60));
+
+        write = rnd() & 1;
+        scratch_new = rnd();
+        sent = write ? scratch_new : rnd();
+        offset = RING_PERIOD_NS + step * clk_period + (seed % 1000) / 1000.0 * clk_period;
+        if (offset < 0.0) offset = 0.0;
+        skew = chance(50) ? 0.0 : (rnd() % 20000) / 1000.0 - 10.0;
+        ring_drop_ok = (kind != 0);
+        ring_lat_exempt = (kind != 0);
+        @(negedge ring_clk);
+        fork
+          ring_access(write, REG_SCRATCH, sent, 8'd0, 6, returned, frame);
+          begin
+            #(offset);
+            case (kind)
+              0: core_pulse(RESET_MIN_NS);
+              1: ring_pulse(RESET_MIN_NS);
+              default: begin
+                if (skew == 0.0) begin
+                  rst_n = 0;
+                  ring_rst_n = 0;
+                  #(RESET_MIN_NS);
+                  rst_n = 1;
+                  ring_rst_n = 1;
+                end else if (skew > 0.0) begin
+                  fork
+                    core_pulse(RESET_MIN_NS);
+                    begin #(skew); ring_pulse(RESET_MIN_NS); end
+                  join
+                end else begin
+                  fork
+                    ring_pulse(RESET_MIN_NS);
+                    begin #(-skew); core_pulse(RESET_MIN_NS); end
+                  join
+                end
+              end
+            endcase
+          end
+        join
+        wait_ring_up();
+        wait_core_up();
+        if (kind == 0 && !returned) fail($sformatf("sweep step %0d: frame lost in a core reset", step));
+        ring_drop_ok = 0;
+        ring_lat_exempt = 0;
+        done = returned && frame.bytes[1][6];
+        if (returned && !done && frame_data(frame) != sent)
+          fail($sformatf("sweep kind %0d step %0d: frame not done but its data changed to %08h", kind, step, frame_data(frame)));
+        if (returned && frame.bytes[0] != 8'hFF) fail($sformatf("sweep kind %0d step %0d: hop count %0d", kind, step, frame.bytes[0]));
+        if (returned && !write && done) begin
+          value = frame_data(frame);
+          if (value != scratch_old && !(kind != 1 && value == 0))
+            fail($sformatf("sweep kind %0d step %0d: read came back done with %08h, SCRATCH was %08h", kind, step, value, scratch_old));
+        end
+        reg_read(REG_SCRATCH, value);
+        case (kind)
+          0, 2: begin
+            if (returned && !done && value != 0)
+              fail($sformatf("sweep kind %0d step %0d: SCRATCH %08h after a core reset and an access not done", kind, step, value));
+            if (value != 0 && !(write && value == scratch_new))
+              fail($sformatf("sweep kind %0d step %0d: SCRATCH %08h after a core reset", kind, step, value));
+            if (write && value == scratch_new && returned && !done)
+              fail($sformatf("sweep kind %0d step %0d: write performed but came back not done", kind, step));
+          end
+          default: begin
+            if (returned && done && write && value != scratch_new)
+              fail($sformatf("sweep step %0d: write came back done, SCRATCH %08h", step, value));
+            if (returned && !done && value != scratch_old)
+              fail($sformatf("sweep step %0d: write came back not done, SCRATCH %08h", step, value));
+            if (value != scratch_old && !(write && value == scratch_new))
+              fail($sformatf("sweep step %0d: SCRATCH %08h, was %08h", step, value, scratch_old));
+          end
+        endcase
+        scratch_old = value;
+        model.scratch = value;
+        if (kind != 1) reg_check(REG_CTRL, "after sweep reset");
+        iteration++;
+        if (iteration % 24 == 0) begin
+          drain("sweep", 1);
+          check_counters("sweep");
+        end
+      end
+    end
+    drain("reset_sweep", 1);
+    check_counters("reset_sweep");
+  endtask
+
+  task automatic test_registers();
+    sn_t       base;
+    sn_t       last_sent;
+    int        sendable;
+    bit [31:0] value;
+    bit [31:0] walk[16];
+    bit        returned;
+    frame_t    frame;
+    bit [31:0] data;
+
+    // Reset values
+    check_registers("registers after reset", walk);
+    foreach (walk[n]) if (walk[n] != 0) fail($sformatf("WALK_CHECKS_%0d reads %0d after reset", n, walk[n]));
+    for (int addr = 6'h20; addr < 6'h40; addr += 3) reg_check(6'(addr), "unused address");
+    reg_check(6'h03, "unused address");
+    reg_check(6'h0E, "unused address");
+    reg_check(6'h0F, "unused address");
+
+    // Read-only and unused addresses ignore writes
+    reg_write(REG_ID, rnd());
+    reg_check(REG_ID, "ID after write");
+    reg_write(6'h03, rnd());
+    reg_check(6'h03, "unused after write");
+    reg_write(6'h3F, rnd());
+    reg_check(6'h3F, "unused after write");
+
+    // CTRL and SCRATCH
+    set_ctrl(32'hFFFF_FFFF);
+    reg_check(REG_CTRL, "CTRL all ones");
+    set_ctrl(32'hFFFF_FFFC);
+    reg_check(REG_CTRL, "CTRL upper bits");
+    set_ctrl(32'h1);
+    reg_check(REG_CTRL, "CTRL 1");
+    set_ctrl(32'h2);
+    reg_check(REG_CTRL, "CTRL 2");
+    set_ctrl(32'h3);
+    for (int i = 0; i < 6; i++) begin
+      reg_write(REG_SCRATCH, rnd());
+      reg_check(REG_SCRATCH, "SCRATCH");
+    end
+    reg_write(REG_SCRATCH, 32'hFFFF_FFFF);
+    reg_check(REG_SCRATCH, "SCRATCH ones");
+
+    // Frames for another slice pass unchanged apart from the hop count
+    for (int i = 0; i < 4; i++) begin
+      bit [7:0] hop;
+      hop = (i == 0) ? 8'd1 : (i == 1) ? 8'd255 : 8'(rnd_range(2, 254));
+      data = rnd();
+      ring_access(1, REG_SCRATCH, data, hop, 6, returned, frame);
+      if (!returned) fail($sformatf("frame with hop count %0d not forwarded", hop));
+      else if (frame.bytes[0] != hop - 1 || frame.bytes[1] != {2'b10, REG_SCRATCH} || frame_data(frame) != data)
+        fail($sformatf("frame with hop count %0d forwarded as %012h", hop, frame.bytes));
+      ring_access(0, REG_ID, data, hop, 6, returned, frame);
+      if (!returned) fail($sformatf("read frame with hop count %0d not forwarded", hop));
+      else if (frame.bytes[0] != hop - 1 || frame.bytes[1] != {2'b00, REG_ID} || frame_data(frame) != data)
+        fail($sformatf("read frame with hop count %0d forwarded as %012h", hop, frame.bytes));
+    end
+    reg_check(REG_SCRATCH, "SCRATCH after frames for other slices");
+
+    // Frames cut short are dropped
+    for (int count = 1; count < 6; count++) begin
+      ring_access(1, REG_SCRATCH, rnd(), 8'd0, count, returned, frame);
+      if (returned) fail($sformatf("frame of %0d bytes was forwarded", count));
+    end
+    reg_check(REG_SCRATCH, "SCRATCH after short frames");
+
+    // Beats for rings not written since reset are ignored and counted, whatever they hold
+    scripted();
+    for (int i = 0; i < 12; i++) begin
+      sn_t hds;
+      hds = (i == 0) ? sn_t'(0) : (i == 1) ? sn_t'(24'hFFFFFF) : sn_t'(rnd());
+      rpt_script.push_back(make_beat(3 + 5 * i, hds, i % 3 != 2, hds, sn_t'(hds + ((i % 2) ? 40 : 2))));
+    end
+    wait_scripts(500, "beats for unused rings");
+    wait_cycles(30);
+    stop_stimulus();
+    reg_check(REG_RPT_COUNT, "beats for unused rings");
+    reg_check(REG_RPT_IGNORED, "beats for unused rings");
+    reg_check(REG_RANGE_COUNT, "beats for unused rings");
+
+    // Counters under traffic, then cleared one by one
+    random_traffic_knobs();
+    enq_mask = '1;
+    wait_cycles(3000);
+    drain("registers traffic", 1);
+    check_counters("registers traffic");
+    for (int addr = REG_ENQ_COUNT; addr <= REG_FREE_COUNT; addr++) begin
+      reg_write(6'(addr), rnd());
+      reg_check(6'(addr), "counter after clear");
+    end
+    for (int n = 0; n < 16; n++) begin
+      reg_write(6'(REG_WALK_CHECKS + n), rnd());
+      reg_read(6'(REG_WALK_CHECKS + n), value);
+      if (value != 0) fail($sformatf("WALK_CHECKS_%0d reads %0d after a clear", n, value));
+    end
+    model.count[C_HITS] = 0;
+    model.count[C_MISSES] = 0;
+    random_traffic_knobs();
+    enq_mask = '1;
+    loss_pct = 40;
+    wait_cycles(2000);
+    drain("registers after clear", 1);
+    check_counters("registers after clear");
+
+    // RTX_EN = 0: lost ranges are ignored, deliveries still free
+    set_ctrl(32'h2);
+    random_traffic_knobs();
+    enq_mask = '1;
+    loss_pct = 80;
+    wait_cycles(2000);
+    drain("RTX_EN 0", 1);
+    check_counters("RTX_EN 0");
+
+    // Long ranges while RTX_EN is 0 are not looked at and not counted
+    scripted();
+    fill_bearer(2, 12, sn_t'(rnd()));
+    wait_sent(2000, "RTX_EN 0 fill");
+    while (!model.quiet() || credit_due.size() != 0) wait_cycles(1);
+    void'(model.window(2, base, last_sent, sendable));
+    rpt_script.push_back(make_beat(2, sn_t'(base + 2), 1, sn_t'(base + 3), sn_t'(base + 2)));
+    rpt_script.push_back(make_beat(2, sn_t'(base + 4), 1, sn_t'(base + 3), sn_t'(base + 3 + 40)));
+    rpt_script.push_back(make_beat(2, sn_t'(base + 6), 1, sn_t'(base + 5), sn_t'(base + 6)));
+    rpt_script.push_back(make_beat(2, sn_t'(base + 6), 1, sn_t'(base + 7), sn_t'(base + 6)));
+    rpt_script.push_back(make_beat(2, sn_t'(base + 900), 1, sn_t'(base + 7), sn_t'(base + 6)));
+    wait_scripts(500, "RTX_EN 0 long ranges");
+    drain("RTX_EN 0 long ranges", 1);
+    check_counters("RTX_EN 0 long ranges");
+    set_ctrl(32'h3);
+
+    // FREE_EN = 0: nothing is returned until it is set again
+    set_ctrl(32'h1);
+    random_traffic_knobs();
+    enq_mask = '1;
+    free_pct = 100;
+    wait_cycles(2000);
+    stop_stimulus();
+    wait_cycles(400);
+    if (model.delivered_retained() == 0) fail("FREE_EN 0 test delivered nothing");
+    set_ctrl(32'h3);
+    drain("FREE_EN back to 1", 1);
+    check_counters("FREE_EN");
+  endtask
+
+  // ENQ_FULL_STALLS against the cycles in which some descriptor waited for a full ring
+  task automatic check_full_stalls(input string where, input longint full0, input int episodes,
+                                   output bit [31:0] stalls);
+    longint    full;
+    full = model.full_cycles - full0;
+    reg_read(REG_ENQ_FULL_STALLS, stalls);
+    $display("INFO %s: ENQ_FULL_STALLS %0d, %0d full cycles at the ports", where, stalls, full);
+    if (longint'(stalls) + episodes * FULL_EARLY_CYCLES < full || longint'(stalls) > full + episodes * FULL_LATE_CYCLES)
+      fail($sformatf("%s: ENQ_FULL_STALLS %0d, expected %0d to %0d", where, stalls,
+                     full - episodes * FULL_EARLY_CYCLES, full + episodes * FULL_LATE_CYCLES));
+  endtask
+
+  // Bearer b holds SN 0 to 31, all sent, and a beat delivers all of them. SN 32 is held
+  // for the full ring before the beat, or offered in the cycle after it so that it meets
+  // the free unit's first reads. The free unit may return the pointers in any order, but
+  // SN 32 needs the slot of SN 0.
+  task automatic full_ring_case(input int b, input bit hold_first);
+    bit [23:0] first_ptr;
+    bit [23:0] held_ptr;
+    longint    full0;
+    int        waited;
+    bit [31:0] stalls;
+    string     where;
+
+    where = $sformatf("full ring bearer %0d", b);
+    scripted();
+    reg_write(REG_ENQ_FULL_STALLS, 0);
+    first_ptr = next_ptr;
+    fill_bearer(b, 32, sn_t'(0));
+    wait_sent(3000, where);
+    while (!model.quiet() || credit_due.size() != 0) wait_cycles(1);
+    clear_bearer_stats();
+    full0 = model.full_cycles;
+    held_ptr = next_ptr;
+    free_watch_ptr = first_ptr;
+    free_watch_cycle = -1;
+    frees_before_watch = 0;
+    egr_watch_ptr = held_ptr;
+    egr_watch_cycle = -1;
+    watch_ptr = held_ptr;
+    watch_on = 1;
+    watch_cycle = -1;
+
+    if (hold_first) begin
+      enq_script.push_back(make_enq(b, 0));
+      wait_cycles(20);
+      if (watch_cycle < 0) fail($sformatf("%s: SN 32 was not accepted", where));
+      wait_cycles(100);
+      if (egr_watch_cycle >= 0) fail($sformatf("%s: SN 32 sent while its ring is full", where));
+      rpt_script.push_back(make_beat(b, sn_t'(31), 0, 0, 0));
+    end else begin
+      enq_after_beat_data = make_enq(b, 0);
+      enq_after_beat = 1;
+      rpt_script.push_back(make_beat(b, sn_t'(31), 0, 0, 0));
+    end
+    wait_scripts(200, where);
+    waited = 0;
+    while ((egr_watch_cycle < 0 || bearer_frees[b] < RING_DEPTH) && waited < 2000) begin
+      wait_cycles(4);
+      waited += 4;
+    end
+    watch_on = 0;
+    if (!hold_first && watch_cycle != last_rpt_cycle + 1)
+      fail($sformatf("%s: SN 32 accepted in cycle %0d, the beat in %0d", where, watch_cycle, last_rpt_cycle));
+    if (bearer_frees[b] != RING_DEPTH)
+      fail($sformatf("%s: %0d of the 32 delivered pointers returned", where, bearer_frees[b]));
+    if (free_watch_cycle < 0) fail($sformatf("%s: pointer of SN 0 never returned", where));
+    if (egr_watch_cycle < 0) fail($sformatf("%s: SN 32 never sent", where));
+    $display("INFO %s: SN 32 accepted in cycle %0d and sent in %0d, SN 0 returned in %0d after %0d others",
+             where, watch_cycle, egr_watch_cycle, free_watch_cycle, frees_before_watch);
+    check_full_stalls(where, full0, 1, stalls);
+
+    // SN 32 is returned only once a beat delivers it
+    rpt_script.push_back(make_beat(b, sn_t'(32), 0, 0, 0));
+    wait_scripts(200, where);
+    drain(where, 0);
+    if (bearer_frees[b] != RING_DEPTH + 1 || model.retained(b) != 0)
+      fail($sformatf("%s: %0d pointers returned, %0d still retained", where, bearer_frees[b], model.retained(b)));
+  endtask
+
+  task automatic test_limits();
+    sn_t       base;
+    sn_t       last_sent;
+    int        sendable;
+    longint    accept_cycle;
+    longint    full0;
+    longint    ready0;
+    longint    enq0;
+    longint    egr0;
+    bit [31:0] stalls;
+    int        b;
+
+    credit_min = 4;
+    credit_max = 4;
+    free_pct = 100;
+    scripted();
+
+    // Full ring: the 33rd descriptor of bearer 5 waits, and so does everything behind it
+    reg_write(REG_ENQ_FULL_STALLS, 0);
+    fill_bearer(5, 32, sn_t'(rnd()));
+    wait_sent(3000, "limits fill");
+    while (!model.quiet() || credit_due.size() != 0) wait_cycles(1);
+    full0 = model.full_cycles;
+    watch_ptr = next_ptr;
+    watch_on = 1;
+    watch_cycle = -1;
+    enq_script.push_back(make_enq(5, 0));
+    for (int i = 0; i < 10; i++) begin
+      b = 40 + i;
+      enq_script.push_back(make_enq(b, 0));
+    end
+    wait_cycles(20);
+    accept_cycle = watch_cycle;
+    enq0 = n_enq;
+    ready0 = n_enq_ready;
+    wait_cycles(300);
+    if (accept_cycle < 0) fail("limits: descriptor for the full ring was not accepted");
+
+    // enq_ready comes from a register, so one more descriptor can be taken behind the held one
+    if (enq0 - watch_enq > 1)
+      fail($sformatf("limits: %0d descriptors accepted behind the one held for a full ring", enq0 - watch_enq));
+    if (n_enq - enq0 != 0 || n_enq_ready - ready0 != 0)
+      fail($sformatf("limits: %0d accepts and %0d ready cycles while a descriptor waits for a full ring",
+                     n_enq - enq0, n_enq_ready - ready0));
+    clear_bearer_stats();
+    void'(model.window(5, base, last_sent, sendable));
+    rpt_script.push_back(make_beat(5, sn_t'(base + 1), 0, 0, 0));
+    wait_scripts(200, "limits full ring beat");
+    wait_cycles(200);
+    watch_on = 0;
+    if (bearer_first_free[5] < 0) fail("limits: full ring never freed");
+    drain("full ring", 1);
+    check_full_stalls("full ring", full0, 1, stalls);
+    $display("FIGURE full_ring_stall_cycles %0d", stalls);
+    check_counters("full ring");
+
+    // Full ring with pointers returned out of order, SN 32 held before the beat and
+    // offered right after it
+    full_ring_case(0, 1);
+    full_ring_case(1, 0);
+
+    // Beats outside the window, stale and duplicate ones
+    scripted();
+    fill_bearer(7, 10, sn_t'(rnd()));
+    wait_sent(2000, "limits window fill");
+    void'(model.window(7, base, last_sent, sendable));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 11), 0, 0, 0));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 500), 1, sn_t'(base + 1), sn_t'(base + 3)));
+    rpt_script.push_back(make_beat(7, sn_t'(base - 5), 0, 0, 0));
+    rpt_script.push_back(make_beat(7, base, 0, 0, 0));
+    rpt_script.push_back(make_beat(7, base, 1, sn_t'(base + 1), sn_t'(base + 2)));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 4), 0, 0, 0));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 2), 0, 0, 0));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 4), 1, sn_t'(base + 3), sn_t'(base + 4)));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 6), 1, sn_t'(base + 5), sn_t'(base + 5 + 32)));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 900), 1, sn_t'(base + 7), sn_t'(base + 7 + 40)));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 8), 1, sn_t'(base + 8), sn_t'(base + 7)));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 8), 1, sn_t'(base + 9), sn_t'(base + 8)));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 700), 1, sn_t'(base + 9), sn_t'(base + 8)));
+    rpt_script.push_back(make_beat(7, sn_t'(base + 10), 1, sn_t'(base + 9), sn_t'(base + 10)));
+    wait_scripts(1000, "limits window beats");
+    drain("window", 1);
+    check_counters("window");
+
+    // 32-SN range accepted, 33-SN range ignored, SN wrap-around at 2^24
+    fill_bearer(10, 32, sn_t'(rnd()));
+    fill_bearer(11, 32, sn_t'(rnd()));
+    fill_bearer(12, 32, sn_t'(24'hFFFFF0));
+    fill_bearer(13, 32, sn_t'(24'hFFFFE1));
+    fill_bearer(14, 32, sn_t'(rnd()), 2);
+    fill_bearer(15, 20, sn_t'(24'hFFFFFA));
+    scripted();
+    wait_sent(3000, "limits range fill");
+    while (!model.quiet() || credit_due.size() != 0) wait_cycles(1);
+    void'(model.window(10, base, last_sent, sendable));
+    rpt_script.push_back(make_beat(10, last_sent, 1, sn_t'(base + 1), last_sent));
+    void'(model.window(11, base, last_sent, sendable));
+    rpt_script.push_back(make_beat(11, last_sent, 1, base, last_sent));
+    void'(model.window(12, base, last_sent, sendable));
+    rpt_script.push_back(make_beat(12, sn_t'(24'h000004), 1, sn_t'(24'hFFFFF8), sn_t'(24'h000003)));
+    rpt_script.push_back(make_beat(12, last_sent, 1, sn_t'(24'h000005), last_sent));
+    void'(model.window(13, base, last_sent, sendable));
+    rpt_script.push_back(make_beat(13, last_sent, 1, sn_t'(base + 1), last_sent));
+    void'(model.window(14, base, last_sent, sendable));
+    rpt_script.push_back(make_beat(14, last_sent, 1, sn_t'(base + 1), last_sent));
+    void'(model.window(15, base, last_sent, sendable));
+    rpt_script.push_back(make_beat(15, sn_t'(24'hFFFFFE), 0, 0, 0));
+    rpt_script.push_back(make_beat(15, sn_t'(24'h000002), 1, sn_t'(24'hFFFFFD), sn_t'(24'h000001)));
+    rpt_script.push_back(make_beat(15, last_sent, 1, sn_t'(24'h000000), sn_t'(last_sent + 3)));
+    wait_scripts(1000, "limits range beats");
+    drain("ranges", 1);
+    check_counters("ranges");
+
+    // Retransmit FIFO full: many whole-ring losses against slow credits
+    for (int x = 0; x < 16; x++) fill_bearer(16 + x, 32, sn_t'(rnd()), x == 3 ? 4 : 0);
+    scripted();
+    wait_sent(4000, "limits fifo fill");
+    while (!model.quiet() || credit_due.size() != 0) wait_cycles(1);
+    credit_min = 60;
+    credit_max = 80;
+    for (int x = 0; x < 16; x++) begin
+      void'(model.window(16 + x, base, last_sent, sendable));
+      rpt_script.push_back(make_beat(16 + x, last_sent, 1, sn_t'(base + 1), last_sent));
+    end
+    wait_scripts(4000, "limits fifo beats");
+    drain("fifo full", 1, 40000);
+    check_counters("fifo full");
+
+    // No credits for a long time under full offered load
+    credit_min = 4;
+    credit_max = 4;
+    random_traffic_knobs();
+    enq_pct = 100;
+    enq_mask = '1;
+    credit_min = 4;
+    credit_max = 4;
+    free_pct = 100;
+    wait_cycles(500);
+    credit_hold = 1;
+    wait_cycles(500);
+    enq0 = n_enq;
+    egr0 = n_egr;
+    wait_cycles(2500);
+    if (n_enq != enq0) fail($sformatf("limits: %0d descriptors accepted with no credit for 2500 cycles", n_enq - enq0));
+    if (n_egr != egr0) fail($sformatf("limits: %0d beats sent with no credit for 2500 cycles", n_egr - egr0));
+    credit_hold = 0;
+    wait_cycles(1000);
+    drain("no credits", 1);
+    check_counters("limits");
+  endtask
+
+  task automatic test_random();
+    bit [31:0] ctrl;
+    for (int phase = 0; phase < 8; phase++) begin
+      ctrl = chance(70) ? 32'h3 : 32'(rnd() % 4);
+      if (ctrl != model.ctrl) set_ctrl(ctrl);
+      random_traffic_knobs();
+      for (int part = 0; part < 6; part++) begin
+        wait_cycles(rnd_range(200, 500));
+        if (chance(15)) begin
+          credit_hold = 1;
+          wait_cycles(rnd_range(50, 400));
+          credit_hold = 0;
+        end
+        if (chance(20)) randomize_phases();
+      end
+      stop_stimulus();
+      if (!model.free_en()) set_ctrl(model.ctrl | 32'h2);
+      drain($sformatf("random phase %0d", phase), 1);
+      check_counters($sformatf("random phase %0d", phase));
+    end
+  endtask
+
+  // Main
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (total_errors() == 0) begin
+      $display("INFO %s: %0d enqueues, %0d beats, %0d egress beats (%0d retransmissions), %0d frees, %0d core resets",
+               test_name, n_enq, n_rpt, n_egr, n_rtx, n_free, core_resets);
+      $display("INFO %s: %0d new SN phases since the last core reset, %0d ignored beats unsure",
+               test_name, model.new_phases, model.ignored_maybe);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors (bench %0d, scoreboard %0d, stimulus %0d)",
+               test_name, total_errors(), tb_errors, model.errors, model.stimulus_errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    real watchdog_ns;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    void'(rnd());
+    model = new();
+    void'($value$plusargs("trace_bearer=%d", model.trace_bearer));
+    foreach (next_sn[b]) next_sn[b] = sn_t'(rnd());
+    clear_bearer_stats();
+    ring_phase = 0.2 + (rnd() % 4600) / 1000.0;
+    watchdog_ns = 2_000_000.0;
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(ring_phase);
+        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+      end
+      begin
+        #(watchdog_ns);
+        fail("watchdog: run did not finish");
+        finish_run();
+      end
+    join_none
+
+    start_block();
+    case (test_name)
+      "workload": test_workload();
+      "lockstep": test_lockstep();
+      "latency": test_latency();
+      "fence": test_fence();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_sweep": test_reset_sweep();
+      "registers": test_registers();
+      "limits": test_limits();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
