@@ -23,7 +23,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) \
 OPENROAD := openroad -exit -no_init -no_splash -threads 8
 
 # Flow stages, each from the saved database of the one before
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts grt route final gds
 synth:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
 
@@ -36,8 +36,11 @@ place:
 cts:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-cts
 
+grt:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_1_grt
+
 route:
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-final
@@ -90,10 +93,10 @@ place-timing:
 	ODB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc REPORT=build/check/place_timing.rpt FLOW_HOME=$(FLOW_HOME) \
 		$(OPENROAD) flow/report_timing.tcl
 
-# Function checks: lock, design rules, bench and mutants
+# Function checks: lock, design rules, bench, coverage and mutants
 .PHONY: function model
 function:
-	signoff run signoff/wishram.toml --only lock,design,bench,mutants --out build/signoff_function -j 8
+	signoff run signoff/wishram.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j 8
 
 # Protocol models (rumur), outside CI
 model:
@@ -110,3 +113,83 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Own sign-off scripts, for the targets that signoff does not measure
+OWN := build/check/own
+OWN_OPENROAD := openroad -exit -no_init -no_splash -threads 3
+SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
+START_ODB ?= $(RESULTS)/2_1_floorplan.odb
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+SIGNOFF_REPORT ?= build/signoff/wishram/report.json
+
+# Runs a command that must fail with a given line: (command, log, line)
+must_fail = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	if [ $$status -ne 0 ] && grep -q '$(3)' $(2); then \
+		echo "== rejected, as it must"; \
+	else \
+		echo "== a bad input was not rejected"; exit 1; \
+	fi
+
+.PHONY: check-own check-own-bad check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad \
+	check-slvt check-slvt-bad check-utilization check-utilization-bad check-rtx-latency check-rtx-latency-bad
+
+check-own:
+	@passed=0; failed=0; \
+	for step in check-four-state check-scan-shift check-slvt check-utilization check-rtx-latency; do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-own-bad:
+	@failed=0; \
+	for step in check-four-state-bad check-scan-shift-bad check-slvt-bad check-utilization-bad check-rtx-latency-bad; do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "== $$step failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+check-four-state:
+	OUT=$(OWN)/four_state tests/four_state.sh $(SYNTH_NETLIST)
+
+# Resets shorter than the 20 ns minimum, and a netlist with the core reset cut
+check-four-state-bad:
+	mkdir -p $(OWN)
+	$(call must_fail,OUT=$(OWN)/four_state_short tests/four_state.sh $(SYNTH_NETLIST) +reset_ns=10,$(OWN)/four_state_short.log,FOUR-STATE FAIL)
+	grep -q '\.D(rst_n)' $(SYNTH_NETLIST)
+	sed "s/\.D(rst_n)/.D(1'b1)/" $(SYNTH_NETLIST) > $(OWN)/reset_cut.v
+	$(call must_fail,OUT=$(OWN)/four_state_cut tests/four_state.sh $(OWN)/reset_cut.v,$(OWN)/four_state_cut.log,FOUR-STATE FAIL)
+
+check-scan-shift:
+	OUT=$(OWN)/scan_shift tests/scan_shift.sh $(FINAL_ODB)
+
+# The middle flop of chain 5 loses its scan enable
+check-scan-shift-bad: check-scan-shift
+	mkdir -p $(OWN)
+	tclsh tests/break_chain.tcl $(OWN)/scan_shift/netlist.v $(OWN)/scan_shift/chains.txt 5 $(OWN)/chain_broken.v
+	$(call must_fail,OUT=$(OWN)/scan_shift_bad tests/scan_shift.sh $(OWN)/chain_broken.v,$(OWN)/scan_shift_bad.log,SCAN SHIFT FAIL: 1 of 16)
+
+check-slvt:
+	ODB=$(FINAL_ODB) $(OWN_OPENROAD) tests/slvt_share.tcl
+
+check-slvt-bad:
+	mkdir -p $(OWN)
+	IN=$(FINAL_ODB) OUT=$(OWN)/damaged_final.odb $(OWN_OPENROAD) tests/damage_cells.tcl
+	$(call must_fail,ODB=$(OWN)/damaged_final.odb $(OWN_OPENROAD) tests/slvt_share.tcl,$(OWN)/slvt_bad.log,^FAIL: SLVT)
+
+check-utilization:
+	ODB=$(START_ODB) $(OWN_OPENROAD) tests/utilization.tcl
+
+check-utilization-bad:
+	mkdir -p $(OWN)
+	IN=$(START_ODB) OUT=$(OWN)/damaged_start.odb $(OWN_OPENROAD) tests/damage_cells.tcl
+	$(call must_fail,ODB=$(OWN)/damaged_start.odb $(OWN_OPENROAD) tests/utilization.tcl,$(OWN)/utilization_bad.log,^FAIL: utilization)
+
+check-rtx-latency:
+	tclsh tests/rtx_latency.tcl $(SIGNOFF_REPORT)
+
+check-rtx-latency-bad:
+	mkdir -p $(OWN)
+	$(call must_fail,tclsh tests/rtx_latency.tcl tests/cases/report_rtx_latency_12.json,$(OWN)/rtx_latency_bad.log,^FAIL: report to retransmission 12)

@@ -23,19 +23,21 @@ derates and 38 ps setup uncertainty.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.25 ns at SS with OCV, hold also at FF | WNS -34 ps, TNS -200 ps at placement (target for this stage: -62 ps) | place_03, b417efe with 4 engines |
-| Placed instances | about 48,000 | 51,838 with 4 engines; 3 engines chosen (about 48,300 estimated) | place_03, synth_we3 |
-| Macros | 13 | 13 | place_03 |
-| Starting utilization | 50% | 51.8% (4 engines); 49.8% for 3 engines at synthesis | place_03, synth_we3 |
-| Region density at start | at most 60% | at most 52.1% | place_03 |
-| SLVT share | at most 28% of cells | 10.4% | place_03 |
+| Core clock | 1.25 ns at SS with OCV, hold also at FF | WNS +4.4 ps, TNS 0 at placement (stage target: -62 ps); no clock tree yet | place_04, 9ba47d4 |
+| Placed instances | about 48,000 | 48,055 (WALK_ENGINES = 3) | place_04, 9ba47d4 |
+| Macros | 13 | 13 | place_04 |
+| Starting utilization | 50% | 49.9% (core 324.00 x 79.38 um, die 326.16 x 81.54 um) | place_04 |
+| Region density at start | at most 60% | at most 52.3% | place_04 |
+| SLVT share | at most 28% of cells | 12.1% | place_04 |
 | Signal routing | M1 to M7 | MAX_ROUTING_LAYER M7 (not routed yet) | flow/config.mk |
-| Enqueue rate | at least 0.99 a cycle | 1.0000 | bench workload, b417efe |
-| Egress rate | at least 0.99 a cycle | 1.0000 | bench workload, b417efe |
-| Retransmit rate | at least 0.95 a cycle | 1.0000 | bench workload, b417efe |
-| Report to first retransmission | at most 11 cycles | 8 cycles | bench latency, b417efe |
+| Enqueue rate | at least 0.99 a cycle | 1.000 (lockstep 1.000) | bench workload, bad4e89 |
+| Egress rate | at least 0.99 a cycle | 1.000 (lockstep 1.000) | bench workload, bad4e89 |
+| Retransmit rate | at least 0.95 a cycle | 0.999 | bench workload, bad4e89 |
+| Report to first retransmission | at most 11 cycles | 8 cycles | bench latency, bad4e89 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, bad4e89 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | signoff mutants, bad4e89 |
 | Static IR drop | 3% per rail | not measured yet | |
-| Port budgets, uncertainty, derates | locked limits | SDC passes `signoff --early` (lock, sdc, constrained, exceptions, taps) | early on place_03 |
+| Port budgets, uncertainty, derates | locked limits | `signoff --early` passes lock, sdc, constrained, exceptions and taps | early on place_04 |
 
 ## Status
 
