@@ -415,3 +415,40 @@ Signals cross the macro row on M5 to M7, because the banks' pins are on M4
 and M1 to M4 are blocked over them. The power grid has M1 and M2 rails, M5
 straps over and between the macros, M6 and M7 straps, and an M8 and M9 mesh
 that stands for the chip's grid.
+
+The first synthesis gave 6,385 um2 of cells (each flop counted at its
+scan twin's area) and 6,456 um2 of macros. At 50% that is 25,680 um2 of
+core, which in a 4:1 strip with whole rows of 0.27 um and a 1.08 um margin
+gives a core of 324.00 x 79.38 um in a die of 326.16 x 81.54 um
+(26,595 um2). The three-engine RTL fills 49.9% of that core.
+
+The banks are 16.72 x 42.0 um, so the macro row takes 42 um of the 79 um
+height and leaves bands of about 18 um north and south. Eight banks and
+four 16 um channels take 198 um, and the central column 100 um, which
+leaves the two ends for the register ring (west) and the outer port
+stages.
+
+.. list-table:: Placement density at the start (run place_04)
+   :header-rows: 1
+
+   * - Region
+     - Density
+   * - Central column
+     - 50.4%
+   * - North band, west and east
+     - 24.0% and 42.9%
+   * - South band, west and east
+     - 48.2% and 34.8%
+   * - Bank channels 0-1, 2-3, 4-5, 6-7
+     - 1.8%, 49.3%, 47.5%, 21.0%
+   * - West and east ends
+     - 6.1% and 2.2%
+   * - 20 x 20 um around each arbiter's flops
+     - 51.1% to 52.3%
+   * - 20 x 20 um around the enqueue write stage
+     - 51.6%
+
+The placer put the arbiters' round-robin flops beside the walk engines,
+east of the column, rather than in the bank channels, because the
+arbitration logic is combinational between requester flops and macro
+pins and the walk engines hold most of its fan-in.
