@@ -45,8 +45,9 @@ Clocks and resets
      - Scan chain inputs: chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``.
    * - ``scan_out[15:0]``
      - out
-     - Scan chain outputs. They are low until the chains are stitched in the
-       layout.
+     - Scan chain outputs. They are low in the RTL, and in the layout they
+       carry the last flop of each chain, which has no reset, so they are
+       defined only in shift mode.
 
 Each reset is synchronized into its own domain and applied synchronously.
 The internal reset of a domain is asserted within three cycles of that
@@ -308,6 +309,8 @@ Free-list port (north)
      - The ``ptr`` field of a retained descriptor.
 
 Once ``free_valid`` is high, it and ``free_ptr`` hold until the transfer.
+``free_ptr`` and ``egr_data`` come from registers without reset, so they
+are undefined while their valid is low.
 When ``CTRL.FREE_EN`` is 1, every delivered SN is freed: its descriptor's
 pointer is returned exactly once, after its delivery and after every
 accepted SN of its bearer is settled, and its ring slot becomes free. The
