@@ -45,6 +45,9 @@ route:
 final:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-final
 
+gds:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-gds
+
 # Outline from a synthesized netlist, for flow/config.mk
 .PHONY: die-size
 die-size:
@@ -56,15 +59,24 @@ check-floorplan:
 	PLACED=$(RESULTS)/3_place.odb FLOORPLAN=$(RESULTS)/2_1_floorplan.odb CONFIG=flow/config.mk \
 		$(OPENROAD) tests/check_floorplan.tcl
 
+# Each damage must fail the check on the line that names it.
+DAMAGE_CASES := layout:pin.edges macro:overlapping.u_bank supply:check_power_grid.VDD
 check-floorplan-damaged:
 	mkdir -p build/check
-	IN=$(RESULTS)/3_place.odb OUT=build/check/damaged.odb $(OPENROAD) tests/damage_floorplan.tcl
-	if PLACED=build/check/damaged.odb FLOORPLAN=$(RESULTS)/2_1_floorplan.odb CONFIG=flow/config.mk \
-		$(OPENROAD) tests/check_floorplan.tcl; then \
-		echo "check_floorplan passed a damaged floorplan"; exit 1; \
-	else \
-		echo "check_floorplan rejected the damaged floorplan, as it must"; \
-	fi
+	for entry in $(DAMAGE_CASES); do \
+		damage=$${entry%%:*}; expected=$${entry#*:}; \
+		DAMAGE=$$damage IN=$(RESULTS)/3_place.odb OUT=build/check/damaged_$$damage.odb \
+			$(OPENROAD) tests/damage_floorplan.tcl || exit 1; \
+		if PLACED=build/check/damaged_$$damage.odb FLOORPLAN=$(RESULTS)/2_1_floorplan.odb CONFIG=flow/config.mk \
+			$(OPENROAD) tests/check_floorplan.tcl > build/check/damaged_$$damage.log; then \
+			echo "check_floorplan passed the $$damage damage"; exit 1; \
+		fi; \
+		if ! grep -q "^FAIL: .*$$expected" build/check/damaged_$$damage.log; then \
+			echo "check_floorplan missed the $$damage damage"; exit 1; \
+		fi; \
+		grep "^FAIL" build/check/damaged_$$damage.log; \
+		echo "check_floorplan rejected the $$damage damage, as it must"; \
+	done
 
 .PHONY: ci-place
 ci-place:
@@ -86,12 +98,36 @@ place-image:
 	ODB=$(RESULTS)/3_place.odb BOXES=build/check/place_boxes.tsv $(OPENROAD) flow/place_image.tcl
 	BOXES=build/check/place_boxes.tsv PNG=runs/wishram_place.png klayout -b -r flow/place_image.py
 
-# Slow-corner timing of the placed database, functional mode
+# Routed picture for the run record
+.PHONY: route-image
+route-image:
+	mkdir -p build/check
+	ODB=$(RESULTS)/6_final.odb BOXES=build/check/route_boxes.tsv $(OPENROAD) flow/place_image.tcl
+	GDS=$(RESULTS)/6_final.gds BOXES=build/check/route_boxes.tsv PNG=runs/wishram_route.png klayout -b -r flow/route_image.py
+
+# Timing of the placed database at both corners, functional mode
 .PHONY: place-timing
 place-timing:
 	mkdir -p build/check
 	ODB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc REPORT=build/check/place_timing.rpt FLOW_HOME=$(FLOW_HOME) \
 		$(OPENROAD) flow/report_timing.tcl
+
+# Clock skew and insertion delay after the tree, and on the routed block
+.PHONY: clock-report clock-report-final final-timing
+clock-report:
+	mkdir -p build/check
+	ODB=$(RESULTS)/4_cts.odb SDC=constraints/func.sdc REPORT=build/check/clock_cts.rpt FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) flow/clock_report.tcl
+
+final-timing:
+	mkdir -p build/check
+	ODB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc SPEF=$(RESULTS)/6_final.spef REPORT=build/check/final_timing.rpt \
+		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/report_timing.tcl
+
+clock-report-final:
+	mkdir -p build/check
+	ODB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc SPEF_SLOW=$(RESULTS)/6_final.spef SPEF_FAST=$(RESULTS)/6_final.spef \
+		REPORT=build/check/clock_final.rpt FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/clock_report.tcl
 
 # Function checks: lock, design rules, bench, coverage and mutants
 .PHONY: function model
@@ -123,7 +159,7 @@ FINAL_ODB ?= $(RESULTS)/6_final.odb
 SIGNOFF_REPORT ?= build/signoff/wishram/report.json
 
 # Runs a command that must fail with a given line: (command, log, line)
-must_fail = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+must_fail = echo "$(1)"; $(1) > $(2) 2>&1; status=$$?; cat $(2); \
 	if [ $$status -ne 0 ] && grep -q '$(3)' $(2); then \
 		echo "== rejected, as it must"; \
 	else \
@@ -157,10 +193,10 @@ check-four-state:
 # Resets shorter than the 20 ns minimum, and a netlist with the core reset cut
 check-four-state-bad:
 	mkdir -p $(OWN)
-	$(call must_fail,OUT=$(OWN)/four_state_short tests/four_state.sh $(SYNTH_NETLIST) +reset_ns=10,$(OWN)/four_state_short.log,FOUR-STATE FAIL)
+	@$(call must_fail,OUT=$(OWN)/four_state_short tests/four_state.sh $(SYNTH_NETLIST) +reset_ns=10,$(OWN)/four_state_short.log,FOUR-STATE FAIL)
 	grep -q '\.D(rst_n)' $(SYNTH_NETLIST)
 	sed "s/\.D(rst_n)/.D(1'b1)/" $(SYNTH_NETLIST) > $(OWN)/reset_cut.v
-	$(call must_fail,OUT=$(OWN)/four_state_cut tests/four_state.sh $(OWN)/reset_cut.v,$(OWN)/four_state_cut.log,FOUR-STATE FAIL)
+	@$(call must_fail,OUT=$(OWN)/four_state_cut tests/four_state.sh $(OWN)/reset_cut.v,$(OWN)/four_state_cut.log,FOUR-STATE FAIL)
 
 check-scan-shift:
 	OUT=$(OWN)/scan_shift tests/scan_shift.sh $(FINAL_ODB)
@@ -169,7 +205,7 @@ check-scan-shift:
 check-scan-shift-bad: check-scan-shift
 	mkdir -p $(OWN)
 	tclsh tests/break_chain.tcl $(OWN)/scan_shift/netlist.v $(OWN)/scan_shift/chains.txt 5 $(OWN)/chain_broken.v
-	$(call must_fail,OUT=$(OWN)/scan_shift_bad tests/scan_shift.sh $(OWN)/chain_broken.v,$(OWN)/scan_shift_bad.log,SCAN SHIFT FAIL: 1 of 16)
+	@$(call must_fail,OUT=$(OWN)/scan_shift_bad tests/scan_shift.sh $(OWN)/chain_broken.v,$(OWN)/scan_shift_bad.log,SCAN SHIFT FAIL: 1 of 16)
 
 check-slvt:
 	ODB=$(FINAL_ODB) $(OWN_OPENROAD) tests/slvt_share.tcl
@@ -177,7 +213,7 @@ check-slvt:
 check-slvt-bad:
 	mkdir -p $(OWN)
 	IN=$(FINAL_ODB) OUT=$(OWN)/damaged_final.odb $(OWN_OPENROAD) tests/damage_cells.tcl
-	$(call must_fail,ODB=$(OWN)/damaged_final.odb $(OWN_OPENROAD) tests/slvt_share.tcl,$(OWN)/slvt_bad.log,^FAIL: SLVT)
+	@$(call must_fail,ODB=$(OWN)/damaged_final.odb $(OWN_OPENROAD) tests/slvt_share.tcl,$(OWN)/slvt_bad.log,^FAIL: SLVT)
 
 check-utilization:
 	ODB=$(START_ODB) $(OWN_OPENROAD) tests/utilization.tcl
@@ -185,11 +221,11 @@ check-utilization:
 check-utilization-bad:
 	mkdir -p $(OWN)
 	IN=$(START_ODB) OUT=$(OWN)/damaged_start.odb $(OWN_OPENROAD) tests/damage_cells.tcl
-	$(call must_fail,ODB=$(OWN)/damaged_start.odb $(OWN_OPENROAD) tests/utilization.tcl,$(OWN)/utilization_bad.log,^FAIL: utilization)
+	@$(call must_fail,ODB=$(OWN)/damaged_start.odb $(OWN_OPENROAD) tests/utilization.tcl,$(OWN)/utilization_bad.log,^FAIL: utilization)
 
 check-rtx-latency:
 	tclsh tests/rtx_latency.tcl $(SIGNOFF_REPORT)
 
 check-rtx-latency-bad:
 	mkdir -p $(OWN)
-	$(call must_fail,tclsh tests/rtx_latency.tcl tests/cases/report_rtx_latency_12.json,$(OWN)/rtx_latency_bad.log,^FAIL: report to retransmission 12)
+	@$(call must_fail,tclsh tests/rtx_latency.tcl tests/cases/report_rtx_latency_12.json,$(OWN)/rtx_latency_bad.log,^FAIL: report to retransmission 12)

@@ -48,6 +48,21 @@ export PLACE_DENSITY = 0.55
 # Scan chains are stitched by location once the cells are legal.
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
+# Clock tree
+# The tree is built from BUFx12 without the builder's own rules, and
+# flow/cts_finish.tcl repairs timing once the port budgets follow the tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_setup.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export WISHRAM_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export HOLD_SLACK_MARGIN = 15
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report and GDS
+# The fakeram and fakeregfile macros have no layout of their own.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_setup.tcl
+export GDS_ALLOW_EMPTY = fake.*

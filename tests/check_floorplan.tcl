@@ -124,6 +124,33 @@ foreach {west east} {0 1 2 3 4 5 6 7} {
     $width $channel_min]
 }
 
+# Macros on the manufacturing grid, overlapping nothing
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set overlaps {}
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend overlaps [$other getName]
+    }
+  }
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  check [expr {$on_grid && [llength $overlaps] == 0}] \
+    "[$inst getName] on the grid, overlapping [expr {[llength $overlaps] ? [join $overlaps {, }] : {nothing}}]"
+}
+
+# Legal placement: the detailed placer's own check over every cell
+set placement_error [catch {check_placement -verbose} message]
+check [expr {!$placement_error}] "check_placement [expr {$placement_error ? $message : {clean}}]"
+
+# Supply nets: every shape and instance pin of VDD and VSS reaches the grid
+foreach net {VDD VSS} {
+  set grid_error [catch {check_power_grid -net $net} message]
+  check [expr {!$grid_error}] "check_power_grid $net [expr {$grid_error ? $message : {connected}}]"
+}
+
 # Central column
 foreach inst [concat $lists $regfiles] {
   lassign [box_of $inst] x0 y0 x1 y1
