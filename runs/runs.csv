@@ -11,7 +11,7 @@ scan_05,2026-12-23,place,-9.9,-10.5,-2.3,,,12753.9,48071,uncommitted
 cts_06,2026-12-23,cts,0.1,0.0,14.9,,,13128.7,52046,uncommitted
 grt_07,2026-12-23,grt,0.8,0.0,12.6,0,,13139.9,52178,uncommitted
 route_08,2026-12-23,drt (stopped at pass 13),,,,0,73,,52178,uncommitted
-run_09,2026-12-23,place,-9.9,-10.4,-2.3,,,12849.0,48372,uncommitted
-run_09,2026-12-23,cts,0.1,0.0,14.9,,,13223.4,52342,uncommitted
-run_09,2026-12-23,grt,-8.3,-14.6,14.8,0,,13242.3,52577,uncommitted
-run_09,2026-12-23,final,4.6,0.0,-7.2,0,0,13242.3,52577,uncommitted
+run_09,2026-12-23,place,-9.9,-10.4,-2.3,,,12849.0,48372,ba270b0
+run_09,2026-12-23,cts,0.1,0.0,14.9,,,13223.4,52342,ba270b0
+run_09,2026-12-23,grt,-8.3,-14.6,14.8,0,,13242.3,52577,ba270b0
+run_09,2026-12-23,final,4.6,0.0,-7.2,0,0,13242.3,52577,ba270b0
