@@ -329,10 +329,28 @@ toggles its acknowledge back. The held words cross as qualified data.
 Clock gates (``clock_gate``, an ``ICGx1_ASAP7_75t_L`` with ``SE`` on
 ``test_mode``) gate the counter bank and the FIFO's bearer tags.
 
+The clock tree is rooted at the north-centre ``clk`` pin and built with
+``BUFx12`` cells, its wires estimated on M5 and its trunk at double
+spacing. The macros' clock pins are taken off the net before the tree is
+built and hung on the nearest register leaf afterwards, so that the banks
+are clocked with the flops that talk to them rather than on a macro tree
+of their own. In run_09 the mean insertion delay at SS is 261 ps, the
+skew over all registers 54 ps and over the port registers 13 ps. Banks 2
+to 5 sit within 18 ps of the register mean, and banks 0, 1, 6 and 7 are 36
+to 50 ps late, because channel 0-1 and the outer channels hold almost no
+logic and their pins share a distant leaf.
+
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 ``scan_en`` and ``test_mode`` are high, and every port has half the period
 outside. All flops are scanned in 15 chains on ``clk`` and one on
-``ring_clk``. No chain ends on a synchronizer's first stage.
+``ring_clk``. No chain ends on a synchronizer's first stage. The chains
+are stitched by location after detailed placement (385 flops on each
+``clk`` chain, 75 on the ``ring_clk`` chain). Each runs east along its
+band and back west, so both ends lie near the west-edge pins. ASAP7's scan
+flop has only an inverted output, so the data inverts at every flop of a
+chain, and the scan shift check reads each chain's polarity from the
+netlist. Every flop is rising-edge and every chain has one clock, so no
+lockup latch is needed.
 
 Size and walk engines
 ---------------------
