@@ -44,13 +44,32 @@ grt:
 # presence shows that the ECO finished.
 route:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_2_route do-5_3_fillcell
-	$(MAKE) eco-fix
+	$(MAKE) eco
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_route.sdc
 
-.PHONY: eco-fix
+# ECO on the routed block, in three sessions: extraction of the filled
+# database, the slew buffers with their routing (5_4_eco_buffer.odb), and
+# the threshold swaps (5_route.odb). Each script writes its database last,
+# so its presence shows that the stage finished.
+.PHONY: eco eco-extract eco-buffer eco-fix
+eco: eco-extract eco-buffer eco-fix
+
+eco-extract:
+	rm -f $(RESULTS)/5_4_routed.spef
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+		ECO_ODB=5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_routed.spef
+	test -f $(RESULTS)/5_4_routed.spef
+
+eco-buffer:
+	rm -f $(RESULTS)/5_4_eco_buffer.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/eco_buffer.tcl RUN_LOG_NAME_STEM=5_4_eco_buffer \
+		ECO_SPEF=$(RESULTS)/5_4_routed.spef
+	test -f $(RESULTS)/5_4_eco_buffer.odb
+
 eco-fix:
 	rm -f $(RESULTS)/5_route.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_ODB=5_4_eco_buffer.odb
 	test -f $(RESULTS)/5_route.odb
 
 final:

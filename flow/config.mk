@@ -55,6 +55,8 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_LEAF_REACH_UM = 15
+export CLOCK_MACRO_BUFFER = BUFx12_ASAP7_75t_L
 export WISHRAM_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 15
 
@@ -68,7 +70,13 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Timing ECO on the routed block (flow/eco_fix.tcl), hold margin in ps
+# ECO on the routed block
+# flow/eco_buffer.tcl buffers the far loads of nets whose extracted slew
+# comes within ECO_SLEW_MARGIN percent of the limit; flow/eco_fix.tcl then
+# repairs setup by threshold swaps, with ECO_HOLD_MARGIN ps of hold kept.
+export ECO_SLEW_MARGIN = 10
+export ECO_BUFFER_CELL = BUFx4f_ASAP7_75t_R
+export ECO_CLUSTER_UM = 12
 export ECO_HOLD_MARGIN = 5
 
 # Final report and GDS

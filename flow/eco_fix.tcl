@@ -1,14 +1,13 @@
 # Timing ECO on the routed block
-# Reads the routed and filled database, repairs setup against extracted
-# parasitics by threshold swaps only, and writes the stage's 5_route.odb,
-# which the final report and the GDS take. A swap between threshold
-# flavours keeps the footprint and the pins, so the routing stands.
-# Repairs that add or move cells need a routed ECO, which this flow does
-# not have yet: the detailed router, run on this block after such a
-# repair, flagged the existing wires by the hundred thousand.
+# Reads the routed database named by ECO_ODB (the slew ECO's
+# 5_4_eco_buffer.odb), repairs setup against extracted parasitics by
+# threshold swaps only, and writes the stage's 5_route.odb, which the final
+# report and the GDS take. A swap between threshold flavours keeps the
+# footprint and the pins, so the routing stands. Buffers that the routed
+# block needs come from flow/eco_buffer.tcl, which routes them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_ODB) 5_1_grt.sdc
 
 set block [ord::get_db_block]
 
@@ -100,7 +99,7 @@ foreach inst [$block getInsts] {
   }
 }
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $::env(RESULTS_DIR)/5_3_fillcell.odb
+odb::read_db $routed $::env(RESULTS_DIR)/$::env(ECO_ODB)
 set routed_block [[$routed getChip] getBlock]
 foreach {name master} $swaps {
   [$routed_block findInst $name] swapMaster [$routed findMaster $master]

@@ -1,0 +1,218 @@
+# Slew ECO on the routed block
+# Reads the routed and filled database with the parasitics that
+# flow/eco_extract.tcl extracted from it, and buffers the far loads of
+# every signal net whose slew at a load pin comes within ECO_SLEW_MARGIN
+# percent of the limit at either corner. The global-route estimate that the
+# flow repairs against reads such nets' slew low: the 53-load bearer select
+# of run_12 read 172 ps on the placement estimate and 331 ps extracted at
+# FF, against the Liberty limit of 320 ps.
+#
+# Each buffer takes the loads within ECO_CLUSTER_UM of the centroid of the
+# net's violating pins and stands at that centroid. The other cells stay
+# where they are (LOCKED through the legalization), only the nets whose
+# pins changed lose their wires, and the router routes those again. The
+# database is written from this session, which never extracted, so the
+# router's patches on the untouched wires stay.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+source $::env(WISHRAM_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# The timer reports in the SDC's unit, ps
+set limit_ps [sta::max_slew_check_limit]
+if {$limit_ps <= 0 || $limit_ps > 1e4} {
+  utl::error FLW 951 "No slew limit found ($limit_ps)"
+}
+set threshold_ps [expr {$limit_ps * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set violations_before [sta::max_slew_violation_count]
+utl::info FLW 952 [format "Slew limit %.1f ps, ECO threshold %.1f ps; %d pins over the limit; setup %s ps, hold %s ps" \
+  $limit_ps $threshold_ps $violations_before \
+  [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
+
+# Signal nets with load pins over the threshold, at the worse corner.
+# Clock nets are the tree's: a net that reaches a clock pin is left out.
+proc reaches_clock_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk rclk wclk GCLK}} {
+      return 1
+    }
+  }
+  return 0
+}
+set hot [dict create]
+set loads_of [dict create]
+set counted 0
+foreach pin [get_pins -hierarchical *] {
+  if {[sta::pin_direction $pin] ne "input"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  dict lappend loads_of $name [list $iterm $pin]
+  set slew_ps [get_property $pin slew_max]
+  if {$slew_ps > $limit_ps} {
+    incr counted
+  }
+  if {$slew_ps > $threshold_ps} {
+    dict lappend hot $name [list $iterm $slew_ps]
+  }
+}
+foreach name [dict keys $hot] {
+  if {[reaches_clock_pin [$block findNet $name]]} {
+    dict unset hot $name
+  }
+}
+# The pin scan must see every violation that the timer counts
+if {$counted < $violations_before} {
+  utl::error FLW 953 "The pin scan found $counted pins over the limit, the timer $violations_before"
+}
+utl::info FLW 957 "[dict size $hot] nets within the slew margin"
+if {[dict size $hot] == 0} {
+  utl::info FLW 956 "No net within the slew margin: the database is written unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_buffer.odb
+  return
+}
+
+# Fill cells out, and the router told which nets change
+remove_fillers
+global_route -start_incremental
+
+set existing {}
+set unlock {}
+foreach inst [$block getInsts] {
+  lappend existing $inst
+}
+
+# One buffer per hot net, at the centroid of its hot pins, for the loads
+# around it
+set buffer_cell [lindex [get_lib_cells $::env(ECO_BUFFER_CELL)] 0]
+set radius [expr {$::env(ECO_CLUSTER_UM) * $dbu}]
+set changed_nets {}
+set serial 0
+dict for {name pins} $hot {
+  set net [$block findNet $name]
+  set sx 0.0
+  set sy 0.0
+  set worst 0.0
+  foreach entry $pins {
+    lassign $entry iterm slew_ps
+    lassign [$iterm getAvgXY] ok x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    set worst [expr {max($worst, $slew_ps)}]
+  }
+  set cx [expr {$sx / [llength $pins]}]
+  set cy [expr {$sy / [llength $pins]}]
+  set group {}
+  set loads 0
+  foreach entry [dict get $loads_of $name] {
+    lassign $entry iterm pin
+    incr loads
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - $cx) + abs($y - $cy) <= $radius} {
+      lappend group $pin
+    }
+  }
+  if {[llength $group] == $loads} {
+    utl::error FLW 954 "Net $name: every load lies within the cluster, a buffer would not split it"
+  }
+  incr serial
+  set buffer_name eco_slew_buf_$serial
+  set new_net eco_slew_net_$serial
+  # insert_buffer appends a serial number to both names
+  set made [insert_buffer -buffer_cell $buffer_cell -load_pins $group \
+    -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
+    -buffer_name $buffer_name -net_name $new_net]
+  set buffer [sta::sta_to_db_inst $made]
+  if {$buffer eq "NULL" || $buffer eq ""} {
+    utl::error FLW 961 "insert_buffer made no buffer for $name"
+  }
+  set buffer_name [$buffer getName]
+  lappend changed_nets $net [[$buffer findITerm Y] getNet]
+  utl::info FLW 955 [format "Net %s: worst %.1f ps, %d of %d loads to %s at (%.2f, %.2f)" \
+    $name $worst [llength $group] $loads $buffer_name [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+}
+
+# Legalize the new buffers only
+foreach inst $existing {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlock $inst
+  }
+}
+detailed_placement
+foreach inst $unlock {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The changed nets lose their wires and are routed again; the others keep
+# their wires, and lose their guides so that the router leaves them.
+set reroute [dict create]
+foreach net $changed_nets {
+  if {$net eq "NULL"} {
+    utl::error FLW 960 "A net of the ECO is missing"
+  }
+  dict set reroute [$net getName] $net
+}
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $reroute [$net getName]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+utl::info FLW 958 "[dict size $reroute] nets to route again; guides cleared on $cleared others"
+
+set drt_args {}
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_buffer_drc.rpt -verbose 1 {*}$drt_args
+if {![design_is_routed]} {
+  utl::error FLW 959 "The ECO left nets unrouted"
+}
+set drc_report $::env(REPORTS_DIR)/5_4_eco_buffer_drc.rpt
+set markers 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  set markers [regexp -all {violation type} [read $stream]]
+  close $stream
+}
+if {$markers > 0} {
+  utl::error FLW 962 "The ECO's routing left $markers violations ($drc_report)"
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_buffer_antennas.log]
+if {$antennas > 0} {
+  utl::error FLW 963 "The ECO's routing left $antennas antenna violations"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_buffer.odb
