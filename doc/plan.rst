@@ -344,9 +344,15 @@ Clock gates (``clock_gate``, an ``ICGx1_ASAP7_75t_L`` with ``SE`` on
 The clock tree is rooted at the north-centre ``clk`` pin and built with
 ``BUFx12`` cells, its wires estimated on M5 and its trunk at double
 spacing. The macros' clock pins are taken off the net before the tree is
-built and hung on the nearest register leaf afterwards, so that the banks
-are clocked with the flops that talk to them rather than on a macro tree
-of their own. In run_09 the mean insertion delay at SS is 261 ps, the
+built, so that the banks are clocked with the flops that talk to them
+rather than on a macro tree of their own. After the tree, each macro
+clock pin gets a ``BUFx12`` of its own beside the pin, driven from the
+net that drives its nearest leaf buffer, so that it sits at the leaves'
+depth. Run_12 hung the pins on the nearest leaf itself, and ten clock
+pins missed the 60 ps slew limit at TT, at macros up to 36 um from the
+leaf and at leaves with two macro pins. For the same reason, a register
+more than 15 um from its leaf buffer moves to the nearest other leaf of
+the tree, if that one is nearer. In run_09 the mean insertion delay at SS is 261 ps, the
 skew over all registers 54 ps and over the port registers 13 ps. Banks 2
 to 5 sit within 18 ps of the register mean, and banks 0, 1, 6 and 7 are 36
 to 50 ps late, because channel 0-1 and the outer channels hold almost no
@@ -562,14 +568,25 @@ cts grt route final gds``).
    * - Clock tree
      - ``flow/cts_setup.tcl``, ``flow/cts_finish.tcl``
    * - Route
-     - ``flow/eco_fix.tcl`` after detailed routing and fill
+     - ``flow/eco_extract.tcl``, ``flow/eco_buffer.tcl`` and
+       ``flow/eco_fix.tcl`` after detailed routing and fill
    * - Final
      - ``flow/final_setup.tcl``
 
-``flow/eco_fix.tcl`` is the timing ECO of the routed block. It extracts
-the routed wires and repairs setup against them by swapping the cells of
-each failing path to SLVT,
-which keep every pin where it was, so the routing stands. It stops if
-anything else changed. Repairs that add or move cells are made before
-detailed routing, with the margins of ``flow/config.mk``, because a routed
-ECO is not yet part of the flow (see run_11).
+The routed block has an ECO stage in three sessions (``make eco``).
+``flow/eco_extract.tcl`` extracts the filled database. ``flow/eco_buffer.tcl``
+reads those parasitics at both corners and buffers the far loads of each
+signal net whose slew at a load pin comes within 10% of the limit. It
+legalizes only the new buffers, takes the wires off the changed nets
+alone and clears the other nets' guides, so that the detailed router
+routes just those nets, and it stops on any router or antenna violation
+left. The global-route estimate that the flow repairs against reads the
+slew of long many-load nets low, which is why this stage exists: run_12's
+53-load bearer select read 172 ps on the placement estimate and 331 ps
+extracted at FF. ``flow/eco_fix.tcl`` then extracts again and repairs
+setup by swapping the cells of each failing path to SLVT, which keeps
+every pin where it was, so the routing stands; it stops if anything else
+changed. Extraction drops the router's patches from the wires in memory,
+so no database is written from a session that extracted: the buffer stage
+reads a SPEF file, and the swap stage applies its swaps to a fresh copy
+of its input.

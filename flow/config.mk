@@ -49,8 +49,11 @@ export PLACE_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Clock tree
-# The tree is built from BUFx12 without the builder's own rules, and
-# flow/cts_finish.tcl repairs timing once the port budgets follow the tree.
+# The tree is built from BUFx12 without the builder's own rules.
+# flow/cts_finish.tcl moves registers farther than CLOCK_LEAF_REACH_UM from
+# their leaf buffer to a nearer leaf, gives each macro clock pin a
+# CLOCK_MACRO_BUFFER of its own, and repairs timing once the port budgets
+# follow the tree.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
@@ -77,6 +80,7 @@ export MAX_ROUTING_LAYER = M7
 export ECO_SLEW_MARGIN = 10
 export ECO_BUFFER_CELL = BUFx4f_ASAP7_75t_R
 export ECO_CLUSTER_UM = 12
+export ECO_BUFFERS_PER_NET = 6
 export ECO_HOLD_MARGIN = 5
 
 # Final report and GDS

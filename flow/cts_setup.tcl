@@ -8,8 +8,8 @@ set_wire_rc -clock -layer M5
 # Macro clock pins off the tree
 # The tree builder would give the 13 macros a tree of their own and clock
 # them well ahead of the registers that talk to them. Their clock pins leave
-# the clock net here and join the register tree's nearest leaf afterwards
-# (flow/cts_finish.tcl).
+# the clock net here, and after the tree each gets a buffer of its own on
+# the branch of its nearest register leaf (flow/cts_finish.tcl).
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {

@@ -7,10 +7,11 @@
 # of run_12 read 172 ps on the placement estimate and 331 ps extracted at
 # FF, against the Liberty limit of 320 ps.
 #
-# Each buffer takes the loads within ECO_CLUSTER_UM of the centroid of the
-# net's violating pins and stands at that centroid. The other cells stay
-# where they are (LOCKED through the legalization), only the nets whose
-# pins changed lose their wires, and the router routes those again. The
+# Each buffer takes the loads within ECO_CLUSTER_UM of the worst hot pin
+# left on the net and stands at their centroid, until no hot pin is left.
+# The other cells stay where they are (LOCKED through the legalization),
+# only the nets whose pins changed lose their wires, and the router routes
+# those again. The
 # database is written from this session, which never extracted, so the
 # router's patches on the untouched wires stay.
 
@@ -107,46 +108,64 @@ set changed_nets {}
 set serial 0
 dict for {name pins} $hot {
   set net [$block findNet $name]
-  set sx 0.0
-  set sy 0.0
-  set worst 0.0
-  foreach entry $pins {
-    lassign $entry iterm slew_ps
-    lassign [$iterm getAvgXY] ok x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-    set worst [expr {max($worst, $slew_ps)}]
-  }
-  set cx [expr {$sx / [llength $pins]}]
-  set cy [expr {$sy / [llength $pins]}]
-  set group {}
-  set loads 0
-  foreach entry [dict get $loads_of $name] {
-    lassign $entry iterm pin
-    incr loads
-    lassign [$iterm getAvgXY] ok x y
-    if {abs($x - $cx) + abs($y - $cy) <= $radius} {
-      lappend group $pin
+  set loads [llength [dict get $loads_of $name]]
+  # Hot pins, worst first; each round takes the loads within the radius of
+  # the worst pin left, so that a net with several far clusters gets a
+  # buffer for each.
+  set remaining [lsort -real -decreasing -index 1 $pins]
+  set taken [dict create]
+  set rounds 0
+  while {[llength $remaining] > 0} {
+    if {[incr rounds] > $::env(ECO_BUFFERS_PER_NET)} {
+      utl::error FLW 964 "Net $name: more than $::env(ECO_BUFFERS_PER_NET) clusters of hot pins"
     }
+    lassign [lindex $remaining 0] seed worst
+    lassign [$seed getAvgXY] ok seed_x seed_y
+    set group {}
+    set members {}
+    set sx 0.0
+    set sy 0.0
+    foreach entry [dict get $loads_of $name] {
+      lassign $entry iterm pin
+      if {[dict exists $taken $iterm]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+        lappend group $pin
+        lappend members $iterm
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    if {[llength $group] + [dict size $taken] == $loads} {
+      utl::error FLW 954 "Net $name: every load left lies within the cluster, a buffer would not split it"
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    foreach iterm $members {
+      dict set taken $iterm 1
+    }
+    set left {}
+    foreach entry $remaining {
+      if {![dict exists $taken [lindex $entry 0]]} {
+        lappend left $entry
+      }
+    }
+    set remaining $left
+    incr serial
+    # insert_buffer appends a serial number to both names
+    set made [insert_buffer -buffer_cell $buffer_cell -load_pins $group \
+      -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
+      -buffer_name eco_slew_buf_$serial -net_name eco_slew_net_$serial]
+    set buffer [sta::sta_to_db_inst $made]
+    if {$buffer eq "NULL" || $buffer eq ""} {
+      utl::error FLW 961 "insert_buffer made no buffer for $name"
+    }
+    lappend changed_nets $net [[$buffer findITerm Y] getNet]
+    utl::info FLW 955 [format "Net %s: worst %.1f ps, %d of %d loads to %s at (%.2f, %.2f)" \
+      $name $worst [llength $group] $loads [$buffer getName] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
   }
-  if {[llength $group] == $loads} {
-    utl::error FLW 954 "Net $name: every load lies within the cluster, a buffer would not split it"
-  }
-  incr serial
-  set buffer_name eco_slew_buf_$serial
-  set new_net eco_slew_net_$serial
-  # insert_buffer appends a serial number to both names
-  set made [insert_buffer -buffer_cell $buffer_cell -load_pins $group \
-    -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
-    -buffer_name $buffer_name -net_name $new_net]
-  set buffer [sta::sta_to_db_inst $made]
-  if {$buffer eq "NULL" || $buffer eq ""} {
-    utl::error FLW 961 "insert_buffer made no buffer for $name"
-  }
-  set buffer_name [$buffer getName]
-  lappend changed_nets $net [[$buffer findITerm Y] getNet]
-  utl::info FLW 955 [format "Net %s: worst %.1f ps, %d of %d loads to %s at (%.2f, %.2f)" \
-    $name $worst [llength $group] $loads $buffer_name [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
 }
 
 # Legalize the new buffers only

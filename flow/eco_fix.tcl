@@ -88,6 +88,12 @@ if {[sta::worst_slack_cmd min] < 0} {
   utl::error FLW 945 "Threshold swaps broke hold"
 }
 report_check_types -max_slew -max_capacitance -violators
+set slew_left [sta::max_slew_violation_count]
+if {$slew_left > 0} {
+  utl::warn FLW 946 "$slew_left pins over the slew limit after the ECO"
+} else {
+  utl::info FLW 946 "No pin over the slew limit at either corner after the ECO"
+}
 
 # Extraction dropped the router's patches from this session's wires, so the
 # swaps go onto a fresh copy of the routed database.
