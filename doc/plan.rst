@@ -8,7 +8,8 @@ delivery-status report calls lost, and returns buffer pointers to the
 buffer manager once their packets are delivered. A slice serves 64 radio
 bearers with a 32-deep ring each, and the chip carries 32 slices for 2,048
 bearers. The block is one flat level, ``wishram``, built in ASAP7 at
-800 MHz. What the ports and registers do is specified in Wishram-RTX
+800 MHz. With no partitions, the sign-off tool's own timing of the block
+is its flat timing. What the ports and registers do is specified in Wishram-RTX
 interface; this page explains how the block does it.
 
 Data flow

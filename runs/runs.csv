@@ -24,3 +24,6 @@ run_12,2026-12-24,place,-63.0,,,,,12859,,7d4b7c7
 run_12,2026-12-24,cts,13.8,0.0,14.7,,,13111,,7d4b7c7
 run_12,2026-12-24,grt,10.0,0.0,,0,,13357,,7d4b7c7
 run_12,2026-12-24,final,8.4,0.0,5.6,0,0,13357,52524,7d4b7c7 with the ECO fix of the next commit
+run_13,2026-12-24,cts,11.3,,13.3,,,13111,,365b9e3
+run_13,2026-12-24,grt,17.2,0.0,,0,,13355,,365b9e3
+run_13,2026-12-24,final,14.5,0.0,9.1,0,0,13356,52518,2284ce1

@@ -14,16 +14,16 @@ wishram,bench_rtx_latency_cycles,8
 wishram,bench_walk0_check_rate,0.3438
 wishram,bench_walk1_check_rate,0.3281
 wishram,bench_walk2_check_rate,0.3281
-wishram,cell_area_um2,6784.64
+wishram,cell_area_um2,6783.58
 wishram,core_area_um2,25719.1
 wishram,die_area_um2,26595.1
 wishram,excepted_endpoints,308
 wishram,exceptions,16
-wishram,hold_slack_ns,0.005578
+wishram,hold_slack_ns,0.009123
 wishram,max_delays_ns,1.25
 wishram,period_ns,1.25
-wishram,power_mw,69.3375
-wishram,setup_slack_ns,0.008409
+wishram,power_mw,69.3347
+wishram,setup_slack_ns,0.014507
 wishram,synth_cells,49365
 wishram,timed_endpoints,25096
-wishram,wire_length_um,397729
+wishram,wire_length_um,396043

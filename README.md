@@ -12,10 +12,10 @@ register files).
 
 ![Placed layout](runs/wishram_place.png)
 
-The design is **not signed off**. The base revision is routed to GDS, and
-the whole `signoff` run on it (run_12) passes every check but two: the
-slew of one data net at FF and the clock-pin slew of 10 pins at TT, both
-in `signoff/pending` with their figures. The ECO revision is not started.
+The base revision is **signed off**: the whole `signoff run` on its final
+database (run_13) ended `SIGNOFF PASS wishram: 28 passed`, with nothing in
+`signoff/pending`, and our own checks all pass on it. The ECO revision
+`wishram_eco` and the hand-off views are not started.
 
 RTL freeze: the RTL of commit aac2505 is frozen. From there on an RTL
 change needs a reason from a report, a review or a failing test. The die
@@ -25,37 +25,38 @@ outline that the 50% starting utilization gave is 326.16 x 81.54 um
 ## Targets and results
 
 Figures come from the runs named. "signoff" is the whole
-`signoff run signoff/wishram.toml --record` on the final database of run_12
-(RTL of commit aac2505, flow of commit 7d4b7c7 with the ECO fix recorded
-in `runs/run_12.rst`), with extracted parasitics at every corner; its
-figures are in `runs/signoff.csv`.
+`signoff run signoff/wishram.toml --record -j 8` on the final database of
+run_13 (RTL of commit aac2505, flow of commit 2284ce1; `runs/run_13.rst`),
+with extracted parasitics at every corner; its figures are in
+`runs/signoff.csv`. "own" is `make check-own` on the same database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns at SS with 5% OCV and 38 ps uncertainty | +8.4 ps at SS | signoff |
-| Hold | at SS and FF with 10 ps uncertainty | +5.6 ps (FF), +16.6 ps (SS) | signoff |
+| Core clock, setup | 1.25 ns at SS with 5% OCV and 38 ps uncertainty | +14.5 ps at SS | signoff |
+| Hold | at SS and FF with 10 ps uncertainty | +9.1 ps (FF), +14.6 ps (SS) | signoff |
 | Register-ring clock, modes | 200 MHz; `func` and `shift` at 10 ns | met in both modes | signoff |
-| Placed instances | about 48,000 | 52,524 after clock tree and repair (taps and fill aside); 49,365 synthesized | signoff |
+| Placed instances | about 48,000 | 52,518 after clock tree, repair and ECO (taps and fill aside); 49,365 synthesized | run_13, signoff |
 | Macros | 13 | 13, legal, on the grid | signoff |
-| Starting utilization | 50% | 49.87% at the floorplan, 51.9% routed | make check-utilization, signoff |
-| SLVT share | at most 28% of cells | 13.70% | make check-slvt |
-| Signal routing | M1 to M7 | M2 to M7, 0 router violations, 397,729 um of wire | signoff |
-| Static IR drop | 3% per rail with the macro powers | 2.41% (16.9 mV), 13 bumps a rail at a 50 um pitch | signoff |
-| Clock-pin slew | 60 ps at TT | 85.2 ps on 10 of 5,796 pins | signoff (open) |
-| Data slew | Liberty's 320 ps | met at SS and TT; 331.3 ps at FF on one 53-load net | signoff (open) |
-| Skew at port registers | 5% or 30 ps of the mean | 13.3 ps; 23.8 ps at SS in our clock check (limit 30) | signoff, make check-clock |
-| Clock insertion, macro clock pins | our plan: 350 ps, macros within 60 ps of the register mean | 280.3 ps; worst macro 38.9 ps late | make check-clock |
+| Starting utilization | 50% | 49.87% at the floorplan, 52% routed | own, run_13 |
+| SLVT share | at most 28% of cells | 13.74% | own |
+| Signal routing | M1 to M7 | M2 to M7, 0 router violations, 396,043 um of wire | signoff |
+| Static IR drop | 3% per rail with the macro powers | 2.41% (VSS, 16.9 mV) and 1.73% (VDD), 13 bumps a rail at a 50 um pitch | signoff |
+| Clock-pin slew | 60 ps at TT | 21.4 ps | signoff |
+| Data slew | Liberty's 320 ps | 272.7 ps (SS), 258.4 ps (FF) | signoff |
+| Skew at port registers | 5% or 30 ps of the mean | 13.0 ps; 18.4 ps at SS in our clock check (limit 30) | signoff, own |
+| Clock insertion, macro clock pins | our plan: 350 ps, macros within 60 ps of the register mean | 281.2 ps; worst macro 29.5 ps from the mean (bank 0) | own |
 | Power | | 69.3 mW on the workload at 1.25 ns (macro power as stated) | signoff |
 | Enqueue rate | at least 0.99 a cycle | 1.000 (lockstep 1.000) | signoff bench |
 | Egress rate | at least 0.99 a cycle | 1.000 (lockstep 1.000, payload reads of 100 to 400 cycles 1.000 on the bench's seed) | signoff bench |
 | Retransmit rate | at least 0.95 a cycle | 1.000 | signoff bench |
-| Report to first retransmission | at most 11 cycles | 8 cycles | signoff bench, make check-rtx-latency |
+| Report to first retransmission | at most 11 cycles | 8 cycles | signoff bench, own |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% | signoff |
 | DRC, LVS | no class of error beyond a stock block's | pass (macros as black boxes) | signoff |
 | Gate simulation, equivalence, RTL comparison | bench on both netlists; final equal to synthesized and to the RTL | pass | signoff |
-| Four-state reset, scan shift | no unknown control output after reset; every chain shifts | pass, 16 chains | make check-four-state, check-scan-shift |
+| Four-state reset, scan shift | no unknown control output after reset; every chain shifts | pass, 16 chains | own |
 
+The block is one flat level, so sign-off's own timing is the flat timing.
 Timing of the macros rests on typical-only views with a 10% derate, so the
 slack, power and IR figures that involve them are estimates.
 
@@ -72,22 +73,17 @@ Closed:
   mutants above their bars.
 - Constraints for `func` and `shift`, floorplan, power grid, placement,
   scan chains (15 on `clk`, one on `ring_clk`), clock tree, routing, GDS.
-- Setup, hold, static IR drop (with the plan's bump sites as sources),
-  DRC, LVS, routing and the RTL comparison.
-- Our own checks (`make check-own`) on run_12, each with a `-bad` target
+- The ECO stage of the routed block (`make eco`): slew buffers routed on
+  the routed database, then threshold swaps.
+- The whole sign-off of the base revision (run_13), every check passed.
+- Our own checks (`make check-own`) on run_13, each with a `-bad` target
   that must fail.
 
 Open:
-- Data slew at FF (331.3 ps against 320 ps on one net) and clock-pin slew
-  at TT (85.2 ps against 60 ps on 10 pins), each in `signoff/pending`.
-- The timing ECO on the routed database (`flow/eco_fix.tcl`) makes only
-  threshold swaps. Run_12 found why an ECO that adds cells failed in
-  run_11: the database was written after extraction, which drops the
-  router's patches. A routed ECO that adds buffers is the next work.
-- The final database of run_12 was rebuilt from its routed database with
-  the corrected ECO in a second flow variant and copied into place, so
-  its stages did not all come from one `make` run. `make signoff` from a
-  clean checkout has not been run.
+- The ECO revision `wishram_eco` and the hand-off views (Liberty per
+  corner, LEF, netlist, SPEF, SDC next to the GDS) are not started.
+- `make signoff` from a clean checkout: see `runs/run_13.rst` for how far
+  it has been run.
 - Under payload reads of 100 to 400 cycles with a fifth of the beats
   lossy, egress fell to 0.963 and 0.930 on two of 16 bench seeds (review
   row R20): a bearer's ring fills behind its open fence and holds the
@@ -95,7 +91,9 @@ Open:
 - Mutants 20, 21, 92, 99 and 103 survive. They change only the free
   unit's timing, a comparison that cannot change its result, and the
   round-robin order at one arbiter, none of which the interface specifies.
-- The ECO revision `wishram_eco` and the hand-off views are not started.
+- The slew ECO's detailed routing walks the whole die (16 minutes for five
+  nets in run_13), and it keeps only the wires of untouched nets, not
+  their guides.
 - The protocol models leave out every interaction between bearers.
 
 ## Layout of the repository
@@ -123,7 +121,7 @@ Murphi models need the Debian package `rumur`.
 |---|---|
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `signoff` lock, design, bench, coverage and mutants; synthesis through global placement with the floorplan check (and its damaged-copy test); `signoff --early` on the placed database |
-| `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the timing ECO |
+| `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the ECO stage (`make eco`) |
 | `make signoff` | The whole build from a clean checkout, the sign-off run and our own checks (about two hours, outside CI) |
 | `make check-own` | Our own sign-off scripts on the current build |
 | `signoff run signoff/wishram.toml` | The whole sign-off run (after `make final`) |
