@@ -277,3 +277,24 @@ check-rtx-latency:
 check-rtx-latency-bad:
 	mkdir -p $(OWN)
 	@$(call must_fail,tclsh tests/rtx_latency.tcl tests/cases/report_rtx_latency_12.json,$(OWN)/rtx_latency_bad.log,^FAIL: report to retransmission 12)
+
+# Hand-off views of the final block in build/views: Liberty at SS, TT and
+# FF (each in a session of its own), LEF abstract, netlist, the SDC of
+# both modes, with the GDS and the final SPEF copied beside them.
+VIEWS_DIR := $(CURDIR)/build/views
+VIEW_SESSIONS := SS TT FF abstract func shift
+.PHONY: views
+views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	for view in $(VIEW_SESSIONS); do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$view \
+			VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef \
+			FUNC_SDC=$(CURDIR)/constraints/func.sdc SHIFT_SDC=$(CURDIR)/constraints/shift.sdc || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/wishram.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/wishram.spef
+	for file in wishram_SS.lib wishram_TT.lib wishram_FF.lib wishram.lef wishram.v wishram_func.sdc wishram_shift.sdc wishram.gds wishram.spef; do \
+		test -s $(VIEWS_DIR)/$$file || { echo "missing view $$file"; exit 1; }; \
+	done
+	ls -l $(VIEWS_DIR)

@@ -135,6 +135,26 @@ on 60 of the die's 297 windows, as signoff draws them.
      - 69.3 mW
      - 69.3 mW
 
+Hand-off views
+--------------
+
+``make views`` wrote the views from this database, one session for each
+Liberty corner and one each for the abstract and the two SDCs:
+
+.. code-block:: text
+
+   [INFO FLW-0972] Wrote .../build/views/wishram_SS.lib (setup 14.5 ps, hold 15.5 ps at SS)
+   [INFO FLW-0972] Wrote .../build/views/wishram_TT.lib (setup 210.7 ps, hold 13.6 ps at TT)
+   [INFO FLW-0972] Wrote .../build/views/wishram_FF.lib (setup 277.8 ps, hold 9.8 ps at FF)
+
+The slack that each session reports is the flow's extraction (6_final.spef)
+against the SDC without its driving cell; setup at SS equals sign-off's,
+and hold at FF reads 9.8 ps against sign-off's 9.1 ps. In the three models
+the first ``cell_rise`` row of ``egr_valid`` starts at 453.9, 329.8 and
+256.4 ps, so the fast view does not carry the slow corner's
+clock-to-output. Nothing else in the views was checked, and no top has
+read them.
+
 Provenance
 ----------
 

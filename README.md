@@ -15,7 +15,7 @@ register files).
 The base revision is **signed off**: the whole `signoff run` on its final
 database (run_13) ended `SIGNOFF PASS wishram: 28 passed`, with nothing in
 `signoff/pending`, and our own checks all pass on it. The ECO revision
-`wishram_eco` and the hand-off views are not started.
+`wishram_eco` is not started.
 
 RTL freeze: the RTL of commit aac2505 is frozen. From there on an RTL
 change needs a reason from a report, a review or a failing test. The die
@@ -80,8 +80,10 @@ Closed:
   that must fail.
 
 Open:
-- The ECO revision `wishram_eco` and the hand-off views (Liberty per
-  corner, LEF, netlist, SPEF, SDC next to the GDS) are not started.
+- The ECO revision `wishram_eco` is not started.
+- The hand-off views (`make views`) were written from run_13's final
+  database and read back only as far as `runs/run_13.rst` says; no top
+  has used them yet.
 - `make signoff` from a clean checkout: see `runs/run_13.rst` for how far
   it has been run.
 - Under payload reads of 100 to 400 cycles with a fifth of the beats
@@ -124,6 +126,7 @@ Murphi models need the Debian package `rumur`.
 | `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the ECO stage (`make eco`) |
 | `make signoff` | The whole build from a clean checkout, the sign-off run and our own checks (about two hours, outside CI) |
 | `make check-own` | Our own sign-off scripts on the current build |
+| `make views` | Hand-off views of the final block in `build/views`: Liberty at SS, TT and FF (a session each), LEF abstract, netlist, SDC of both modes, GDS and SPEF |
 | `signoff run signoff/wishram.toml` | The whole sign-off run (after `make final`) |
 | `make model` | Both protocol models (outside CI) |
 
