@@ -79,12 +79,18 @@ gds:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-gds
 
 # Whole build from a clean checkout to GDS, the sign-off run and our own
-# checks. It takes about two hours, so it runs outside CI.
-.PHONY: signoff
+# checks. It takes about three hours, so it runs outside CI.
+# signoff-checks runs the sign-off command and our own checks on the
+# current build; both run, and it fails if either fails.
+.PHONY: signoff signoff-checks
 signoff:
 	for stage in synth floorplan place cts grt route final gds; do $(MAKE) $$stage || exit 1; done
-	signoff run signoff/wishram.toml -j 8
-	$(MAKE) check-own
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	signoff run signoff/wishram.toml -j 8; status=$$?; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
 
 # Outline from a synthesized netlist, for flow/config.mk
 .PHONY: die-size

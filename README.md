@@ -124,7 +124,7 @@ Murphi models need the Debian package `rumur`.
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `signoff` lock, design, bench, coverage and mutants; synthesis through global placement with the floorplan check (and its damaged-copy test); `signoff --early` on the placed database |
 | `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the ECO stage (`make eco`) |
-| `make signoff` | The whole build from a clean checkout, the sign-off run and our own checks (about two hours, outside CI) |
+| `make signoff` | The whole build from a clean checkout, then `make signoff-checks`: the sign-off run and our own checks (about three hours, outside CI) |
 | `make check-own` | Our own sign-off scripts on the current build |
 | `make views` | Hand-off views of the final block in `build/views`: Liberty at SS, TT and FF (a session each), LEF abstract, netlist, SDC of both modes, GDS and SPEF |
 | `signoff run signoff/wishram.toml` | The whole sign-off run (after `make final`) |
