@@ -5,8 +5,8 @@ This run repeated run_12 from the clock tree with the fixes for its two
 open slew items (flow of commit 2284ce1, RTL of aac2505). Its placement is
 run_12's: the inputs of synthesis, floorplan and placement are the same in
 both commits, and the clean rebuild below gave a synthesized netlist equal
-to run_12's line for line (source paths aside) and the same placed area,
-12,859 um2.
+to run_12's line for line (source paths aside), the same placed area,
+12,859 um2, and a final database equal to this run's.
 
 Causes found in run_12
 ----------------------
@@ -163,3 +163,48 @@ committed files, and that variant's folders were then renamed to
 ``base``, which the sign-off configuration reads. The buffer stage ran
 with commit 2284ce1; the stages before it have the same inputs in
 365b9e3 and 2284ce1.
+
+Clean rebuild (make signoff)
+----------------------------
+
+``make signoff`` ran in a fresh clone of commit 365b9e3, with ``build/``
+empty, from 04:30 to 07:02 UTC on 8 threads (beside this run's own
+stages). During its detailed routing the clone was fast-forwarded to
+2284ce1, whose only changes to the stages' inputs were the slew ECO's
+clustering and a warning in the swap stage; every later stage ran with
+2284ce1. Stage times: synthesis 4 minutes, floorplan 3, placement 16,
+tree 9, global route 11, detailed route 50, ECO (three sessions) about
+25, final report 8.
+
+Its ECO printed the same lines as this run's, its detailed routing the
+same marker counts (18,454 down to 0), and its final netlist
+(``6_final.v``) and DEF (``6_final.def``) are byte for byte this run's.
+Its sign-off run ended:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed
+   FAIL  clocks       16 of 18 items passed
+   SIGNOFF FAIL wishram (not signed off): 26 passed; failed: clocks, electrical
+
+The four failed items are the pending rows of run_12 that the clone's
+``signoff/pending`` still held ("nothing fails under the pending row
+...: remove the row"); every check item passed, with setup +14.507 ps,
+hold +9.123 ps, 396,043 um of wire and 69.33 mW, as in this run.
+``make signoff`` stopped there, before our own checks. The clone was then
+fast-forwarded to 75de44e (empty pending file, ``make views``, and
+``make signoff-checks``, which runs our own checks even when the command
+fails; no stage input changed) and ``make signoff-checks`` ran on the same
+build.
+
+It ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS wishram: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   6 passed, 0 failed
+
+(the lock is compared only where the locked limits lie beside the
+repository, as in run_13's own sign-off run, where it passed). So one
+``make signoff`` build, from an empty ``build/``, gave SIGNOFF PASS and
+passed our own checks; its last step ran at 75de44e.

@@ -14,7 +14,8 @@ register files).
 
 The base revision is **signed off**: the whole `signoff run` on its final
 database (run_13) ended `SIGNOFF PASS wishram: 28 passed`, with nothing in
-`signoff/pending`, and our own checks all pass on it. The ECO revision
+`signoff/pending`, and our own checks all pass on it. A `make signoff`
+build from a clean clone reproduced it byte for byte and also signed off. The ECO revision
 `wishram_eco` is not started.
 
 RTL freeze: the RTL of commit aac2505 is frozen. From there on an RTL
@@ -76,6 +77,9 @@ Closed:
 - The ECO stage of the routed block (`make eco`): slew buffers routed on
   the routed database, then threshold swaps.
 - The whole sign-off of the base revision (run_13), every check passed.
+- `make signoff` from a clean clone with an empty `build/`: the same final
+  netlist and DEF as run_13, SIGNOFF PASS with 28 checks, and our own six
+  checks passed (its sign-off step at 75de44e; `runs/run_13.rst`).
 - Our own checks (`make check-own`) on run_13, each with a `-bad` target
   that must fail.
 
@@ -84,8 +88,6 @@ Open:
 - The hand-off views (`make views`) were written from run_13's final
   database and read back only as far as `runs/run_13.rst` says; no top
   has used them yet.
-- `make signoff` from a clean checkout: see `runs/run_13.rst` for how far
-  it has been run.
 - Under payload reads of 100 to 400 cycles with a fifth of the beats
   lossy, egress fell to 0.963 and 0.930 on two of 16 bench seeds (review
   row R20): a bearer's ring fills behind its open fence and holds the
