@@ -118,3 +118,9 @@ min = 0.99
 [[goal]]
 figure = "bench_retransmit_rate"
 min = 0.95
+
+# Outline fixed at RTL freeze: 326.16 x 81.54 um, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26590
+max = 26600
