@@ -39,37 +39,38 @@ cts:
 grt:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_1_grt
 
-# Detailed route and fill, then the timing ECO (flow/eco_fix.tcl) writes
-# 5_route.odb from the filled database. The script writes it last, so its
-# presence shows that the ECO finished.
+# Detailed route and fill, then the routed repair (flow/repair_fix.tcl)
+# writes 5_route.odb from the filled database. The script writes it last,
+# so its presence shows that the repair finished.
 route:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_2_route do-5_3_fillcell
-	$(MAKE) eco
+	$(MAKE) route-repair
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_route.sdc
 
-# ECO on the routed block, in three sessions: extraction of the filled
-# database, the slew buffers with their routing (5_4_eco_buffer.odb), and
+# Routed repair of the base flow, in three sessions: extraction of the filled
+# database, the slew buffers with their routing (5_4_repair_buffer.odb), and
 # the threshold swaps (5_route.odb). Each script writes its database last,
 # so its presence shows that the stage finished.
-.PHONY: eco eco-extract eco-buffer eco-fix
-eco: eco-extract eco-buffer eco-fix
+ROUTE_REPAIR := repair-extract repair-buffer repair-fix
+.PHONY: route-repair $(ROUTE_REPAIR)
+route-repair: $(ROUTE_REPAIR)
 
-eco-extract:
+repair-extract:
 	rm -f $(RESULTS)/5_4_routed.spef
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
-		ECO_ODB=5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_routed.spef
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+		REPAIR_ODB=5_3_fillcell.odb REPAIR_SPEF=$(RESULTS)/5_4_routed.spef
 	test -f $(RESULTS)/5_4_routed.spef
 
-eco-buffer:
-	rm -f $(RESULTS)/5_4_eco_buffer.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/eco_buffer.tcl RUN_LOG_NAME_STEM=5_4_eco_buffer \
-		ECO_SPEF=$(RESULTS)/5_4_routed.spef
-	test -f $(RESULTS)/5_4_eco_buffer.odb
+repair-buffer:
+	rm -f $(RESULTS)/5_4_repair_buffer.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/repair_buffer.tcl RUN_LOG_NAME_STEM=5_4_repair_buffer \
+		REPAIR_SPEF=$(RESULTS)/5_4_routed.spef
+	test -f $(RESULTS)/5_4_repair_buffer.odb
 
-eco-fix:
+repair-fix:
 	rm -f $(RESULTS)/5_route.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_ODB=5_4_eco_buffer.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/repair_fix.tcl RUN_LOG_NAME_STEM=5_4_repair \
+		REPAIR_ODB=5_4_repair_buffer.odb
 	test -f $(RESULTS)/5_route.odb
 
 final:
@@ -80,11 +81,18 @@ gds:
 
 # Whole build from a clean checkout to GDS, the sign-off run and our own
 # checks. It takes about three hours, so it runs outside CI.
+# make base runs each stage through flow/stage.sh, which skips a stage
+# whose inputs' content (files, recipe, settings, tools) is unchanged since
+# it last succeeded. A change to a stage's recipe changes its key.
 # signoff-checks runs the sign-off command and our own checks on the
 # current build; both run, and it fails if either fails.
-.PHONY: signoff signoff-checks
+BASE_STAGES := synth floorplan place cts grt route final gds
+.PHONY: base signoff signoff-checks
+base:
+	for stage in $(BASE_STAGES); do flow/stage.sh $(RESULTS) $$stage || exit 1; done
+
 signoff:
-	for stage in synth floorplan place cts grt route final gds; do $(MAKE) $$stage || exit 1; done
+	$(MAKE) base
 	$(MAKE) signoff-checks
 
 signoff-checks:

@@ -73,15 +73,15 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# ECO on the routed block
-# flow/eco_buffer.tcl buffers the far loads of nets whose extracted slew
-# comes within ECO_SLEW_MARGIN percent of the limit; flow/eco_fix.tcl then
-# repairs setup by threshold swaps, with ECO_HOLD_MARGIN ps of hold kept.
-export ECO_SLEW_MARGIN = 10
-export ECO_BUFFER_CELL = BUFx4f_ASAP7_75t_R
-export ECO_CLUSTER_UM = 12
-export ECO_BUFFERS_PER_NET = 6
-export ECO_HOLD_MARGIN = 5
+# Routed repair (base flow), named apart from the ECO revision
+# flow/repair_buffer.tcl buffers the far loads of nets whose extracted slew
+# comes within REPAIR_SLEW_MARGIN percent of the limit; flow/repair_fix.tcl then
+# repairs setup by threshold swaps, with REPAIR_HOLD_MARGIN ps of hold kept.
+export REPAIR_SLEW_MARGIN = 10
+export REPAIR_BUFFER_CELL = BUFx4f_ASAP7_75t_R
+export REPAIR_CLUSTER_UM = 12
+export REPAIR_BUFFERS_PER_NET = 6
+export REPAIR_HOLD_MARGIN = 5
 
 # Final report and GDS
 # The fakeram and fakeregfile macros have no layout of their own.

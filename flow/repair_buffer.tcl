@@ -1,13 +1,13 @@
-# Slew ECO on the routed block
+# Slew repair on the routed block (base flow)
 # Reads the routed and filled database with the parasitics that
-# flow/eco_extract.tcl extracted from it, and buffers the far loads of
-# every signal net whose slew at a load pin comes within ECO_SLEW_MARGIN
+# flow/repair_extract.tcl extracted from it, and buffers the far loads of
+# every signal net whose slew at a load pin comes within REPAIR_SLEW_MARGIN
 # percent of the limit at either corner. The global-route estimate that the
 # flow repairs against reads such nets' slew low: the 53-load bearer select
 # of run_12 read 172 ps on the placement estimate and 331 ps extracted at
 # FF, against the Liberty limit of 320 ps.
 #
-# Each buffer takes the loads within ECO_CLUSTER_UM of the worst hot pin
+# Each buffer takes the loads within REPAIR_CLUSTER_UM of the worst hot pin
 # left on the net and stands at their centroid, until no hot pin is left.
 # The other cells stay where they are (LOCKED through the legalization),
 # only the nets whose pins changed lose their wires, and the router routes
@@ -25,7 +25,7 @@ set ::clock_tree_built 1
 source $::env(WISHRAM_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner $::env(REPAIR_SPEF)
 }
 
 # The timer reports in the SDC's unit, ps
@@ -33,9 +33,9 @@ set limit_ps [sta::max_slew_check_limit]
 if {$limit_ps <= 0 || $limit_ps > 1e4} {
   utl::error FLW 951 "No slew limit found ($limit_ps)"
 }
-set threshold_ps [expr {$limit_ps * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set threshold_ps [expr {$limit_ps * (1.0 - $::env(REPAIR_SLEW_MARGIN) / 100.0)}]
 set violations_before [sta::max_slew_violation_count]
-utl::info FLW 952 [format "Slew limit %.1f ps, ECO threshold %.1f ps; %d pins over the limit; setup %s ps, hold %s ps" \
+utl::info FLW 952 [format "Slew limit %.1f ps, repair threshold %.1f ps; %d pins over the limit; setup %s ps, hold %s ps" \
   $limit_ps $threshold_ps $violations_before \
   [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
 
@@ -86,7 +86,7 @@ if {$counted < $violations_before} {
 utl::info FLW 957 "[dict size $hot] nets within the slew margin"
 if {[dict size $hot] == 0} {
   utl::info FLW 956 "No net within the slew margin: the database is written unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_buffer.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_4_repair_buffer.odb
   return
 }
 
@@ -102,8 +102,8 @@ foreach inst [$block getInsts] {
 
 # One buffer per hot net, at the centroid of its hot pins, for the loads
 # around it
-set buffer_cell [lindex [get_lib_cells $::env(ECO_BUFFER_CELL)] 0]
-set radius [expr {$::env(ECO_CLUSTER_UM) * $dbu}]
+set buffer_cell [lindex [get_lib_cells $::env(REPAIR_BUFFER_CELL)] 0]
+set radius [expr {$::env(REPAIR_CLUSTER_UM) * $dbu}]
 set changed_nets {}
 set serial 0
 dict for {name pins} $hot {
@@ -116,8 +116,8 @@ dict for {name pins} $hot {
   set taken [dict create]
   set rounds 0
   while {[llength $remaining] > 0} {
-    if {[incr rounds] > $::env(ECO_BUFFERS_PER_NET)} {
-      utl::error FLW 964 "Net $name: more than $::env(ECO_BUFFERS_PER_NET) clusters of hot pins"
+    if {[incr rounds] > $::env(REPAIR_BUFFERS_PER_NET)} {
+      utl::error FLW 964 "Net $name: more than $::env(REPAIR_BUFFERS_PER_NET) clusters of hot pins"
     }
     lassign [lindex $remaining 0] seed worst
     lassign [$seed getAvgXY] ok seed_x seed_y
@@ -157,7 +157,7 @@ dict for {name pins} $hot {
     # insert_buffer appends a serial number to both names
     set made [insert_buffer -buffer_cell $buffer_cell -load_pins $group \
       -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
-      -buffer_name eco_slew_buf_$serial -net_name eco_slew_net_$serial]
+      -buffer_name repair_slew_buf_$serial -net_name repair_slew_net_$serial]
     set buffer [sta::sta_to_db_inst $made]
     if {$buffer eq "NULL" || $buffer eq ""} {
       utl::error FLW 961 "insert_buffer made no buffer for $name"
@@ -186,7 +186,7 @@ check_placement -verbose
 set reroute [dict create]
 foreach net $changed_nets {
   if {$net eq "NULL"} {
-    utl::error FLW 960 "A net of the ECO is missing"
+    utl::error FLW 960 "A net of the slew repair is missing"
   }
   dict set reroute [$net getName] $net
 }
@@ -212,11 +212,11 @@ append_env_var drt_args OR_K -or_k 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_buffer_drc.rpt -verbose 1 {*}$drt_args
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_buffer_drc.rpt -verbose 1 {*}$drt_args
 if {![design_is_routed]} {
-  utl::error FLW 959 "The ECO left nets unrouted"
+  utl::error FLW 959 "The slew repair left nets unrouted"
 }
-set drc_report $::env(REPORTS_DIR)/5_4_eco_buffer_drc.rpt
+set drc_report $::env(REPORTS_DIR)/5_4_repair_buffer_drc.rpt
 set markers 0
 if {[file exists $drc_report]} {
   set stream [open $drc_report]
@@ -224,14 +224,14 @@ if {[file exists $drc_report]} {
   close $stream
 }
 if {$markers > 0} {
-  utl::error FLW 962 "The ECO's routing left $markers violations ($drc_report)"
+  utl::error FLW 962 "The slew repair's routing left $markers violations ($drc_report)"
 }
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_buffer_antennas.log]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_buffer_antennas.log]
 if {$antennas > 0} {
-  utl::error FLW 963 "The ECO's routing left $antennas antenna violations"
+  utl::error FLW 963 "The slew repair's routing left $antennas antenna violations"
 }
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_buffer.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_repair_buffer.odb

@@ -1,13 +1,13 @@
-# Timing ECO on the routed block
-# Reads the routed database named by ECO_ODB (the slew ECO's
-# 5_4_eco_buffer.odb), repairs setup against extracted parasitics by
+# Timing repair on the routed block (base flow)
+# Reads the routed database named by REPAIR_ODB (the slew repair's
+# 5_4_repair_buffer.odb), repairs setup against extracted parasitics by
 # threshold swaps only, and writes the stage's 5_route.odb, which the final
 # report and the GDS take. A swap between threshold flavours keeps the
 # footprint and the pins, so the routing stands. Buffers that the routed
-# block needs come from flow/eco_buffer.tcl, which routes them.
+# block needs come from flow/repair_buffer.tcl, which routes them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_ODB) 5_1_grt.sdc
+load_design $::env(REPAIR_ODB) 5_1_grt.sdc
 
 set block [ord::get_db_block]
 
@@ -19,13 +19,13 @@ set_propagated_clock [all_clocks]
 # Extracted parasitics at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+set spef $::env(RESULTS_DIR)/5_4_repair_routed.spef
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 file delete $spef
-utl::info FLW 940 "Before the ECO: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+utl::info FLW 940 "Before the repair: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 # Cells as routed
 set before [dict create]
@@ -68,7 +68,7 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    utl::error FLW 941 "The ECO added $name"
+    utl::error FLW 941 "The repair added $name"
   }
   set old [dict get $before $name]
   set new [[$inst getMaster] getName]
@@ -76,23 +76,23 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[footprint $old] ne [footprint $new]} {
-    utl::error FLW 942 "The ECO resized $name from $old to $new"
+    utl::error FLW 942 "The repair resized $name from $old to $new"
   }
   incr swapped
 }
 if {[dict size $before] != [llength [$block getInsts]]} {
-  utl::error FLW 943 "The ECO removed cells"
+  utl::error FLW 943 "The repair removed cells"
 }
-utl::info FLW 944 "ECO: $swapped threshold swaps; setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+utl::info FLW 944 "Repair: $swapped threshold swaps; setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 if {[sta::worst_slack_cmd min] < 0} {
   utl::error FLW 945 "Threshold swaps broke hold"
 }
 report_check_types -max_slew -max_capacitance -violators
 set slew_left [sta::max_slew_violation_count]
 if {$slew_left > 0} {
-  utl::warn FLW 946 "$slew_left pins over the slew limit after the ECO"
+  utl::warn FLW 946 "$slew_left pins over the slew limit after the repair"
 } else {
-  utl::info FLW 946 "No pin over the slew limit at either corner after the ECO"
+  utl::info FLW 946 "No pin over the slew limit at either corner after the repair"
 }
 
 # Extraction dropped the router's patches from this session's wires, so the
@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
   }
 }
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $::env(RESULTS_DIR)/$::env(ECO_ODB)
+odb::read_db $routed $::env(RESULTS_DIR)/$::env(REPAIR_ODB)
 set routed_block [[$routed getChip] getBlock]
 foreach {name master} $swaps {
   [$routed_block findInst $name] swapMaster [$routed findMaster $master]
