@@ -536,3 +536,81 @@ Where requests meet
      - Ignored.
    * - A counter event and a clear of that counter in one cycle
      - The counter reads 0 afterwards.
+
+ECO revision
+------------
+
+The ECO revision (``wishram_eco``) keeps every port, register and rule of
+this page except bank access, which it changes so that no walk can be held
+off its bank for good. The base revision gives enqueue fixed priority at
+every bank, so a source that keeps writing the bank that a walk waits on
+delays that walk without bound. Both revisions ship, and the base is the
+one in use until the change is accepted.
+
+Each walk engine counts the consecutive cycles in which its bank request is
+denied, in a 2-bit counter that stops at 3. It holds the count in a cycle
+without a request, and clears it at a grant and on a core reset. A walk whose count is 3 is urgent. An urgent walk outranks enqueue
+and the free unit at the bank that it requests, until it is granted.
+
+.. list-table:: Grant at one bank in the ECO revision
+   :header-rows: 1
+
+   * - Requests at the bank
+     - Granted
+   * - No urgent walk
+     - As in the base: enqueue, else the free unit, else the walks in
+       round-robin order
+   * - One urgent walk, with or without enqueue, the free unit or other
+       walks
+     - The urgent walk
+   * - Several urgent walks
+     - The first urgent walk at or after the round-robin pointer. The
+       pointer moves past each granted walk, urgent or not, as in the base
+
+Every request that is not granted waits and is kept. In particular an
+enqueue write that meets an urgent walk takes no effect in that cycle: the
+descriptor is not written, the tail SN, ``occ`` and the egress buffer do
+not change, and the write is made in the first later cycle in which the
+bank grants it. A beat sees such a write only once it is made, as it sees
+a write held by a full ring or a full egress buffer.
+
+A walk request is denied at most 3 times before its walk is urgent, and an
+urgent walk waits at most for the other ``WALK_ENGINES - 1`` walks, each
+urgent at the same bank and each granted at most once before it. So with
+three walk engines a walk request is denied at most 5 times in a row and is
+granted by its sixth cycle, whatever enqueue and the free unit do. In the
+base revision the same bound holds only while enqueue and the free unit
+leave the bank alone (at most ``WALK_ENGINES - 1`` = 2 denials).
+
+Enqueue sees a denial as a held write. ``enq_ready`` keeps its rule: it is
+low in a cycle after the input buffer has filled behind a held descriptor.
+At the full rate of one descriptor a cycle, each denied write makes
+``enq_ready`` low for one cycle, one cycle later, and the port takes the
+descriptor in the cycle after. An urgent grant costs enqueue at most the
+one cycle in which it is made, and a walk is urgent only after three
+denials, so each walk engine takes at most one enqueue cycle in four. With
+one walk contending for the banks that enqueue writes, enqueue keeps at
+least three descriptors in four cycles during the walk, and in the
+sustained workload its rate stays at 0.99 or more.
+
+The first retransmission of a beat, with no other walk or retransmission
+queued and a credit held, leaves within 16 cycles of the beat: the 11 of
+the base, plus at most 5 denials of the range's first read.
+
+.. list-table:: Where requests meet, ECO revision
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An urgent walk and an enqueue write on one bank in one cycle
+     - The walk reads. The write waits in its stage and is made when
+       granted.
+   * - An urgent walk and a free read on one bank
+     - The walk reads. The free read waits.
+   * - Enqueue write held by a denial while the egress buffer is full
+     - The write waits for both. It is made in the first cycle with a
+       grant and room.
+   * - A walk granted in the cycle after its count reached 3
+     - Count and urgent flag clear. Its next request starts from 0.
+   * - Core reset while a walk is urgent
+     - Count and flag clear with the rest of the core state.

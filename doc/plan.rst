@@ -553,7 +553,11 @@ Flow
 
 The flow is OpenROAD-flow-scripts with our own hooks, one stage at a time
 from the saved database of the one before (``make synth floorplan place
-cts grt route final gds``).
+cts grt route final gds``). ``make base`` runs them through
+``flow/stage.sh``, which skips a stage whose inputs are unchanged. A
+stage's key is a hash of the files it reads, its recipe, the shared make
+settings, the tool versions and the key of the stage before, so a change
+of content, never of a date, rebuilds it and everything after it.
 
 .. list-table::
    :header-rows: 1
@@ -569,13 +573,15 @@ cts grt route final gds``).
    * - Clock tree
      - ``flow/cts_setup.tcl``, ``flow/cts_finish.tcl``
    * - Route
-     - ``flow/eco_extract.tcl``, ``flow/eco_buffer.tcl`` and
-       ``flow/eco_fix.tcl`` after detailed routing and fill
+     - ``flow/repair_extract.tcl``, ``flow/repair_buffer.tcl`` and
+       ``flow/repair_fix.tcl`` after detailed routing and fill
    * - Final
      - ``flow/final_setup.tcl``
 
-The routed block has an ECO stage in three sessions (``make eco``).
-``flow/eco_extract.tcl`` extracts the filled database. ``flow/eco_buffer.tcl``
+The routed block has a repair stage in three sessions (``make
+route-repair``). It belongs to the base flow and is named apart from the
+ECO revision below. ``flow/repair_extract.tcl`` extracts the filled
+database. ``flow/repair_buffer.tcl``
 reads those parasitics at both corners and buffers the far loads of each
 signal net whose slew at a load pin comes within 10% of the limit. It
 legalizes only the new buffers, takes the wires off the changed nets
@@ -584,10 +590,106 @@ routes just those nets, and it stops on any router or antenna violation
 left. The global-route estimate that the flow repairs against reads the
 slew of long many-load nets low, which is why this stage exists: run_12's
 53-load bearer select read 172 ps on the placement estimate and 331 ps
-extracted at FF. ``flow/eco_fix.tcl`` then extracts again and repairs
+extracted at FF. ``flow/repair_fix.tcl`` then extracts again and repairs
 setup by swapping the cells of each failing path to SLVT, which keeps
 every pin where it was, so the routing stands; it stops if anything else
 changed. Extraction drops the router's patches from the wires in memory,
 so no database is written from a session that extracted: the buffer stage
 reads a SPEF file, and the swap stage applies its swaps to a fresh copy
 of its input.
+
+ECO revision
+------------
+
+The ECO revision removes walk starvation at the banks (see the interface
+page, ECO revision). It is built beside the base from the base's routed
+database and never replaces it, so the base's RTL and scripts stay as they
+are and ``make base`` still rebuilds that database.
+
+RTL change
+~~~~~~~~~~
+
+The change is a patch in ``eco/`` that make applies to a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``walk_engine``
+     - A 2-bit denial counter and an urgent flag. A cycle with the request
+       flop set and no grant counts, up to 3. The flag sets when the third
+       denial is counted. A grant or reset clears both. The flag is a port
+       of its own, so every arbiter reads a flop.
+   * - ``bank_arbiter``
+     - The urgent flags of all engines come in. ``urgent = |(walk_request &
+       walk_urgent)``. When it is set the base logic sees enqueue and the
+       free unit as idle and only the urgent walks as requesting, so it
+       grants the first urgent walk from the round-robin pointer. An
+       enqueue grant goes back to enqueue.
+   * - ``enq_unit``
+     - The write of E1 takes effect only when its bank grants it. A denied
+       write keeps E1 full, which holds E0 and the input buffer exactly as
+       a full egress buffer does.
+
+Physical patch
+~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the ECO script changes the routed
+database by hand and the sign-off equivalence check proves the result
+against the resynthesized patched RTL. The changed registers of the new
+netlist are every register whose next state reads a grant (request and
+read SNs, banks, counts, the free unit's slot state and the
+``ctx_state`` registers that a grant updates). Copied whole, their fan-in
+cones would be far over the ECO's limit of 250 cells, since they hold
+every multiplexer that a grant selects.
+
+The patch is cut where the function changes instead. Each request flop of
+enqueue, of the free unit and of the walk engines gets a gated copy, and
+every load of the flop moves to that copy. The other readers of a request
+(each requester's record of its granted bank) read it only in a granted
+cycle, in which the gated request equals the request, so moving them too
+changes nothing. Enqueue's ``write`` flop gets a gated copy in the same
+way, ``write`` and no denial at its bank, and all its loads move to it.
+The new flops are the counters and flags. The patch gates are mapped by
+Yosys and ABC with the flow's cells from a description over the
+database's own nets, which are the inverted outputs of the scan flops.
+
+.. list-table:: ECO cells, estimated from the patch structure
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Urgent term and gated requests, each of 8 banks
+     - about 7
+   * - Enqueue denial and gated ``write``
+     - about 6
+   * - Counter, flag and next state, each of 3 engines
+     - about 7
+   * - Buffers on the three flag nets (8 loads across the strip)
+     - up to 9
+   * - Total
+     - about 100, of 250
+
+The patch gates of bank ``k`` are placed at the centre of the loads that
+they take over, and the new flops beside their engine's request flop.
+Only the new cells are legalized, with every other cell locked. Each new
+flop joins the clock leaf nearest to it and the scan chain of its nearest
+flop, inserted after that flop, so that chain grows by one. Only the nets
+whose pins changed are rerouted.
+
+Timing
+~~~~~~
+
+The change sits on the one-cycle arbitration path. In run_13 the worst
+setup slack at SS through the request flops was 30 ps from enqueue's
+requests (to ``occ``), 32 ps from the free unit's (to ``head_slot``),
+176 ps from the walks' and 207 ps through enqueue's ``write``. The urgent
+term is formed from the walk request flops and the urgent flags, which
+start at the same edge as the enqueue and free requests but travel no
+farther, so the gate on those requests adds about one gate delay (20 to
+30 ps at SS) to the two tight groups. That is recovered on the same cones:
+the gated copies are placed at their loads and sized, and the first gates
+after them (an X1 inverter drives seven loads at 120 ps slew in the free
+path) are sized up. A broad repair pass is not used, because every cell
+that it touches counts against the limit.
