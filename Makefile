@@ -100,6 +100,76 @@ signoff-checks:
 	$(MAKE) check-own || status=1; \
 	exit $$status
 
+# ECO revision wishram_eco, built beside the base from its final database.
+# eco-source applies the RTL and bench patches to a copy, eco-synth
+# synthesizes that copy (files.synth of the revision), eco-patch adds the
+# urgency logic to the base's routed database and routes the changed nets,
+# eco-fix repairs setup by threshold swaps, and eco-final and eco-gds end
+# it as the base ends.
+ECO_SOURCE := build/eco/src
+ECO_RESULTS := $(WORK_HOME)/results/asap7/wishram/eco
+ECO_ORFS := $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=eco \
+	WALK_ENGINES=$(WALK_ENGINES) \
+	NUM_CORES=8
+ECO_STAGES := eco-source eco-synth eco-patch eco-fix eco-final eco-gds
+.PHONY: eco-revision $(ECO_STAGES)
+eco-revision:
+	for stage in $(ECO_STAGES); do $(MAKE) $$stage || exit 1; done
+
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(ECO_SOURCE)/
+	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
+	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch
+	python3 eco/design_json.py design.json $(ECO_SOURCE) $(ECO_SOURCE)/design.json
+
+eco-synth:
+	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
+	test -f $(ECO_RESULTS)/1_2_yosys.v
+
+eco-patch:
+	rm -f $(ECO_RESULTS)/5_4_eco_patch.odb
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	eco/map_patch.sh build/eco/patch
+	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/eco/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_patch \
+		ECO_PATCH_CELLS=$(CURDIR)/build/eco/patch/patch_cells.v ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v
+	test -f $(ECO_RESULTS)/5_4_eco_patch.odb
+
+eco-fix:
+	rm -f $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/repair_fix.tcl RUN_LOG_NAME_STEM=5_4_eco_fix \
+		REPAIR_ODB=5_4_eco_patch.odb
+	test -f $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_route.sdc
+
+eco-final:
+	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-final
+	test -f $(ECO_RESULTS)/6_final.odb
+
+eco-gds:
+	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-gds
+	test -f $(ECO_RESULTS)/6_final.gds
+
+# Macros and power grid of the ECO revision against the base's final
+# database, and damaged copies that the check must reject
+.PHONY: check-frozen check-frozen-bad
+check-frozen:
+	START=$(RESULTS)/6_final.odb FINAL=$(ECO_RESULTS)/6_final.odb $(OWN_OPENROAD) tests/check_frozen.tcl
+
+check-frozen-bad:
+	mkdir -p $(OWN)
+	for damage in macro strap; do \
+		IN=$(ECO_RESULTS)/6_final.odb OUT=$(OWN)/frozen_$$damage.odb DAMAGE=$$damage $(OWN_OPENROAD) tests/damage_frozen.tcl || exit 1; \
+	done
+	@$(call must_fail,env START=$(RESULTS)/6_final.odb FINAL=$(OWN)/frozen_macro.odb $(OWN_OPENROAD) tests/check_frozen.tcl,$(OWN)/frozen_macro.log,^FAIL: macros)
+	@$(call must_fail,env START=$(RESULTS)/6_final.odb FINAL=$(OWN)/frozen_strap.odb $(OWN_OPENROAD) tests/check_frozen.tcl,$(OWN)/frozen_strap.log,^FAIL: power grid)
+
 # Outline from a synthesized netlist, for flow/config.mk
 .PHONY: die-size
 die-size:
@@ -292,23 +362,35 @@ check-rtx-latency-bad:
 	mkdir -p $(OWN)
 	@$(call must_fail,tclsh tests/rtx_latency.tcl tests/cases/report_rtx_latency_12.json,$(OWN)/rtx_latency_bad.log,^FAIL: report to retransmission 12)
 
-# Hand-off views of the final block in build/views: Liberty at SS, TT and
-# FF (each in a session of its own), LEF abstract, netlist, the SDC of
-# both modes, with the GDS and the final SPEF copied beside them.
+# Hand-off views of each revision's final block in build/views/REVISION:
+# Liberty at SS, TT and FF (each in a session of its own), LEF abstract,
+# netlist, the SDC of both modes, with the GDS and the final SPEF copied
+# beside them. Both revisions keep the cell name wishram.
 VIEWS_DIR := $(CURDIR)/build/views
 VIEW_SESSIONS := SS TT FF abstract func shift
-.PHONY: views
-views:
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
+VIEW_FILES := wishram_SS.lib wishram_TT.lib wishram_FF.lib wishram.lef wishram.v wishram_func.sdc wishram_shift.sdc wishram.gds wishram.spef
+.PHONY: views views-base views-eco
+views: views-base views-eco
+
+views-base:
+	$(MAKE) views-of REVISION=wishram VARIANT_ORFS='$(ORFS)' VARIANT_RESULTS=$(RESULTS)
+
+views-eco:
+	$(MAKE) views-of REVISION=wishram_eco VARIANT_ORFS='$(ECO_ORFS)' VARIANT_RESULTS=$(ECO_RESULTS)
+
+.PHONY: views-of
+views-of:
+	rm -rf $(VIEWS_DIR)/$(REVISION)
+	mkdir -p $(VIEWS_DIR)/$(REVISION)
 	for view in $(VIEW_SESSIONS); do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$view \
-			VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef \
+		$(VARIANT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$view \
+			VIEW=$$view VIEWS_DIR=$(VIEWS_DIR)/$(REVISION) FINAL_ODB=$(VARIANT_RESULTS)/6_final.odb \
+			FINAL_SPEF=$(VARIANT_RESULTS)/6_final.spef \
 			FUNC_SDC=$(CURDIR)/constraints/func.sdc SHIFT_SDC=$(CURDIR)/constraints/shift.sdc || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/wishram.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/wishram.spef
-	for file in wishram_SS.lib wishram_TT.lib wishram_FF.lib wishram.lef wishram.v wishram_func.sdc wishram_shift.sdc wishram.gds wishram.spef; do \
-		test -s $(VIEWS_DIR)/$$file || { echo "missing view $$file"; exit 1; }; \
+	cp $(VARIANT_RESULTS)/6_final.gds $(VIEWS_DIR)/$(REVISION)/wishram.gds
+	cp $(VARIANT_RESULTS)/6_final.spef $(VIEWS_DIR)/$(REVISION)/wishram.spef
+	for file in $(VIEW_FILES); do \
+		test -s $(VIEWS_DIR)/$(REVISION)/$$file || { echo "missing view $$file"; exit 1; }; \
 	done
-	ls -l $(VIEWS_DIR)
+	ls -l $(VIEWS_DIR)/$(REVISION)

@@ -1,0 +1,364 @@
+# Walk-urgency ECO on the routed base block
+# Reads the base's final database and the mapped patch logic (eco/patch.v
+# through eco/map_patch.sh), adds each engine's denial count and urgent
+# flag, gates every request flop of the bank arbiters and enqueue's write
+# flag, legalizes only the new cells and routes only the changed nets.
+# The new flops take the names that synthesis of the patched RTL gave them
+# (ECO_NETLIST), so that equivalence pairs them.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_base.odb 6_0_base.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set engines $::env(WALK_ENGINES)
+set banks 8
+if {$engines != 3} {
+  utl::error FLW 1000 "The patch logic is written for three walk engines, not $engines"
+}
+
+# Registers by RTL name, without the synthesis suffix
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cut [string first "\$" $name]
+  if {$cut > 0} {
+    dict set registers [string map {"\\" ""} [string range $name 0 [expr {$cut - 1}]]] $inst
+  }
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    utl::error FLW 1001 "No register $name in the base database"
+  }
+  return [dict get $::registers $name]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 1002 "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# Every net whose pins change is routed again
+set changed [dict create]
+proc touch {net} {
+  dict set ::changed [$net getName] $net
+}
+
+# Loads that move to a gated copy: every input but a scan input
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    utl::error FLW 1003 "Net [$net getName] drives a port"
+  }
+  return $loads
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Mapped patch modules
+set text [read [open $::env(ECO_PATCH_CELLS)]]
+regsub -all {/\*[^*]*\*/} $text {} text
+set modules [dict create]
+foreach chunk [lrange [split [string map {endmodule \x01} $text] \x01] 0 end-1] {
+  if {![regexp {module\s+(\w+)\s*\([^;]*\);(.*)} $chunk all module body]} {
+    utl::error FLW 1018 "Unreadable module in $::env(ECO_PATCH_CELLS)"
+  }
+  set cells {}
+  foreach {cell master name pins} [regexp -all -inline {(\w+_ASAP7_75t_\w+)\s+(\w+)\s*\(([^;]*)\);} $body] {
+    set connections {}
+    foreach {pin pin_name signal} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+      lappend connections $pin_name [string trim $signal]
+    }
+    lappend cells [list $master $name $connections]
+  }
+  set ports {}
+  foreach {line width port} [regexp -all -inline {input\s+(\[\d+:\d+\]\s*)?(\w+);} $body] {
+    lappend ports $port
+  }
+  dict set modules $module [dict create cells $cells inputs $ports]
+}
+foreach module {eco_bank_patch eco_enq_patch eco_engine_patch} {
+  if {![dict exists $modules $module] || [llength [dict get $modules $module cells]] == 0} {
+    utl::error FLW 1004 "No mapped cells for $module in $::env(ECO_PATCH_CELLS)"
+  }
+}
+
+# Instance of a patch module at a point. inputs maps each input bit (as the
+# mapped netlist names it) to a net of the block; the output bits get new
+# nets, returned as a dict.
+set added {}
+proc instantiate {module prefix inputs location} {
+  set block $::block
+  set nets [dict create]
+  foreach {bit net} $inputs {
+    dict set nets $bit $net
+  }
+  set outputs [dict create]
+  foreach cell [dict get $::modules $module cells] {
+    lassign $cell master_name name connections
+    set master [$::db findMaster $master_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 1005 "No master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master ${prefix}_$name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    lappend ::added $inst
+    foreach {pin signal} $connections {
+      if {![dict exists $nets $signal]} {
+        if {[regexp {^(\d+)'b} $signal]} {
+          utl::error FLW 1006 "Constant $signal in $module"
+        }
+        regexp {^\w+} $signal port
+        if {[lsearch -exact [dict get $::modules $module inputs] $port] >= 0} {
+          utl::error FLW 1007 "Input $signal of $module has no net"
+        }
+        set net [odb::dbNet_create $block [string map {"\[" "_" "\]" ""} ${prefix}_$signal]]
+        dict set nets $signal $net
+        dict set outputs $signal $net
+      }
+      set net [dict get $nets $signal]
+      [$inst findITerm $pin] connect $net
+      touch $net
+    }
+  }
+  return $outputs
+}
+
+proc output_of {outputs bit} {
+  if {![dict exists $outputs $bit]} {
+    utl::error FLW 1008 "The patch drives no $bit"
+  }
+  return [dict get $outputs $bit]
+}
+
+# Names of the new registers in the patched netlist
+set netlist [read [open $::env(ECO_NETLIST)]]
+proc new_register {name} {
+  set pattern [string map {"\[" "\\\[" "\]" "\\\]" "." "\\."} $name]
+  set found [regexp -all -inline "\\\\($pattern\\\$\\S+)\\s" $::netlist]
+  if {[llength $found] != 2} {
+    utl::error FLW 1009 "Register $name appears [expr {[llength $found] / 2}] times in $::env(ECO_NETLIST)"
+  }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} [lindex $found 1]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Loads that the gated copies take over, before any patch pin joins them
+set moves {}
+for {set k 0} {$k < $banks} {incr k} {
+  foreach unit [list u_enq u_free {*}[lmap w {0 1 2} {string cat "u_walk\[$w\].u_engine"}]] {
+    set net [pin_net [register "$unit.bank_request\[$k\]"] QN]
+    dict set moves "$unit $k" [functional_loads $net]
+  }
+}
+set write_net [pin_net [register u_enq.write] QN]
+set write_loads [functional_loads $write_net]
+
+# Denial count and urgent flag of each engine, on the clock leaf and beside
+# the scan position of the engine's request flop
+set urgent_n {}
+set engine_state {}
+for {set w 0} {$w < $engines} {incr w} {
+  set engine "u_walk\[$w\].u_engine"
+  set request [register $engine.request_valid]
+  set master [$request getMaster]
+  set location [$request getLocation]
+  set flops {}
+  foreach name [list "$engine.denials\[0\]" "$engine.denials\[1\]" "$engine.urgent"] {
+    set flop [odb::dbInst_create $block $master [new_register $name]]
+    $flop setLocation {*}$location
+    $flop setPlacementStatus PLACED
+    lappend added $flop
+    [$flop findITerm CLK] connect [pin_net $request CLK]
+    [$flop findITerm SE] connect [pin_net $request SE]
+    set state [odb::dbNet_create $block eco_${w}_[llength $flops]_q]
+    [$flop findITerm QN] connect $state
+    touch $state
+    touch [pin_net $request CLK]
+    touch [pin_net $request SE]
+    lappend flops $flop
+  }
+
+  # The three flops follow the request flop in its chain
+  set chain_net [pin_net $request QN]
+  set successors {}
+  foreach iterm [$chain_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend successors $iterm
+    }
+  }
+  if {[llength $successors] != 1 || [llength [$chain_net getBTerms]] != 0} {
+    utl::error FLW 1010 "$engine.request_valid has [llength $successors] scan successors"
+  }
+  set successor [lindex $successors 0]
+  $successor disconnect
+  set previous $chain_net
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    touch $previous
+    set previous [pin_net $flop QN]
+  }
+  $successor connect $previous
+  touch $previous
+  dict set engine_state $w [list $request $flops]
+  lappend urgent_n [pin_net [lindex $flops 2] QN]
+}
+
+# Counter and flag next state
+set reset [$block findNet core_rst]
+if {$reset eq "NULL"} {
+  utl::error FLW 1011 "No core_rst net"
+}
+for {set w 0} {$w < $engines} {incr w} {
+  lassign [dict get $engine_state $w] request flops
+  set engine "u_walk\[$w\].u_engine"
+  set read_next [pin_net [register $engine.read_valid] D]
+  set inputs [list reset $reset read_next $read_next request_valid_n [pin_net $request QN] \
+    {denials_n[0]} [pin_net [lindex $flops 0] QN] {denials_n[1]} [pin_net [lindex $flops 1] QN] \
+    urgent_n [pin_net [lindex $flops 2] QN]]
+  set outputs [instantiate eco_engine_patch eco_engine${w} $inputs [$request getLocation]]
+  foreach flop $flops bit {{denials_next[0]} {denials_next[1]} urgent_next} {
+    [$flop findITerm D] connect [output_of $outputs $bit]
+  }
+}
+
+# Urgent term and gated requests of each bank
+set request_n [dict create]
+for {set k 0} {$k < $banks} {incr k} {
+  set loads {}
+  set inputs {}
+  foreach unit {u_enq u_free} port {enq_request_n free_request_n} {
+    set net [pin_net [register "$unit.bank_request\[$k\]"] QN]
+    dict set request_n "$unit $k" $net
+    lappend inputs $port $net
+    lappend loads {*}[dict get $moves "$unit $k"]
+  }
+  for {set w 0} {$w < $engines} {incr w} {
+    set unit "u_walk\[$w\].u_engine"
+    set net [pin_net [register "$unit.bank_request\[$k\]"] QN]
+    dict set request_n "$unit $k" $net
+    lappend inputs "walk_request_n\[$w\]" $net "walk_urgent_n\[$w\]" [lindex $urgent_n $w]
+    lappend loads {*}[dict get $moves "$unit $k"]
+  }
+  set outputs [instantiate eco_bank_patch eco_bank${k} $inputs [centre $loads]]
+
+  # Every functional load of a request moves to its gated copy
+  foreach unit [list u_enq u_free {*}[lmap w {0 1 2} {string cat "u_walk\[$w\].u_engine"}]] \
+      bit {enq_active_n free_active_n {walk_active_n[0]} {walk_active_n[1]} {walk_active_n[2]}} {
+    set gated [output_of $outputs $bit]
+    foreach iterm [dict get $moves "$unit $k"] {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    touch [dict get $request_n "$unit $k"]
+  }
+}
+
+# Enqueue's write, held by a denial
+set inputs [list write_n $write_net]
+for {set k 0} {$k < $banks} {incr k} {
+  lappend inputs "enq_request_n\[$k\]" [dict get $request_n "u_enq $k"]
+  for {set w 0} {$w < $engines} {incr w} {
+    lappend inputs "walk${w}_request_n\[$k\]" [dict get $request_n "u_walk\[$w\].u_engine $k"]
+  }
+}
+for {set w 0} {$w < $engines} {incr w} {
+  lappend inputs "walk_urgent_n\[$w\]" [lindex $urgent_n $w]
+}
+set outputs [instantiate eco_enq_patch eco_enq $inputs [centre [concat $write_loads [[register u_enq.write] findITerm QN]]]]
+set write_done_n [output_of $outputs write_done_n]
+foreach iterm $write_loads {
+  $iterm disconnect
+  $iterm connect $write_done_n
+}
+touch $write_net
+utl::info FLW 1012 "Patch: [llength $added] cells added ([expr {3 * $engines}] flops), [llength $write_loads] loads of write and [llength [concat {*}[dict values $moves]]] request loads moved"
+
+# Legalize the new cells only
+set unlock {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend unlock $inst
+  }
+}
+detailed_placement
+foreach inst $unlock {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $added {
+  set box [$inst getBBox]
+  utl::info FLW 1013 [format "%s %s at (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# The changed nets lose their wires and are routed again; the others keep
+# their wires, and lose their guides so that the router leaves them.
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {![dict exists $changed [$net getName]]} {
+    $net clearGuides
+  }
+}
+utl::info FLW 1014 "[dict size $changed] nets to route again"
+
+set drt_args {}
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_patch_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1 {*}$drt_args
+if {![design_is_routed]} {
+  utl::error FLW 1015 "The ECO left nets unrouted"
+}
+set markers 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  set markers [regexp -all {violation type} [read $stream]]
+  close $stream
+}
+if {$markers > 0} {
+  utl::error FLW 1016 "The ECO's routing left $markers violations ($drc_report)"
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_patch_antennas.log]
+if {$antennas > 0} {
+  utl::error FLW 1017 "The ECO's routing left $antennas antenna violations"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_patch.odb
