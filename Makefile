@@ -170,6 +170,15 @@ check-frozen-bad:
 	@$(call must_fail,env START=$(RESULTS)/6_final.odb FINAL=$(OWN)/frozen_macro.odb $(OWN_OPENROAD) tests/check_frozen.tcl,$(OWN)/frozen_macro.log,^FAIL: macros)
 	@$(call must_fail,env START=$(RESULTS)/6_final.odb FINAL=$(OWN)/frozen_strap.odb $(OWN_OPENROAD) tests/check_frozen.tcl,$(OWN)/frozen_strap.log,^FAIL: power grid)
 
+# Mutant 21 proved equal to the RTL, and a change that the proof must reject
+.PHONY: check-mutant-equiv check-mutant-equiv-bad
+check-mutant-equiv:
+	OUT=build/check/mutant_equiv tests/mutant_equiv.sh
+
+check-mutant-equiv-bad:
+	mkdir -p $(OWN)
+	@$(call must_fail,env OUT=build/check/mutant_equiv_bad MUTANT=bad tests/mutant_equiv.sh,$(OWN)/mutant_equiv_bad.log,MUTANT EQUIV FAIL)
+
 # Outline from a synthesized netlist, for flow/config.mk
 .PHONY: die-size
 die-size:

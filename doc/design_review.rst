@@ -8,7 +8,9 @@ covers it. Rows R8 to R15 were found while the specification was written,
 and were checked in the same way. Rows R16 to R19 come from a second
 reading of the plan against the requirements. Two more cases of that
 reading were R12 and R13 again, and their tests were added to those rows.
-R20 was found by running the payload-done test on more seeds.
+R20 was found by running the payload-done test on more seeds. Rows R21
+to R28 come from a review of the ECO revision's plan by a reviewer who had
+no part in it and read only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +236,67 @@ R20 was found by running the payload-done test on more seeds.
        a tenth of the beats lossy, every seed kept egress at 1.000.
      - Bench run ``payload_done`` (seed 12 meets the rate; seeds 26 and 28
        show the stall).
+   * - R21
+     - The physical patch moves every load of a request flop and of
+       enqueue's ``write`` to its gated copy. If a requester's reload
+       enable, E0's room check or the free unit's bank test read those
+       flops, a denied E1 would be overwritten (bearer 5, SN 19 lost) or a
+       walk would skip an SN and never settle its bearer.
+     - high
+     - Checked in the RTL: the request flops are read only by the
+       arbiters and by each requester's record of its granted bank, which
+       the patch feeds from the seen request. ``write`` is read only by
+       E1's hold and the write's effects. Reload enables use
+       ``request_valid`` and ``stage_valid``.
+     - Open: the sign-off equivalence of the ECO netlist against the
+       patched RTL has not run.
+   * - R22
+     - The enqueue denial, formed at the banks, makes a round trip across
+       the strip before E1's hold and the 300 flops that it enables.
+     - high
+     - The denial is formed beside E1 from the request flops and the
+       urgent flags (``eco_enq_patch``), the same function without the
+       trip.
+     - Open: ECO timing not yet measured.
+   * - R23
+     - The gate on the enqueue and free requests adds 40 to 60 ps, not one
+       gate delay, to groups with 30 and 32 ps of slack.
+     - medium
+     - Gates placed at their loads (the first patch run put every bank's
+       gates within 3 um of them). Sizing on those cones if needed.
+     - Open: ECO timing not yet measured.
+   * - R24
+     - A new flop on a gated clock leaf would stop counting while that
+       clock is off.
+     - medium
+     - Each new flop joins the clock net of its engine's
+       ``request_valid`` flop.
+     - ``eco/eco_patch.tcl``.
+   * - R25
+     - The wait bound and the enqueue rate under contention were not
+       stated. With single-SN ranges in enqueue's bank, three engines can
+       take half of enqueue's cycles, and six could take all.
+     - medium
+     - Stated on the interface page (ECO revision). Each engine takes at
+       most one enqueue cycle in four, so the bound holds only for fewer
+       than four engines. ``WALK_ENGINES`` is 3.
+     - Open: the bench run ``bank_contention`` exists for the base, and
+       its ECO assertions are not written.
+   * - R26
+     - The two cell estimates of the plan disagree (150 and 100).
+     - low
+     - The first patch run counted 109 cells added, before any timing
+       repair.
+     - ECO run log, ``eco/eco_patch.tcl``.
+   * - R27
+     - The urgent term must use each walk's request bit for this bank,
+       not its valid bit.
+     - low
+     - The arbiter reads the per-bank request bit.
+     - ``eco/rtl.patch``.
+   * - R28
+     - A beat does not see an enqueue write held by a denial. The report
+       section named only a full ring or a full egress buffer.
+     - low
+     - The interface page (ECO revision) names the denial as a held write.
+     - Open: ECO bench.

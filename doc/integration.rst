@@ -64,8 +64,40 @@ buffer, and raises ``egr_done`` with the bearer on ``egr_done_bearer`` once
 it has read a retransmission's payload. The slice keeps that buffer until
 the done arrives, so the termination must wire the done from the end of
 its payload read, not from its descriptor queue. New traffic gets no done.
-The done may come any time after the beat, and a late done holds back
-only the frees of its own bearer.
+The done may come any time after the beat. A late done holds back only the
+frees of its own bearer, but one that is late enough stalls the enqueue
+port, as below.
+
+While a retransmission's done is outstanding, its bearer's ring does not
+drain. The ring must hold the bearer's normal occupancy and everything the
+bearer enqueues until the done, so for a bearer that takes ``r``
+descriptors a cycle the termination must return each done within
+
+::
+
+   L < (32 - rD) / r - h
+
+cycles of the beat, with ``rD`` and ``h`` as derived in Wishram-RTX plan
+(Payload-read envelope). With 64 evenly loaded bearers this is about 1,700
+cycles (2.1 us at 800 MHz), and for a bearer that takes an eighth of the
+port about 150 cycles (190 ns). These limits hold for steady traffic. One
+bearer's descriptors arrive in bursts, so some rings fill below them, and a
+design should stay well inside.
+
+A bearer that gets a new lost range before the done of its last
+retransmission keeps its ring held through both reads, so the reads must
+also be short against the gap between one bearer's lost ranges. For
+example, with 64 bearers and a fifth of the report beats lossy, reads of 16
+to 200 cycles kept egress at 1.000 on all 64 bench seeds, while reads of
+100 to 400 cycles took 9 of the 64 windows of 6,000 cycles below 0.99 (run
+r20_envelope).
+
+Outside this envelope nothing is lost. The held bearer's next descriptor
+waits for a free slot, ``enq_ready`` falls, and every bearer behind it
+waits too, because the port takes descriptors in order. New traffic stops
+on egress, so egress falls with enqueue while retransmissions continue.
+Both rates recover once the done arrives and the ring drains, and
+``ENQ_FULL_STALLS`` counts the stalled cycles.
 
 Register ring
 -------------

@@ -358,6 +358,23 @@ order of returned pointers is free, within a bearer and across bearers.
 Each returned pointer counts in ``FREE_COUNT``. Pointers of SNs that are
 retained but not delivered are never returned.
 
+The free unit returns at most one pointer a cycle and serves one bearer at
+a time. When nothing contends, a delivery beat accepted in cycle 0 gives
+``free_valid`` with the first pointer of its bearer in cycle 9, and the
+other pointers that the beat delivered follow in consecutive cycles.
+Nothing contends when no other bearer has pointers waiting to be freed,
+``CTRL.FREE_EN`` is 1, the bearer has no unsettled SN, ``free_ready`` is
+high and no descriptor is being enqueued. For example, a beat that delivers
+SN 10 to 12 of an idle bearer in cycle 0 returns their three pointers in
+cycles 9, 10 and 11, in any order.
+
+Under load the free unit must keep pace with enqueue, or the rings fill
+and enqueue stalls. In the testbench's sustained workload (run
+``test=workload``, seed 1: an enqueue and a delivery beat offered every
+cycle over all 64 bearers, 24,000 cycles measured) the block returned
+0.9953 pointers a cycle while it accepted 1.0 descriptors a cycle. A rate
+below 0.99 in that workload is a failure.
+
 Register ring (west)
 --------------------
 

@@ -262,6 +262,120 @@ done carries its bearer, so no queue of sent retransmissions is kept, and
 the fence itself bounds the retransmissions of a bearer that await a done
 to 32.
 
+Payload-read envelope
+~~~~~~~~~~~~~~~~~~~~~
+
+Holding the fence until ``egr_done`` also holds the bearer's ring. While
+the fence is open the free unit returns nothing of that bearer, so the ring
+keeps what it held when the fence opened and takes every new descriptor on
+top. A bearer that enqueues ``r`` descriptors a cycle fills its ring during
+a lone range when
+
+::
+
+   F = r (D + L + h) >= 32
+
+Here ``rD`` is the ring's normal occupancy, with ``D`` the time a
+descriptor stays in its ring when no fence is open (from acceptance
+through its delivery report to the free). ``L`` is the payload read, from
+a retransmission's beat to its ``egr_done``. ``h`` is the rest of the hold,
+which covers about 8 cycles from the commit to the first beat and from the
+done to the fence, a cycle for each further hit of the range, and the free
+unit's way back to the bearer once the fence closes. With 64 bearers and
+enqueue at 0.87 a cycle, the bench measured ``rD`` at 1.6 slots and ``h``
+at about 20 cycles. With enqueue near 1.0 they were 3 slots and 140 cycles
+at 64 bearers, and 7 slots and 45 cycles at 8 bearers.
+
+Put simply, the ring fills about ``(32 - rD) / r`` cycles after the fence
+opens, and the port stalls whenever the ring is held longer than that. At
+``r`` = 1/64 and ``rD`` = 3 that is about 1,850 cycles.
+
+Once the ring is full, the bearer's next descriptor holds E0, and with it
+the whole enqueue port, because descriptors are taken in order. Egress runs
+out of new traffic and falls with enqueue, while retransmissions go on.
+Nothing is lost, and both rates recover once the done arrives and the free
+unit clears the ring.
+
+A range that commits before the ring has drained keeps it held, so a run of
+ranges, each within ``L + h`` of the one before, holds the ring for the
+whole run. With ``a`` the rate at which the bearer's lost ranges are
+accepted, the next range comes in time with probability
+``p = 1 - exp(-a (L + h))``. The free part of the ring covers
+``M = (32 - rD) / (r (L + h))`` read times, and a fill needs a run of about
+``M`` ranges, so about ``p^M`` of the fences fill their ring.
+
+Egress therefore keeps one beat a cycle, and enqueue every cycle that
+retransmissions leave, while ``F`` stays below 32 for every bearer and
+``p^M``, times the number of fences opened, stays well below one. Note
+that one bearer's descriptors arrive in bursts and its report gaps vary,
+so fills start before ``F`` reaches 32. At 64 bearers no lone range filled
+its ring at ``F`` = 20, and 4% did at ``F`` = 28 (run r20_envelope).
+
+.. list-table:: Operating points, with rD and h as measured on the bench
+   :header-rows: 1
+
+   * - Load
+     - ``r``
+     - ``L`` (cycles)
+     - Lost ranges a bearer
+     - ``F``
+     - ``p^M``
+     - Envelope
+   * - 64 bearers, rare losses
+     - 1/64
+     - 400
+     - 1 in 10,000 cycles
+     - 11
+     - 3e-5
+     - inside
+   * - 64 bearers, rare losses
+     - 1/64
+     - 1,000
+     - 1 in 10,000 cycles
+     - 21
+     - 2e-2
+     - outside, runs of two or three ranges fill
+   * - 64 bearers, one lone range
+     - 1/64
+     - 1,730
+     - one
+     - 32
+     - n/a
+     - limit
+   * - 64 bearers, a fifth of beats lossy
+     - 1/73
+     - 16 to 200
+     - 1 in 560 cycles
+     - 3
+     - 1e-12
+     - inside
+   * - 64 bearers, a tenth of beats lossy
+     - 1/68
+     - 100 to 400
+     - 1 in 1,070 cycles
+     - 6
+     - 1e-5
+     - inside
+   * - 64 bearers, a fifth of beats lossy
+     - 1/73
+     - 100 to 400
+     - 1 in 560 cycles
+     - 5
+     - 4e-4
+     - outside
+   * - 8 bearers, rare losses
+     - 1/8
+     - 200
+     - 1 in 2,600 cycles
+     - 37
+     - n/a
+     - outside, lone ranges fill
+
+The last 64-bearer row is the load of the sustained part of the
+``payload_done`` test. A bearer there needs a run of about 8 ranges to fill
+its ring. With ``p`` at 0.38 that happens in about one fence in 2,500,
+which is roughly once in 35,000 cycles of the slice.
+
 Free unit
 ---------
 

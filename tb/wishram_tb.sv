@@ -10,6 +10,7 @@ module wishram_tb;
   localparam int ENQ_LOCKSTEP = 2;
   localparam int ENQ_FILL = 3;
   localparam int ENQ_SCRIPT = 4;
+  localparam int ENQ_STEER = 5;
   localparam int RPT_OFF = 0;
   localparam int RPT_DELIVER = 1;
   localparam int RPT_SCRIPT = 2;
@@ -18,6 +19,20 @@ module wishram_tb;
   localparam int LOCKSTEP_WINDOW = 10000;
   localparam real RESET_MIN_NS = 20.0;
   localparam real RING_PERIOD_NS = 5.0;
+
+  // Timing that the ports must show
+  localparam int WALK_ENGINES = 3;
+  localparam int RTX_IDLE_CYCLES = 8;
+  localparam int FREE_IDLE_CYCLES = 9;
+  localparam real FREE_RATE_MIN = 0.99;
+  localparam real WALK_RATE_MIN = 0.99;
+  localparam real WALK_SHARE_TOLERANCE = 0.02;
+
+  // Profiles of the round-robin and contention tests
+  localparam int HOLD_LEAD = 14;
+  localparam int ROTATION_GAP = 10;
+  localparam int ROTATION_OPENINGS = 4;
+  localparam int CONTENTION_WINDOW = 2000;
 
   // Ports
   logic        clk = 0;
@@ -203,6 +218,26 @@ module wishram_tb;
   bit        enq_after_beat = 0;
   bit [71:0] enq_after_beat_data = '0;
 
+  // Retransmissions in the order sent, while tracked
+  bit        order_track = 0;
+  int        order_bearer[$];
+  sn_t       order_sn[$];
+  longint    order_cycle[$];
+
+  // Steering of the source in bank_contention. The walk's next SN is predicted from the
+  // bank that each accepted descriptor writes two cycles later, and set again from each
+  // retransmission of the walk, which leaves four cycles after its bank grant.
+  localparam int ENQ_BANK_CYCLES = 2;
+  localparam int WALK_READ_CYCLES = 4;
+  bit        steer_on = 0;
+  int        steer_bearer = -1;
+  sn_t       steer_sn = '0;
+  sn_t       steer_end = '0;
+  longint    steer_from = -1;
+  int        steer_write[longint];
+  bit        steer_seen = 0;
+  sn_t       steer_seen_sn = '0;
+
   function automatic void fail(string text);
     tb_errors++;
     if (tb_errors <= 30) $display("ERROR cycle %0d: %s", cycle, text);
@@ -270,6 +305,64 @@ module wishram_tb;
         next_sn[b] = sn_t'(rnd());
   endfunction
 
+  // Walk of bank_contention granted in an arbitration where enqueue writes the given bank
+  function automatic bit steer_granted(sn_t sn, longint at);
+    return !(steer_write.exists(at) && steer_write[at] == int'(sn[2:0]));
+  endfunction
+
+  // SN that the walk requests in arbitration cycle at, from the prediction for the next one
+  function automatic sn_t steer_predict(longint at);
+    sn_t sn;
+    sn = steer_sn;
+    for (longint t = cycle + 1; t < at; t++)
+      if (steer_from >= 0 && t >= steer_from && sn != steer_end && steer_granted(sn, t)) sn++;
+    return sn;
+  endfunction
+
+  // Once a cycle: this cycle's arbitration, then the walk's own retransmission if one left
+  function automatic void steer_step();
+    if (steer_from >= 0 && cycle >= steer_from && steer_sn != steer_end && steer_granted(steer_sn, cycle)) steer_sn++;
+    if (steer_seen) begin
+      steer_sn = sn_t'(steer_seen_sn + 1);
+      for (longint t = cycle - WALK_READ_CYCLES + 1; t <= cycle; t++)
+        if (steer_sn != steer_end && steer_granted(steer_sn, t)) steer_sn++;
+      steer_seen = 0;
+    end
+    if (steer_write.exists(cycle - 16)) steer_write.delete(cycle - 16);
+  endfunction
+
+  // A bearer for the bank that the walk will request when this offer is written: one whose
+  // next SN lies there, else an empty ring started there, else any with room
+  function automatic int steer_pick();
+    sn_t target;
+    int  bank;
+    int  start;
+    int  b;
+    target = steer_predict(cycle + 1 + ENQ_BANK_CYCLES);
+    bank = int'(target[2:0]);
+    start = int'(rnd() % BEARERS);
+    if (target != steer_end) begin
+      for (int i = 0; i < BEARERS; i++) begin
+        b = (start + i) % BEARERS;
+        if (b != steer_bearer && model.retained(b) != 0 && model.retained(b) < RING_DEPTH - 1 &&
+            int'(next_sn[b][2:0]) == bank)
+          return b;
+      end
+      for (int i = 0; i < BEARERS; i++) begin
+        b = (start + i) % BEARERS;
+        if (b != steer_bearer && model.retained(b) == 0 && !rpt_offer_on(b)) begin
+          next_sn[b] = sn_t'({21'(rnd()), 3'(bank)});
+          return b;
+        end
+      end
+    end
+    for (int i = 0; i < BEARERS; i++) begin
+      b = (start + i) % BEARERS;
+      if (b != steer_bearer && model.retained(b) < RING_DEPTH - 1) return b;
+    end
+    return -1;
+  endfunction
+
   function automatic void gen_enq();
     int b;
     case (enq_mode)
@@ -310,6 +403,12 @@ module wishram_tb;
           enq_offer_data = enq_script.pop_front();
           enq_offer = 1;
         end
+      end
+      ENQ_STEER: begin
+        b = steer_pick();
+        if (b < 0) return;
+        enq_offer_data = make_enq(b, 0);
+        enq_offer = 1;
       end
       default: ;
     endcase
@@ -461,6 +560,7 @@ module wishram_tb;
         model.enqueue(enq_data);
         n_enq++;
         enq_offer = 0;
+        if (steer_on) steer_write[cycle + ENQ_BANK_CYCLES] = int'(enq_data[2:0]);
         if (watch_on && enq_data[47:24] == watch_ptr) begin
           watch_cycle = cycle;
           watch_enq = n_enq;
@@ -480,6 +580,7 @@ module wishram_tb;
           lat_rpt_cycle = cycle;
           lat_armed = 2;
         end
+        if (steer_on && steer_from < 0 && int'(rpt_data[5:0]) == steer_bearer) steer_from = cycle + WALK_READ_CYCLES;
       end
 
       if (egr_valid) begin
@@ -510,6 +611,15 @@ module wishram_tb;
             if (rtx_first < 0) rtx_first = cycle;
             rtx_last = cycle;
             rtx_tracked++;
+          end
+          if (order_track) begin
+            order_bearer.push_back(int'(egr_data[69:64]));
+            order_sn.push_back(egr_data[23:0]);
+            order_cycle.push_back(cycle);
+          end
+          if (steer_on && int'(egr_data[69:64]) == steer_bearer) begin
+            steer_seen = 1;
+            steer_seen_sn = egr_data[23:0];
           end
         end
         due = cycle + rnd_range(credit_min, credit_max);
@@ -561,6 +671,7 @@ module wishram_tb;
         else if (free_watch_cycle < 0) frees_before_watch++;
       end
       if (free_ready && rst_n) model.free_ready_cycle();
+      if (steer_on) steer_step();
     end
 
     // Internal reset is asserted by now, so everything before it is gone
@@ -886,6 +997,10 @@ module wishram_tb;
                      where, sum, model.count[C_HITS] + model.count[C_MISSES]));
   endtask
 
+  task automatic read_walk_checks(output bit [31:0] walk[16]);
+    for (int n = 0; n < 16; n++) reg_read(6'(REG_WALK_CHECKS + n), walk[n]);
+  endtask
+
   task automatic check_counters(input string where);
     bit [31:0] walk[16];
     check_registers(where, walk);
@@ -1081,8 +1196,22 @@ module wishram_tb;
     for (int n = 0; n < 16; n++)
       if (walk[n] != 0) $display("FIGURE walk%0d_check_rate %0.4f", n, real'(walk[n]) / real'(span));
 
+    // Every check of the loss phase hits, so the engines together check at the FIFO's one
+    // hit a cycle, and its round robin gives each engine an equal share
+    for (int n = 0; n < 16; n++) begin
+      real share;
+      share = real'(walk[n]) / real'(span);
+      if (n >= WALK_ENGINES) begin
+        if (walk[n] != 0) fail($sformatf("WALK_CHECKS_%0d reads %0d with %0d walk engines", n, walk[n], WALK_ENGINES));
+      end else if (share < 1.0 / WALK_ENGINES - WALK_SHARE_TOLERANCE || share > 1.0 / WALK_ENGINES + WALK_SHARE_TOLERANCE) begin
+        fail($sformatf("walk engine %0d checked %0.4f a cycle in the loss phase, expected %0.4f within %0.2f",
+                       n, share, 1.0 / WALK_ENGINES, WALK_SHARE_TOLERANCE));
+      end
+    end
+
     if (enq_rate < 0.99) fail($sformatf("enqueue rate %0.4f is below the specified 0.99", enq_rate));
     if (egr_rate < 0.99) fail($sformatf("egress rate %0.4f is below the specified 0.99", egr_rate));
+    if (free_rate < FREE_RATE_MIN) fail($sformatf("free rate %0.4f is below the specified %0.2f", free_rate, FREE_RATE_MIN));
     if (rtx_rate < 0.95) fail($sformatf("retransmit rate %0.4f is below the specified 0.95", rtx_rate));
   endtask
 
@@ -2583,6 +2712,338 @@ module wishram_tb;
     end
   endtask
 
+  // Delivery beat to the first returned pointer on an idle block, for deliveries of 1 to 32
+  // SNs. Each bearer is alone in the free unit, so its pointers then follow one a cycle.
+  task automatic test_free_latency();
+    sn_t    base;
+    sn_t    last_sent;
+    int     sendable;
+    int     b;
+    int     count;
+    int     delivered;
+    int     waited;
+    longint latency;
+    longint worst;
+    longint best;
+    longint spread;
+    string  where;
+
+    directed_start();
+    worst = 0;
+    best = -1;
+    for (int trial = 0; trial < 24; trial++) begin
+      b = (trial * 11 + 3) % BEARERS;
+      delivered = trial < 16 ? 1 + trial % 8 : rnd_range(9, RING_DEPTH);
+      count = rnd_range(delivered, RING_DEPTH);
+      where = $sformatf("free_latency bearer %0d, %0d of %0d SNs delivered", b, delivered, count);
+      scripted();
+      fill_bearer(b, count, sn_t'(rnd()));
+      wait_sent(2000, where);
+      wait_idle();
+      wait_cycles(20);
+      clear_bearer_stats();
+      void'(model.window(b, base, last_sent, sendable));
+      rpt_script.push_back(make_beat(b, sn_t'(base + delivered), 0, 0, 0));
+      wait_scripts(300, where);
+      waited = 0;
+      while (bearer_frees[b] < delivered && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (bearer_frees[b] != delivered) begin
+        fail($sformatf("%s: %0d pointers returned", where, bearer_frees[b]));
+      end else begin
+        latency = bearer_first_free[b] - last_rpt_cycle;
+        spread = last_free_cycle - bearer_first_free[b] + 1;
+        if (latency > worst) worst = latency;
+        if (best < 0 || latency < best) best = latency;
+        if (latency > FREE_IDLE_CYCLES)
+          fail($sformatf("%s: first pointer %0d cycles after the beat, limit %0d", where, latency, FREE_IDLE_CYCLES));
+        if (spread != delivered)
+          fail($sformatf("%s: the pointers took %0d cycles, not one a cycle", where, spread));
+      end
+      drain(where, 1);
+    end
+    $display("INFO free_latency: first pointer %0d to %0d cycles after the beat", best, worst);
+    $display("FIGURE free_latency_cycles %0d", worst);
+    check_counters("free_latency");
+  endtask
+
+  // Retransmissions of bearer b among those tracked
+  function automatic int tracked_of(int b);
+    int n;
+    n = 0;
+    foreach (order_bearer[i]) if (order_bearer[i] == b) n++;
+    return n;
+  endfunction
+
+  task automatic track_order();
+    order_bearer.delete();
+    order_sn.delete();
+    order_cycle.delete();
+    order_track = 1;
+  endtask
+
+  // One walk engine alone on 32-SN ranges, one starting in each bank. Only the FIFO's bypass
+  // and the egress lie behind the checks, so a retransmission leaves for every check.
+  task automatic test_walk_alone();
+    sn_t       base;
+    sn_t       last_sent;
+    int        sendable;
+    int        b;
+    int        waited;
+    int        engines;
+    longint    beat;
+    longint    span;
+    longint    checks;
+    longint    cycles;
+    real       rate;
+    bit [31:0] checks_start[16];
+    bit [31:0] checks_end[16];
+    string     where;
+
+    directed_start();
+    checks = 0;
+    cycles = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      b = 40 + trial;
+      where = $sformatf("walk_alone bearer %0d", b);
+      scripted();
+      fill_bearer(b, RING_DEPTH, sn_t'({21'(rnd()), 3'(trial)}));
+      wait_sent(2000, where);
+      wait_idle();
+      read_walk_checks(checks_start);
+      void'(model.window(b, base, last_sent, sendable));
+      track_order();
+      rpt_script.push_back(make_beat(b, last_sent, 1, sn_t'(base + 1), last_sent));
+      wait_scripts(300, where);
+      beat = last_rpt_cycle;
+      waited = 0;
+      while (tracked_of(b) < RING_DEPTH && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      order_track = 0;
+      if (tracked_of(b) != RING_DEPTH) begin
+        fail($sformatf("%s: %0d of %0d retransmissions", where, tracked_of(b), RING_DEPTH));
+      end else begin
+        span = order_cycle[RING_DEPTH - 1] - beat - (RTX_IDLE_CYCLES - 1);
+        checks += RING_DEPTH;
+        cycles += span;
+        if (span != RING_DEPTH) $display("INFO %s: %0d checks in %0d cycles", where, RING_DEPTH, span);
+      end
+      drain(where, 0);
+      read_walk_checks(checks_end);
+      engines = 0;
+      for (int n = 0; n < 16; n++) begin
+        if (checks_end[n] - checks_start[n] == RING_DEPTH) engines++;
+        else if (checks_end[n] != checks_start[n])
+          fail($sformatf("%s: WALK_CHECKS_%0d rose by %0d", where, n, checks_end[n] - checks_start[n]));
+      end
+      if (engines != 1) fail($sformatf("%s: %0d walk engines checked the range", where, engines));
+    end
+    rate = cycles == 0 ? 0.0 : real'(checks) / real'(cycles);
+    $display("FIGURE walk_alone_check_rate %0.4f", rate);
+    if (rate < WALK_RATE_MIN)
+      fail($sformatf("walk_alone: %0.4f checks a cycle, below the specified %0.2f", rate, WALK_RATE_MIN));
+    check_counters("walk_alone");
+  endtask
+
+  // A walk's retransmissions wait for at most WALK_ENGINES - 1 of other walks before its
+  // first one, and between two of its own while it has more to send
+  task automatic check_rotation(input string where, input int walkers[WALK_ENGINES], input bit between);
+    int others;
+    int left;
+    int worst;
+    foreach (walkers[j]) begin
+      others = 0;
+      worst = -1;
+      left = tracked_of(walkers[j]);
+      foreach (order_bearer[i]) begin
+        if (order_bearer[i] == walkers[j]) begin
+          if (worst < 0 || (between && others > worst)) worst = others;
+          others = 0;
+          left--;
+        end else if (left > 0) begin
+          others++;
+        end
+      end
+      if (worst > WALK_ENGINES - 1)
+        fail($sformatf("%s: bearer %0d waited for %0d retransmissions of other walks", where, walkers[j], worst));
+    end
+  endtask
+
+  // Round robin at a bank and at the FIFO writer. At each bank in turn, three walks wait on
+  // their first SN while enqueue writes that bank every cycle, and then the bank opens one
+  // cycle in ROTATION_GAP, long enough for a walk to come round all eight banks and ask
+  // again. Only the SNs in that bank hit, so the retransmissions leave in the order in which
+  // the bank granted the walks. Then three walks of hits contend for the FIFO alone.
+  task automatic test_walk_rotation();
+    sn_t   base;
+    sn_t   last_sent;
+    int    sendable;
+    int    walkers[WALK_ENGINES];
+    int    others[$];
+    int    b;
+    int    bank;
+    int    waited;
+    string where;
+
+    directed_start();
+    for (int k = 0; k < 8; k++) begin
+      where = $sformatf("walk_rotation bank %0d", k);
+      scripted();
+      foreach (walkers[j]) begin
+        walkers[j] = (k * WALK_ENGINES + j) % BEARERS;
+        next_sn[walkers[j]] = sn_t'({21'(rnd()), 3'(k)});
+        for (int i = 0; i < RING_DEPTH; i++)
+          enq_script.push_back(make_enq(walkers[j], next_sn[walkers[j]][2:0] != 3'(k)));
+      end
+      wait_sent(3000, where);
+      wait_idle();
+
+      // Descriptors of empty rings hold the bank, with one for the opposite bank per gap
+      others.delete();
+      for (int i = 0; i < BEARERS; i++)
+        if (i < k * WALK_ENGINES || i >= (k + 1) * WALK_ENGINES) others.push_back(i);
+      others.shuffle();
+      for (int i = 0; i < HOLD_LEAD + ROTATION_OPENINGS * ROTATION_GAP; i++) begin
+        b = others[i];
+        bank = (i >= HOLD_LEAD && (i - HOLD_LEAD) % ROTATION_GAP == 0) ? (k + 4) % 8 : k;
+        next_sn[b] = sn_t'({21'(rnd()), 3'(bank)});
+        enq_script.push_back(make_enq(b, 0));
+      end
+      track_order();
+      wait_cycles(3);
+      foreach (walkers[j]) begin
+        void'(model.window(walkers[j], base, last_sent, sendable));
+        rpt_script.push_back(make_beat(walkers[j], last_sent, 1, sn_t'(base + 1), last_sent));
+      end
+      waited = 0;
+      while (order_bearer.size() < WALK_ENGINES * RING_DEPTH / 8 && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      order_track = 0;
+      if (order_bearer.size() != WALK_ENGINES * RING_DEPTH / 8)
+        fail($sformatf("%s: %0d retransmissions, expected %0d", where, order_bearer.size(), WALK_ENGINES * RING_DEPTH / 8));
+      check_rotation(where, walkers, 0);
+      drain(where, 1);
+    end
+
+    // The walks start three banks apart, so their reads never meet at a bank and each
+    // keeps a hit ready for the FIFO
+    for (int trial = 0; trial < 3; trial++) begin
+      where = $sformatf("walk_rotation FIFO trial %0d", trial);
+      scripted();
+      bank = int'(rnd() % 8);
+      foreach (walkers[j]) begin
+        walkers[j] = 50 + WALK_ENGINES * trial + j;
+        fill_bearer(walkers[j], RING_DEPTH, sn_t'({21'(rnd()), 3'(bank + 3 * j)}));
+      end
+      wait_sent(3000, where);
+      wait_idle();
+      track_order();
+      foreach (walkers[j]) begin
+        void'(model.window(walkers[j], base, last_sent, sendable));
+        rpt_script.push_back(make_beat(walkers[j], last_sent, 1, sn_t'(base + 1), last_sent));
+      end
+      waited = 0;
+      while (order_bearer.size() < WALK_ENGINES * RING_DEPTH && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      order_track = 0;
+      if (order_bearer.size() != WALK_ENGINES * RING_DEPTH)
+        fail($sformatf("%s: %0d retransmissions, expected %0d", where, order_bearer.size(), WALK_ENGINES * RING_DEPTH));
+      check_rotation(where, walkers, 1);
+      drain(where, 0);
+    end
+    check_counters("walk_rotation");
+  endtask
+
+  // One walk over a 32-SN range of hits while the source enqueues a descriptor every cycle
+  // for the bank that the walk is predicted to request when that descriptor is written. The
+  // other bearers are delivered as they are sent, so their rings never fill. The walk's
+  // waits are read from its retransmissions: with nothing else queued, each leaves exactly
+  // WALK_READ_CYCLES after its grant.
+  task automatic test_bank_contention();
+    sn_t    base;
+    sn_t    last_sent;
+    int     sendable;
+    int     b;
+    int     waited;
+    longint beat;
+    longint enq0;
+    longint window_end;
+    int     wait_max;
+    real    check_rate;
+    longint rtx_latency;
+    string  where;
+
+    where = "bank_contention";
+    directed_start();
+    b = 5;
+    fill_bearer(b, RING_DEPTH, sn_t'(rnd()));
+    wait_sent(3000, where);
+    wait_idle();
+    void'(model.window(b, base, last_sent, sendable));
+
+    // The source holds the range's first bank before the beat arrives
+    steer_bearer = b;
+    steer_sn = sn_t'(base + 1);
+    steer_end = sn_t'(last_sent + 1);
+    steer_from = -1;
+    steer_write.delete();
+    steer_seen = 0;
+    steer_on = 1;
+    enq_mode = ENQ_STEER;
+    wait_cycles(16);
+    track_order();
+    rpt_script.push_back(make_beat(b, last_sent, 1, sn_t'(base + 1), last_sent));
+    wait_scripts(300, where);
+    beat = last_rpt_cycle;
+    enq0 = n_enq;
+    rpt_mode = RPT_DELIVER;
+    rpt_pct = 100;
+    partial_pct = 0;
+    loss_pct = 0;
+    ignored_pct = 0;
+    dup_pct = 0;
+    while (tracked_of(b) < RING_DEPTH && cycle < beat + CONTENTION_WINDOW) wait_cycles(1);
+    window_end = cycle;
+    enq_mode = ENQ_OFF;
+    waited = 0;
+    while (tracked_of(b) < RING_DEPTH && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    order_track = 0;
+    steer_on = 0;
+    $display("INFO %s: enqueue %0.4f a cycle from the beat to cycle %0d, %0d of the walk's retransmissions by then",
+             where, real'(n_enq - enq0) / real'(window_end - beat), window_end, tracked_of(b));
+
+    if (tracked_of(b) != RING_DEPTH) begin
+      fail($sformatf("%s: %0d of %0d retransmissions of the walk", where, tracked_of(b), RING_DEPTH));
+    end else begin
+      rtx_latency = order_cycle[0] - beat;
+      wait_max = int'(rtx_latency) - RTX_IDLE_CYCLES;
+      for (int i = 1; i < RING_DEPTH; i++)
+        if (int'(order_cycle[i] - order_cycle[i - 1]) - 1 > wait_max) wait_max = int'(order_cycle[i] - order_cycle[i - 1]) - 1;
+      check_rate = real'(RING_DEPTH) / real'(order_cycle[RING_DEPTH - 1] - beat - (RTX_IDLE_CYCLES - 1));
+      $display("FIGURE contention_walk_check_rate %0.4f", check_rate);
+      $display("FIGURE contention_walk_wait_max %0d", wait_max);
+      $display("FIGURE contention_rtx_latency_cycles %0d", rtx_latency);
+
+      // The profile must load the walk's bank, in either revision
+      if (rtx_latency < RTX_IDLE_CYCLES + 3)
+        fail($sformatf("%s: first retransmission %0d cycles after the beat, so enqueue never held the walk's bank",
+                       where, rtx_latency));
+    end
+    drain(where, 1);
+    check_counters(where);
+  endtask
+
   // Main
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
@@ -2676,6 +3137,10 @@ module wishram_tb;
         "head_source": fork test_head_source(); join
         "restart_beat": fork test_restart_beat(); join
         "miss_settle": fork test_miss_settle(); join
+        "free_latency": fork test_free_latency(); join
+        "walk_alone": fork test_walk_alone(); join
+        "walk_rotation": fork test_walk_rotation(); join
+        "bank_contention": fork test_bank_contention(); join
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end

@@ -11,6 +11,7 @@ switch $::env(DAMAGE) {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] && [string match "*bank*3*" [$inst getName]]} {
         lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x + $dbu}] $y
         puts "moved [$inst getName] by 1 um"
         incr done

@@ -15,8 +15,14 @@ register files).
 The base revision is **signed off**: the whole `signoff run` on its final
 database (run_13) ended `SIGNOFF PASS wishram: 28 passed`, with nothing in
 `signoff/pending`, and our own checks all pass on it. A `make signoff`
-build from a clean clone reproduced it byte for byte and also signed off. The ECO revision
-`wishram_eco` is not started.
+build from a clean clone reproduced it byte for byte and also signed off.
+A second clean build (`make base` at commit 670c8a2, after the routed
+repair's rename) gave the same netlist apart from the repair buffers'
+names and the same repair figures (setup -3.7 ps before, 14.5 ps after 15
+swaps). The ECO revision `wishram_eco` is specified, its RTL patch and its
+physical patch are written, and the patch was placed on run_13's database
+(109 cells added), but it is **not signed off**: its routing, timing repair,
+bench patch and sign-off run are open (see Open below).
 
 RTL freeze: the RTL of commit aac2505 is frozen. From there on an RTL
 change needs a reason from a report, a review or a failing test. The die
@@ -74,8 +80,8 @@ Closed:
   mutants above their bars.
 - Constraints for `func` and `shift`, floorplan, power grid, placement,
   scan chains (15 on `clk`, one on `ring_clk`), clock tree, routing, GDS.
-- The ECO stage of the routed block (`make eco`): slew buffers routed on
-  the routed database, then threshold swaps.
+- The routed repair stage of the base (`make route-repair`): slew buffers
+  routed on the routed database, then threshold swaps.
 - The whole sign-off of the base revision (run_13), every check passed.
 - `make signoff` from a clean clone with an empty `build/`: the same final
   netlist and DEF as run_13, SIGNOFF PASS with 28 checks, and our own six
@@ -84,18 +90,47 @@ Closed:
   that must fail.
 
 Open:
-- The ECO revision `wishram_eco` is not started.
+- The ECO revision `wishram_eco` is not signed off. Done: the behaviour
+  (Wishram-RTX interface, ECO revision), the plan (Wishram-RTX plan, ECO
+  revision) reviewed against the requirements (review rows R21 to R28),
+  the RTL patch `eco/rtl.patch` (lint clean, arbiter proved by a scratch
+  formal run that was not committed), its synthesis (49,214 cells), and
+  the physical patch `eco/eco_patch.tcl`, which added 109 cells (9 flops)
+  to run_13's database and moved 184 request loads and 9 write loads in
+  its first run. Open: the bench and model patch (`eco/bench.patch` is
+  not written, so `make eco-source` stops), the patch's routing (it was
+  still in detailed routing when this landed), timing, the views of the
+  revision, `signoff run signoff/wishram_eco.toml`, `make check-frozen`
+  on a real ECO database, and the release runs of both revisions.
+- The outline goal that joined the locked limits (`die_area_um2` between
+  26,590 and 26,600) has not been judged by a whole sign-off run yet; the
+  outline is 26,595 um2 by construction, and nothing in the flow changed
+  it.
 - The hand-off views (`make views`) were written from run_13's final
   database and read back only as far as `runs/run_13.rst` says; no top
   has used them yet.
-- Under payload reads of 100 to 400 cycles with a fifth of the beats
-  lossy, egress fell to 0.963 and 0.930 on two of 16 bench seeds (review
-  row R20): a bearer's ring fills behind its open fence and holds the
-  in-order enqueue port. Not fixed in this revision.
-- Mutants 20, 21, 92, 99 and 103 survive. They change only the free
-  unit's timing, a comparison that cannot change its result, and the
-  round-robin order at one arbiter, none of which the interface specifies.
-- The slew ECO's detailed routing walks the whole die (16 minutes for five
+- Mutants 20, 21, 92, 99 and 103 survived the last mutation run (run_13).
+  Mutant 21 is proved equivalent to the RTL by `tests/mutant_equiv.sh`
+  (`runs/mutant_21.rst`). The free unit's timing and the round-robin
+  bounds are now specified, and the bench has new tests for them
+  (`free_latency`, `walk_alone`, `walk_rotation`, `bank_contention`), but
+  they are not yet in the run list of `design.json`, so neither sign-off
+  nor CI runs them, and 20, 92, 99 and 103 still stand.
+- Under payload reads outside the envelope of Wishram-RTX plan
+  (Payload-read envelope), a bearer that keeps getting lost ranges holds
+  its ring full and the in-order enqueue port stalls behind it. Inside it
+  the rate targets hold: with 64 bearers and reads of 16 to 200 cycles, or
+  100 to 400 cycles with a tenth of the beats lossy, no ring filled on 64
+  seeds and egress stayed at 1.000. With reads of 100 to 400 cycles and a
+  fifth of the beats lossy, egress fell below 0.99 in 9 of 64 windows
+  (lowest 0.957). Nothing is lost (run r20_envelope). The probe's load
+  knobs are not in the committed bench yet.
+- CI took about 36 minutes under load against an aim of 20; the time has
+  not been cut yet.
+- The README's results table leaves out the checks that signoff reported
+  as not applicable, and the DRC deck ran on 60 of the die's 297 windows;
+  both are still to be written out check by check.
+- The routed slew repair's detailed routing walks the whole die (16 minutes for five
   nets in run_13), and it keeps only the wires of untouched nets, not
   their guides.
 - The protocol models leave out every interaction between bearers.
@@ -125,7 +160,7 @@ Murphi models need the Debian package `rumur`.
 |---|---|
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `signoff` lock, design, bench, coverage and mutants; synthesis through global placement with the floorplan check (and its damaged-copy test); `signoff --early` on the placed database |
-| `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the ECO stage (`make eco`) |
+| `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the routed repair (`make route-repair`); `make base` runs them all and skips a stage whose inputs are unchanged |
 | `make signoff` | The whole build from a clean checkout, then `make signoff-checks`: the sign-off run and our own checks (about three hours, outside CI) |
 | `make check-own` | Our own sign-off scripts on the current build |
 | `make views` | Hand-off views of the final block in `build/views`: Liberty at SS, TT and FF (a session each), LEF abstract, netlist, SDC of both modes, GDS and SPEF |
