@@ -769,27 +769,35 @@ The new flops are the counters and flags. The patch gates are mapped by
 Yosys and ABC with the flow's cells from a description over the
 database's own nets, which are the inverted outputs of the scan flops.
 
-.. list-table:: ECO cells, estimated from the patch structure
+.. list-table:: ECO cells, mapped by ``eco/map_patch.sh`` and added by the first patch run
    :header-rows: 1
 
    * - Part
      - Cells
    * - Urgent term and gated requests, each of 8 banks
-     - about 7
+     - 7
    * - Enqueue denial and gated ``write``
-     - about 6
-   * - Counter, flag and next state, each of 3 engines
-     - about 7
-   * - Buffers on the three flag nets (8 loads across the strip)
-     - up to 9
-   * - Total
-     - about 100, of 250
+     - 17
+   * - Next state of count and flag, each of 3 engines
+     - 9
+   * - Count and flag flops, each of 3 engines
+     - 3
+   * - Total, before any timing repair
+     - 109, of 250
+
+The enqueue denial is formed beside E1 from the request flops and the
+urgent flags, ``OR`` over engines of the flag and the engine's request
+meeting enqueue's bank. That is the banks' urgent term rearranged, so it
+needs no trip to the banks and back before E1's hold. Each engine takes at
+most one enqueue cycle in four, so the wait bound and enqueue's progress
+hold only while there are fewer than four walk engines.
 
 The patch gates of bank ``k`` are placed at the centre of the loads that
 they take over, and the new flops beside their engine's request flop.
-Only the new cells are legalized, with every other cell locked. Each new
-flop joins the clock leaf nearest to it and the scan chain of its nearest
-flop, inserted after that flop, so that chain grows by one. Only the nets
+Only the new cells are legalized, with every other cell locked. The three
+new flops of an engine join the clock net of the engine's
+``request_valid`` flop, which is never gated, and follow that flop in its
+scan chain, so the chain grows by three. Only the nets
 whose pins changed are rerouted.
 
 Timing
