@@ -179,6 +179,27 @@ check-mutant-equiv-bad:
 	mkdir -p $(OWN)
 	@$(call must_fail,env OUT=build/check/mutant_equiv_bad MUTANT=bad tests/mutant_equiv.sh,$(OWN)/mutant_equiv_bad.log,MUTANT EQUIV FAIL)
 
+# Hand-off views of both revisions, each against its own final database
+# and the other's abstract and pins
+BASE_VIEWS := $(VIEWS_DIR)/wishram
+ECO_VIEWS := $(VIEWS_DIR)/wishram_eco
+.PHONY: check-views check-views-bad
+check-views:
+	python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --other $(ECO_VIEWS) \
+		--limits signoff/wishram.limits.toml --work $(OWN)/views_base
+	python3 tests/check_views.py $(ECO_VIEWS) $(ECO_RESULTS)/6_final.odb --other $(BASE_VIEWS) \
+		--limits signoff/wishram_eco.limits.toml --work $(OWN)/views_eco
+
+# Damaged copies of the base views, each rejected on the line that names it
+check-views-bad:
+	mkdir -p $(OWN)
+	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage lef-pin --work $(OWN)/views_bad,$(OWN)/views_lef_pin.log,^FAIL: LEF pins against the database: .*not in the LEF: egr_credit)
+	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage lef-macro --work $(OWN)/views_bad,$(OWN)/views_lef_macro.log,^FAIL: SS macro read: .*no LEF master wishram)
+	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage lib-pin --work $(OWN)/views_bad,$(OWN)/views_lib_pin.log,^FAIL: TT Liberty pins against the netlist: .*not in the Liberty: enq_valid)
+	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage slow-output --work $(OWN)/views_bad,$(OWN)/views_slow_output.log,^FAIL: SS output setup: .*over budget on egr_valid)
+	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage arc-type --work $(OWN)/views_bad,$(OWN)/views_arc_type.log,^FAIL: FF arc types: not interpreted: recovery_rising on rpt_valid)
+	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage other-outline --work $(OWN)/views_bad,$(OWN)/views_other_outline.log,^FAIL: LEF outline against .*82.62)
+
 # Outline from a synthesized netlist, for flow/config.mk
 .PHONY: die-size
 die-size:

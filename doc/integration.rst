@@ -120,5 +120,197 @@ gate.
 Hand-off views
 --------------
 
-GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions are built by the
-Makefile once the slice is routed and signed off. They are not built yet.
+``make views`` writes the views of the routed slice from its final
+database (``6_final.odb``) and extraction (``6_final.spef``) into
+``build/views/wishram``. The ECO revision gets the same files, with the same
+names, in ``build/views/wishram_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Written by
+   * - ``wishram_SS.lib``, ``wishram_TT.lib``, ``wishram_FF.lib``
+     - Timing model at the kit's SS, TT and FF corners: setup and hold at
+       every input, clock-to-output at every output, and the clock
+       insertion delay
+     - ``write_timing_model``, one OpenROAD session per corner
+   * - ``wishram.lef``
+     - Abstract: outline, pins and obstructions
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``wishram.v``
+     - Gate netlist without taps and fill (the cells that have no Liberty
+       view)
+     - ``write_verilog -remove_cells``
+   * - ``wishram_func.sdc``, ``wishram_shift.sdc``
+     - Constraints of each mode, with the tree built
+     - ``write_sdc``
+   * - ``wishram.gds``
+     - Layout
+     - Copy of ``6_final.gds``
+   * - ``wishram.spef``
+     - Parasitics of the routed slice
+     - Copy of ``6_final.spef``
+
+How the timing models are made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner has a session of its own, because with several corners loaded
+in one session a fast view gets the slow corner's clock-to-output. The
+session reads the final SPEF and the functional SDC without its
+``set_driving_cell``. The driving cell stands for the top's driver, and the
+top times its own drivers, so it must not end up inside the arcs. While
+OpenSTA writes the model it also sets the SDC's port delays, port loads
+and derates aside. The arcs are therefore the slice's own delays without
+OCV, and a top that signs off with OCV must derate the instance itself.
+
+The SDC views count every port budget from the mean clock arrival at the
+slice's registers (the ``-reference_pin`` of each delay). The timing models
+carry the earliest and latest register arrival as ``min_clock_tree_path``
+and ``max_clock_tree_path`` on ``clk`` and ``ring_clk`` (218.0 and
+270.3 ps for ``clk`` at SS). With an ideal clock, OpenSTA takes the top's
+clock edge as the edge at the slice's registers and moves the edge at the
+clock pin earlier by the insertion delay (the minimum for a setup check,
+the maximum for a hold check and for clock-to-output). A top with ideal
+clocks can therefore give the slice's ports their budgets as plain input
+and output delays. We have not tried a top with a propagated clock.
+
+A few ports look odd in the models:
+
+* ``VDD`` and ``VSS`` are input pins without arcs in the Liberty views,
+  since OpenSTA writes no ``pg_pin``. The netlist has no supply ports, and
+  the abstract has both as power pins on M9.
+* ``egr_data[71]`` is tied low inside the slice, and ``enq_data[71:70]``
+  and ``rpt_data[79]`` drive nothing. None of them has an arc.
+* ``scan_en`` and ``test_mode`` have no arcs, because the functional SDC
+  holds them at 0.
+* ``rst_n`` and ``ring_rst_n`` have setup arcs that come from the
+  one-period bound of the functional SDC. They are asynchronous and have
+  no budget.
+* The clock-to-output arcs give the latest arrival only, and OpenSTA uses
+  them for hold as well. The slice's own sign-off holds every output
+  against a minimum output delay of 0.
+
+The abstract obstructs M1 to M9 over the whole slice, so the top routes
+nothing across it. The ``VDD`` and ``VSS`` pins are the M9 straps of the
+slice's own mesh.
+
+Two revisions
+~~~~~~~~~~~~~
+
+The base revision (``wishram``) and the ECO revision (``wishram_eco``)
+both have the module and macro name ``wishram``. The ECO keeps the ports,
+pins and outline of the base (Wishram-RTX plan, ECO revision), so its
+abstract must be identical to the base's, obstructions included, and a top
+can swap one set of views for the other without touching its floorplan.
+The netlist, the timing models, the GDS and the SPEF differ, because the
+ECO changes cells of the walk engines, the bank arbiters and the enqueue
+unit.
+
+Macros
+~~~~~~
+
+The GDS holds the slice's own layout but not the layouts of its 13 SRAM
+macros. The kit has no layout for ``fakeram_256x64``, ``fakeram_32x46`` and
+``fakeregfile_64x64``, so the flow writes the GDS with ``GDS_ALLOW_EMPTY``
+and the three cells are referenced without being defined. The top must
+merge the memories' real layouts under these names, and the slice's DRC
+and LVS treated the macros as black boxes.
+
+The macros have one typical Liberty view, which the flow reads at SS, TT
+and FF alike with a 10% derate. Every port of the slice is registered in a
+flop, so no setup, hold or clock-to-output arc of the timing models
+passes through a macro, and those arcs rest on the kit's standard-cell
+corners. What does rest on the
+typical macro views is the slice's internal timing (the sign-off slacks,
+and the slack that ``make views`` prints for each corner), its power and
+its IR drop. These figures are estimates.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs ``tests/check_views.py`` on each revision's
+views, against that revision's final database and the other revision's
+views. It prints one line for each of these items and fails on any
+mismatch, and on any file, section or session that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compared
+   * - Abstract against the database
+     - Name, direction, use and shapes of every pin against the block
+       terminals, and SIZE against the die
+   * - Netlist against the abstract
+     - Module name, port bits and directions (the supplies are only in the
+       abstract)
+   * - Timing models against the netlist
+     - Pins, directions and bus ranges, at each corner
+   * - SDC against the limits
+     - Clock periods, uncertainties, and the minimum and maximum delay of
+       every port bit with a budget in ``signoff/wishram.limits.toml``
+   * - Timing models against the budgets
+     - Arc types, clock pins, and the rules below at each corner
+   * - Read as a macro
+     - At each corner, a top with one instance of ``wishram`` is linked
+       against the kit, placed and timed in OpenROAD without an error,
+       and its slacks must equal the margins of the rules
+   * - GDS and SPEF
+     - Top cell and undefined cells of the GDS, design name and ports of
+       the SPEF
+   * - Against the other revision
+     - Abstract text, netlist ports and Liberty pins identical
+
+The rules take ``T`` as the period, ``U`` as the clock uncertainty, and
+``Le`` and ``Ll`` as the model's earliest and latest register arrival.
+The mean arrival lies between the two, so each rule takes the end that is
+worse for it. Any other arc type fails the check.
+
+.. code-block:: text
+
+   input setup    Ll + input max + setup arc                 <= T - U(setup)
+   input hold     Le + input min                             >= hold arc + U(hold)
+   output setup   clock-to-output + output max               <= T + Le - U(setup)
+
+The clock-to-output is read at the SDC's 4 fF plus the pin's own
+capacitance, as OpenSTA reads it. An input or output with a budget but no
+arc passes only when the SDC holds it constant, when it drives nothing, or
+when a tie cell drives it.
+
+On the base views of run_13 every item passed (41 of 41, with a copy of
+the base views standing in for the ECO's), and the worst margins were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+   * - SS
+     - 97.0 ps (``free_ready``)
+     - 24.6 ps (``scan_in[14]``)
+     - 189.4 ps (``egr_data[70]``)
+   * - TT
+     - 216.4 ps (``free_ready``)
+     - 21.1 ps (``scan_in[14]``)
+     - 324.0 ps (``egr_data[70]``)
+   * - FF
+     - 278.2 ps (``free_ready``)
+     - 16.8 ps (``scan_in[14]``)
+     - 399.2 ps (``egr_data[70]``)
+
+These margins leave out OCV, like the models. ``make check-views-bad``
+checks six damaged copies (a renamed pin and a renamed macro in the
+abstract, a pin dropped from the TT model, an ``egr_valid`` arc 600 ps
+slower at SS, an arc type that the check does not read, and an ECO
+abstract with another outline), and each must fail on the line that names
+it.
+
+The check does not cover OCV, hold at the outputs, the shift-mode SDC
+beyond its presence, the values in the SPEF, the geometry in the GDS (the
+sign-off's DRC and LVS cover it), or the netlist's function (the
+sign-off's equivalence check covers it). The ECO's views are not built
+yet.

@@ -106,9 +106,13 @@ Open:
   26,590 and 26,600) has not been judged by a whole sign-off run yet; the
   outline is 26,595 um2 by construction, and nothing in the flow changed
   it.
-- The hand-off views (`make views`) were written from run_13's final
-  database and read back only as far as `runs/run_13.rst` says; no top
-  has used them yet.
+- The hand-off views: `tests/check_views.py` (`make check-views`, with
+  `make check-views-bad` for six damaged copies) passed 34 of 34 items on
+  the base views of run_13 and rejected each damaged copy, run outside
+  the build folder before `make views` moved each revision into its own
+  folder. The ECO revision has no views yet, so `make check-views` fails
+  until it does. The timing models carry no OCV (Integration notes,
+  Hand-off views).
 - Mutants 20, 21, 92, 99 and 103 survived the last mutation run (run_13).
   Mutant 21 is proved equivalent to the RTL by `tests/mutant_equiv.sh`
   (`runs/mutant_21.rst`). The free unit's timing and the round-robin
