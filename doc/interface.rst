@@ -522,8 +522,13 @@ Where requests meet
      - Outcome
    * - Enqueue write, free read and walk reads on one bank in one cycle
      - The enqueue write goes first, then the free read, then the walks in
-       round-robin order. The others wait and keep their requests. Seen at
-       the ports only as throughput.
+       round-robin order (below). The others wait and keep their requests.
+       Seen at the ports as throughput and as the order of
+       retransmissions.
+   * - Hits of several walk engines for the retransmit FIFO in one cycle
+     - The FIFO takes one, in round-robin order (below). The others wait in
+       their engines' hit queues. Seen at the ports as the order of
+       retransmissions.
    * - Enqueue, report and free on one bearer in one cycle
      - All three take effect. The report sees the bearer as the report port
        section states, so a descriptor accepted after the beat is outside
@@ -553,6 +558,28 @@ Where requests meet
      - Ignored.
    * - A counter event and a clear of that counter in one cycle
      - The counter reads 0 afterwards.
+
+Each bank keeps a round-robin pointer over the walk engines. In a cycle
+that the walks get, the bank grants the first requesting walk at or after
+the pointer, and the pointer moves to the engine after it. A cycle taken
+by the enqueue write or the free read grants no walk and leaves the pointer
+alone. A waiting walk request is therefore passed over for at most
+``WALK_ENGINES - 1`` grants to other walks. With ``WALK_ENGINES`` = 3, a
+walk request is denied at most 2 cycles in a row while enqueue and the free
+unit leave its bank alone.
+
+The FIFO writer takes one hit a cycle from the engines' hit queues with a
+pointer of the same kind. An engine that offers a hit waits at most
+``WALK_ENGINES - 1`` = 2 cycles in which the FIFO takes a hit of another
+engine.
+
+Within these bounds the interleaving of ranges walked at the same time is
+free. Both bounds can be seen at the egress port. For example, when three
+walks wait on one bank and only their SNs in that bank hit, the hits leave
+in the order of the bank's grants, so each walk's first hit is among the
+first three retransmissions. When three walks of hits keep the FIFO busy
+and each keeps a hit ready, no walk waits for more than two retransmissions
+of the others between two of its own.
 
 ECO revision
 ------------

@@ -238,6 +238,47 @@ hit queue and its reads in flight together hold fewer than four, so a full
 FIFO stops it without loss. It takes a new range at the edge where its last
 SN has been checked and it is idle.
 
+Alone, an engine checks one descriptor a cycle. Its request, register and
+check stages overlap, and with the FIFO empty each hit goes straight into
+the FIFO's output register in the cycle of its check, so the hit queue
+stays empty and the engine requests again in every cycle. A 32-SN range is
+checked in 32 consecutive cycles, and its retransmissions leave one a cycle
+from cycle 8 after the beat. The testbench measures this on eight ranges,
+one starting in each bank, and requires 0.99 (``walk_alone_check_rate``
+1.0000 in run ``test=latency,free_latency,walk_alone,bank_contention``,
+seed 3).
+
+Together the engines are held to the FIFO's one hit a cycle. In the
+workload's loss phase every bearer loses its whole window of 32 sent SNs,
+so 64 ranges and 2,048 checks, all of them hits. Three engines could check
+three descriptors a cycle, so their hit queues fill and each engine issues
+a read only after the FIFO has taken one of its hits. The engines together
+then check one descriptor a cycle, and the FIFO's round robin gives each
+engine a third, 0.333. Bank conflicts do not lower this. An engine needs a
+bank only one cycle in three, and a read denied by another walk, the free
+unit or enqueue delays it by a cycle or two while the hits already in its
+queue keep the FIFO busy. The retransmit rate of that phase is 1.0, so the
+FIFO never saw a gap. A range stays on the engine that took it, so the
+shares move in steps of one range, 32 of the 2,048 checks (0.016). The 64
+ranges split 22, 21 and 21, which gives 704, 672 and 672 checks in the
+2,048 cycles of the phase: 0.344, 0.328 and 0.328 (``walk0_check_rate`` to
+``walk2_check_rate`` in run ``test=workload``, seed 1). The testbench
+requires every engine within 0.02 of 1/3, which covers the step of one
+range, and no checks from an engine beyond ``WALK_ENGINES``.
+
+Enqueue has fixed priority at every bank, so in the base revision a walk
+whose bank enqueue keeps writing waits for as long as that lasts. The
+testbench's ``bank_contention`` profile enqueues a descriptor every cycle
+for the bank that one walk of a 32-SN range waits on. The walk's first
+retransmission leaves 53 cycles after the beat instead of 8, its longest
+run of denials is 62 cycles, and it checks 0.154 descriptors a cycle (run
+``test=latency,free_latency,walk_alone,bank_contention``, seed 3). The
+walk is not held for good in this profile for two reasons. The source runs
+out of bearers whose next SN lies in the walk's bank, and each
+retransmission takes an egress cycle from new traffic, so once the egress
+buffer is full enqueue skips a write. Either gap lets the walk read. The
+ECO revision bounds the wait.
+
 Retransmit FIFO and egress
 --------------------------
 

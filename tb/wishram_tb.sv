@@ -20,7 +20,7 @@ module wishram_tb;
   localparam real RESET_MIN_NS = 20.0;
   localparam real RING_PERIOD_NS = 5.0;
 
-  // Timing that the ports must show
+  // Port timing and rates
   localparam int WALK_ENGINES = 3;
   localparam int RTX_IDLE_CYCLES = 8;
   localparam int FREE_IDLE_CYCLES = 9;
@@ -221,7 +221,6 @@ module wishram_tb;
   // Retransmissions in the order sent, while tracked
   bit        order_track = 0;
   int        order_bearer[$];
-  sn_t       order_sn[$];
   longint    order_cycle[$];
 
   // Steering of the source in bank_contention. The walk's next SN is predicted from the
@@ -305,7 +304,8 @@ module wishram_tb;
         next_sn[b] = sn_t'(rnd());
   endfunction
 
-  // Walk of bank_contention granted in an arbitration where enqueue writes the given bank
+  // The walk's read of sn in arbitration cycle at, granted unless enqueue writes its bank,
+  // because enqueue has fixed priority
   function automatic bit steer_granted(sn_t sn, longint at);
     return !(steer_write.exists(at) && steer_write[at] == int'(sn[2:0]));
   endfunction
@@ -614,7 +614,6 @@ module wishram_tb;
           end
           if (order_track) begin
             order_bearer.push_back(int'(egr_data[69:64]));
-            order_sn.push_back(egr_data[23:0]);
             order_cycle.push_back(cycle);
           end
           if (steer_on && int'(egr_data[69:64]) == steer_bearer) begin
@@ -2779,7 +2778,6 @@ module wishram_tb;
 
   task automatic track_order();
     order_bearer.delete();
-    order_sn.delete();
     order_cycle.delete();
     order_track = 1;
   endtask
@@ -3035,7 +3033,8 @@ module wishram_tb;
       $display("FIGURE contention_walk_wait_max %0d", wait_max);
       $display("FIGURE contention_rtx_latency_cycles %0d", rtx_latency);
 
-      // The profile must load the walk's bank, in either revision
+      // The profile must hold the walk's first read for three denials at least, which either
+      // revision allows
       if (rtx_latency < RTX_IDLE_CYCLES + 3)
         fail($sformatf("%s: first retransmission %0d cycles after the beat, so enqueue never held the walk's bank",
                        where, rtx_latency));

@@ -113,13 +113,15 @@ Open:
   folder. The ECO revision has no views yet, so `make check-views` fails
   until it does. The timing models carry no OCV (Integration notes,
   Hand-off views).
-- Mutants 20, 21, 92, 99 and 103 survived the last mutation run (run_13).
-  Mutant 21 is proved equivalent to the RTL by `tests/mutant_equiv.sh`
-  (`runs/mutant_21.rst`). The free unit's timing and the round-robin
-  bounds are now specified, and the bench has new tests for them
-  (`free_latency`, `walk_alone`, `walk_rotation`, `bank_contention`), but
-  they are not yet in the run list of `design.json`, so neither sign-off
-  nor CI runs them, and 20, 92, 99 and 103 still stand.
+- Mutation: the free unit's timing and the round-robin bounds are now
+  specified and checked at the ports by new bench tests (`free_latency`,
+  `walk_alone`, `walk_rotation`, `bank_contention`, in the run list). A
+  function run (lock, design, bench, coverage, mutants) on the working tree
+  that landed as the next commit caught 29 of 30 mutants (control 20 of
+  20), with coverage at 100% of lines and branches. The one survivor,
+  mutant 21, is proved equal to the RTL by `tests/mutant_equiv.sh`
+  (`runs/mutant_21.rst`). The whole sign-off has not been run on this
+  bench, so `runs/signoff.csv` does not hold its new figures yet.
 - Under payload reads outside the envelope of Wishram-RTX plan
   (Payload-read envelope), a bearer that keeps getting lost ranges holds
   its ring full and the in-order enqueue port stalls behind it. Inside it
