@@ -116,8 +116,8 @@ Open:
 - Mutation: the free unit's timing and the round-robin bounds are now
   specified and checked at the ports by new bench tests (`free_latency`,
   `walk_alone`, `walk_rotation`, `bank_contention`, in the run list). A
-  function run (lock, design, bench, coverage, mutants) on the working tree
-  that landed as the next commit caught 29 of 30 mutants (control 20 of
+  function run (lock, design, bench, coverage, mutants) on the tree of
+  commit 644e6f0 caught 29 of 30 mutants (control 20 of
   20), with coverage at 100% of lines and branches. The one survivor,
   mutant 21, is proved equal to the RTL by `tests/mutant_equiv.sh`
   (`runs/mutant_21.rst`). The whole sign-off has not been run on this
