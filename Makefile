@@ -122,10 +122,10 @@ eco-revision:
 eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model $(ECO_SOURCE)/
+	cp -r rtl tb model design.json $(ECO_SOURCE)/
 	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
 	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch
-	python3 eco/design_json.py design.json $(ECO_SOURCE) $(ECO_SOURCE)/design.json
+	python3 eco/design_json.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $(ECO_SOURCE)/design.json
 
 eco-synth:
 	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth

@@ -97,8 +97,16 @@ Open:
   formal run that was not committed), its synthesis (49,214 cells), and
   the physical patch `eco/eco_patch.tcl`, which added 109 cells (9 flops)
   to run_13's database and moved 184 request loads and 9 write loads in
-  its first run. Open: the bench and model patch (`eco/bench.patch` is
-  not written, so `make eco-source` stops), the patch's routing (it was
+  its first run. The bench and model patch `eco/bench.patch` passed
+  the design and bench checks on the patched RTL in a scratch sign-off run
+  (bank_contention: longest wait 3 denials and first retransmission 11
+  cycles, against 62 and 53 on the base). Its white-box grant check
+  (`tb/bank_grant_check.sv`) is refused inside the sign-off bench, and its
+  own run script is not in the repository. The interface's claim that
+  enqueue keeps three descriptors in four cycles during a contending walk
+  holds for a walk of misses (0.8125) but not for a walk of hits (0.3077),
+  where egress sends the retransmissions first; the page must be reworded.
+  Open: the patch's routing (it was
   still in detailed routing when this landed), timing, the views of the
   revision, `signoff run signoff/wishram_eco.toml`, `make check-frozen`
   on a real ECO database, and the release runs of both revisions.
