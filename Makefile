@@ -79,26 +79,44 @@ final:
 gds:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-gds
 
-# Whole build from a clean checkout to GDS, the sign-off run and our own
-# checks. It takes about three hours, so it runs outside CI.
+# Whole build of both revisions from a clean checkout to GDS, their views,
+# both sign-off runs and our own checks. It takes about four and a half
+# hours, so it runs outside CI.
 # make base runs each stage through flow/stage.sh, which skips a stage
 # whose inputs' content (files, recipe, settings, tools) is unchanged since
 # it last succeeded. A change to a stage's recipe changes its key.
-# signoff-checks runs the sign-off command and our own checks on the
-# current build; both run, and it fails if either fails.
+# signoff-checks runs the sign-off command on both revisions (with the
+# release bars, SIGNOFF_FLAGS), our own checks on both final databases, the
+# frozen-item check of the ECO and the views check; all run, and it fails
+# if any fails.
 BASE_STAGES := synth floorplan place cts grt route final gds
 .PHONY: base signoff signoff-checks
 base:
 	for stage in $(BASE_STAGES); do flow/stage.sh $(RESULTS) $$stage || exit 1; done
 
+SIGNOFF_FLAGS ?= --release
 signoff:
 	$(MAKE) base
+	$(MAKE) eco-revision
+	$(MAKE) views
 	$(MAKE) signoff-checks
 
 signoff-checks:
-	signoff run signoff/wishram.toml -j 8; status=$$?; \
+	status=0; \
+	signoff run signoff/wishram.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own || status=1; \
+	signoff run signoff/wishram_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-own-eco || status=1; \
+	$(MAKE) check-frozen || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
+
+# Our own checks on the ECO revision's final database; the utilization is
+# the base floorplan's, which the ECO keeps
+.PHONY: check-own-eco
+check-own-eco:
+	$(MAKE) check-own RESULTS=$(ECO_RESULTS) OWN=build/check/own_eco START_ODB=$(RESULTS)/2_1_floorplan.odb \
+		SIGNOFF_REPORT=build/signoff/wishram_eco/report.json
 
 # ECO revision wishram_eco, built beside the base from its final database.
 # eco-source applies the RTL and bench patches to a copy, eco-synth

@@ -317,6 +317,58 @@ foreach inst $added {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
+# Unchanged signal nets whose pins span a new cell may have wires across
+# the new cells' pins, and the router moves no net that has no guide: such
+# nets are routed again too. Reconnecting one of their pins marks them for
+# the incremental global route, which gives them guides.
+set margin [expr {$dbu / 2}]
+set boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours 0
+foreach net [$block getNets] {
+  if {[dict exists $changed [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set x0 2147483647
+  set y0 2147483647
+  set x1 -2147483648
+  set y1 -2147483648
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+      touch $net
+      incr neighbours
+      break
+    }
+  }
+}
+utl::info FLW 1019 "$neighbours unchanged nets span a new cell and are routed again"
+
 # The changed nets lose their wires and are routed again; the others keep
 # their wires, and lose their guides so that the router leaves them.
 dict for {name net} $changed {

@@ -20,7 +20,7 @@ stages=(synth floorplan place cts grt route final gds)
 # Files that each stage reads besides those of the stages before it
 files_of() {
   case $1 in
-    synth) echo design.json rtl/*.sv constraints/func.sdc flow/config.mk ;;
+    synth) echo rtl/*.sv constraints/func.sdc flow/config.mk ;;
     floorplan) echo flow/scan_replace.tcl flow/floorplan.tcl flow/pdn.tcl ;;
     place) echo flow/scan_stitch.tcl ;;
     cts) echo flow/cts_setup.tcl flow/cts_finish.tcl ;;
@@ -60,6 +60,9 @@ key_of() {
     done
     recipe_of "$name"
     if [ "$name" = synth ]; then
+      # Synthesis reads only the file list of design.json (flow/config.mk);
+      # the bench's part of it is no input of the flow
+      echo "design files $(python3 -c 'import json, sys; print(json.dumps(json.load(open(sys.argv[1]))["files"]))' design.json | sha256sum | cut -d' ' -f1)"
       sed '/^# Flow stages/q' Makefile
       openroad -version 2>&1 | head -1
       yosys -V 2>&1 | head -1
