@@ -262,7 +262,8 @@ with ``rtx`` = 1 and the stored descriptor unchanged. Otherwise it is a
 miss and nothing is sent. Hits count in ``WALK_HITS`` and misses in
 ``WALK_MISSES``. The SNs of one accepted range are sent in ascending SN
 order. Ranges that are walked at the same time, of one bearer or of
-several, interleave in any order.
+several, interleave within the round-robin bounds at a bank and at the FIFO
+writer that are given after the table of cases below.
 
 A bearer's SN is settled when its check misses or when the sink reports
 the retransmission's payload as read on ``egr_done``. Until every accepted
@@ -632,10 +633,15 @@ At the full rate of one descriptor a cycle, each denied write makes
 ``enq_ready`` low for one cycle, one cycle later, and the port takes the
 descriptor in the cycle after. An urgent grant costs enqueue at most the
 one cycle in which it is made, and a walk is urgent only after three
-denials, so each walk engine takes at most one enqueue cycle in four. With
-one walk contending for the banks that enqueue writes, enqueue keeps at
-least three descriptors in four cycles during the walk, and in the
-sustained workload its rate stays at 0.99 or more.
+denials, so each walk engine takes at most one enqueue cycle in four at the
+banks. With one walk of misses contending for the banks that enqueue
+writes, enqueue therefore keeps at least three descriptors in four cycles
+during the walk. A walk of hits also sends its retransmissions, and egress
+sends those ahead of new traffic, as in the base: enqueue is then held by
+the full egress buffer more than by the banks, and its rate during such a
+walk is bounded by the egress share, not by this rule (the bench reports
+it as ``contention_enqueue_rate`` without a bar). In the sustained
+workload the enqueue rate stays at 0.99 or more.
 
 The first retransmission of a beat, with no other walk or retransmission
 queued and a credit held, leaves within 16 cycles of the beat: the 11 of

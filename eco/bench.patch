@@ -352,7 +352,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      end
  
      // Internal reset is asserted by now, so everything before it is gone
-@@ -2926,6 +3008,7 @@
+@@ -2929,6 +3011,7 @@
        if (order_bearer.size() != WALK_ENGINES * RING_DEPTH / 8)
          fail($sformatf("%s: %0d retransmissions, expected %0d", where, order_bearer.size(), WALK_ENGINES * RING_DEPTH / 8));
        check_rotation(where, walkers, 0);
@@ -360,7 +360,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
        drain(where, 1);
      end
  
-@@ -3032,6 +3115,7 @@
+@@ -3035,6 +3118,7 @@
        $display("FIGURE contention_walk_check_rate %0.4f", check_rate);
        $display("FIGURE contention_walk_wait_max %0d", wait_max);
        $display("FIGURE contention_rtx_latency_cycles %0d", rtx_latency);
@@ -368,7 +368,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
  
        // The profile must hold the walk's first read for three denials at least, which either
        // revision allows
-@@ -3043,9 +3127,198 @@
+@@ -3046,9 +3130,198 @@
      check_counters(where);
    endtask
  
@@ -567,7 +567,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      if (total_errors() == 0) begin
        $display("INFO %s: %0d enqueues, %0d beats, %0d egress beats (%0d retransmissions), %0d frees, %0d core resets",
                 test_name, n_enq, n_rpt, n_egr, n_rtx, n_free, core_resets);
-@@ -3054,8 +3327,8 @@
+@@ -3057,8 +3330,8 @@
                 test_name, model.new_phases, model.ignored_maybe);
        $display("BENCH PASS");
      end else begin
@@ -578,7 +578,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      end
      $finish;
    endtask
-@@ -3140,6 +3413,8 @@
+@@ -3143,6 +3416,8 @@
          "walk_alone": fork test_walk_alone(); join
          "walk_rotation": fork test_walk_rotation(); join
          "bank_contention": fork test_bank_contention(); join

@@ -976,6 +976,9 @@ module wishram_tb;
     rpt_mode = RPT_OFF;
     rpt_round_robin = 0;
     wait_cycles(64);
+    if (enq_script.size() != 0 || rpt_script.size() != 0)
+      fail($sformatf("%s: %0d enqueue and %0d report script entries were never sent", where,
+                     enq_script.size(), rpt_script.size()));
     model.report_missing(where);
   endtask
 
