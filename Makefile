@@ -107,6 +107,7 @@ signoff-checks:
 	$(MAKE) check-own || status=1; \
 	signoff run signoff/wishram_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own-eco || status=1; \
+	$(MAKE) check-eco-grants || status=1; \
 	$(MAKE) check-frozen || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
@@ -154,6 +155,7 @@ eco-patch:
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	cp $(RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_0_base_grt.odb
 	eco/map_patch.sh build/eco/patch
 	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/eco/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_patch \
 		ECO_PATCH_CELLS=$(CURDIR)/build/eco/patch/patch_cells.v ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v
@@ -173,6 +175,25 @@ eco-final:
 eco-gds:
 	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-gds
 	test -f $(ECO_RESULTS)/6_final.gds
+
+# The ECO bench with the bank grant check (tb/bank_grant_check.sv of the
+# bench patch) bound into every arbiter, on the patched copy. The sign-off
+# bench may not reach inside the design, so this check runs on its own.
+# The bad case runs the same bench on the base RTL, whose arbiters give
+# enqueue fixed priority: the grant check must fail there.
+.PHONY: check-eco-grants check-eco-grants-bad
+check-eco-grants:
+	test -f $(ECO_SOURCE)/tb/bank_grant_check.sv || $(MAKE) eco-source
+	tests/eco_grants.sh $(ECO_SOURCE) build/check/eco_grants
+
+check-eco-grants-bad:
+	rm -rf build/check/eco_grants_base_src
+	mkdir -p build/check/eco_grants_base_src $(OWN)
+	cp -r rtl tb model design.json build/check/eco_grants_base_src/
+	cd build/check/eco_grants_base_src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch
+	python3 eco/design_json.py build/check/eco_grants_base_src/design.json build/check/eco_grants_base_src \
+		build/check/eco_grants_base_src/design.json
+	@$(call must_fail,tests/eco_grants.sh build/check/eco_grants_base_src build/check/eco_grants_base,$(OWN)/eco_grants_base.log,^FAIL .*bank grants [1-9])
 
 # Macros and power grid of the ECO revision against the base's final
 # database, and damaged copies that the check must reject
@@ -195,7 +216,7 @@ check-mutant-equiv:
 
 check-mutant-equiv-bad:
 	mkdir -p $(OWN)
-	@$(call must_fail,env OUT=build/check/mutant_equiv_bad MUTANT=bad tests/mutant_equiv.sh,$(OWN)/mutant_equiv_bad.log,MUTANT EQUIV FAIL)
+	@$(call must_fail,env OUT=build/check/mutant_equiv_bad MUTANT=bad tests/mutant_equiv.sh,$(OWN)/mutant_equiv_bad.log,MUTANT EQUIV FAIL: mutant bad. not equivalent)
 
 # Hand-off views of both revisions, each against its own final database
 # and the other's abstract and pins
@@ -234,24 +255,27 @@ check-floorplan:
 	PLACED=$(RESULTS)/3_place.odb FLOORPLAN=$(RESULTS)/2_1_floorplan.odb CONFIG=flow/config.mk \
 		$(OPENROAD) tests/check_floorplan.tcl
 
-# Each damage must fail the check on the line that names it.
+# Each damage must fail the check on the line that names it. The cases are
+# independent, so make -j runs them side by side.
 DAMAGE_CASES := layout:pin.edges macro:overlapping.u_bank supply:check_power_grid.VDD
-check-floorplan-damaged:
+DAMAGES := $(foreach entry,$(DAMAGE_CASES),$(firstword $(subst :, ,$(entry))))
+DAMAGE_CHECKS := $(addprefix check-floorplan-damaged-,$(DAMAGES))
+.PHONY: $(DAMAGE_CHECKS)
+check-floorplan-damaged: $(DAMAGE_CHECKS)
+
+$(DAMAGE_CHECKS): check-floorplan-damaged-%:
 	mkdir -p build/check
-	for entry in $(DAMAGE_CASES); do \
-		damage=$${entry%%:*}; expected=$${entry#*:}; \
-		DAMAGE=$$damage IN=$(RESULTS)/3_place.odb OUT=build/check/damaged_$$damage.odb \
-			$(OPENROAD) tests/damage_floorplan.tcl || exit 1; \
-		if PLACED=build/check/damaged_$$damage.odb FLOORPLAN=$(RESULTS)/2_1_floorplan.odb CONFIG=flow/config.mk \
-			$(OPENROAD) tests/check_floorplan.tcl > build/check/damaged_$$damage.log; then \
-			echo "check_floorplan passed the $$damage damage"; exit 1; \
-		fi; \
-		if ! grep -q "^FAIL: .*$$expected" build/check/damaged_$$damage.log; then \
-			echo "check_floorplan missed the $$damage damage"; exit 1; \
-		fi; \
-		grep "^FAIL" build/check/damaged_$$damage.log; \
-		echo "check_floorplan rejected the $$damage damage, as it must"; \
-	done
+	DAMAGE=$* IN=$(RESULTS)/3_place.odb OUT=build/check/damaged_$*.odb \
+		$(OPENROAD) tests/damage_floorplan.tcl
+	if PLACED=build/check/damaged_$*.odb FLOORPLAN=$(RESULTS)/2_1_floorplan.odb CONFIG=flow/config.mk \
+		$(OPENROAD) tests/check_floorplan.tcl > build/check/damaged_$*.log; then \
+		echo "check_floorplan passed the $* damage"; exit 1; \
+	fi
+	if ! grep -q "^FAIL: .*$(patsubst $*:%,%,$(filter $*:%,$(DAMAGE_CASES)))" build/check/damaged_$*.log; then \
+		echo "check_floorplan missed the $* damage"; exit 1; \
+	fi
+	grep "^FAIL" build/check/damaged_$*.log
+	@echo "check_floorplan rejected the $* damage, as it must"
 
 .PHONY: ci-place
 ci-place:
@@ -296,24 +320,50 @@ final-timing:
 
 # Function checks: lock, design rules, bench, coverage and mutants
 .PHONY: function model
+FUNCTION_JOBS ?= 8
 function:
-	signoff run signoff/wishram.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j 8
+	signoff run signoff/wishram.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(FUNCTION_JOBS)
 
 # Protocol models (rumur), outside CI
 model:
 	$(MAKE) -C model
 
-# Everything that CI runs, with a closing count
-.PHONY: ci
+# Everything that CI runs, with a closing count. The function checks run
+# beside synthesis and the floorplan, which take one thread each, and
+# placement (eight threads) waits until they end (CI_PLACE_AFTER). The
+# checks of the placed database then run side by side, one session each.
+# With these defaults make ci took 26 minutes on the 15-thread build machine
+# under other load, against about 40 one step after another. A machine with
+# more cores may set CI_PLACE_AFTER empty and raise the job counts.
+# Each step is a sub-make with -j1, because the ORFS synth recipe names
+# three goals that must run in order. Only a failed flow step stops the
+# steps after it; the others leave their verdict in build/ci.
+CI_JOBS ?= 3
+CI_FUNCTION_JOBS ?= 3
+CI_PLACE_AFTER ?= ci-step-function
+CI_CHECKS := check-floorplan $(DAMAGE_CHECKS) early
+CI_STEPS := function synth floorplan place $(CI_CHECKS)
+.PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
-	@passed=0; failed=0; \
-	for step in function ci-place early; do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf build/ci; mkdir -p build/ci; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(addprefix ci-step-,function $(CI_CHECKS)); \
+	passed=$$(ls build/ci | grep -c '\.passed$$'); failed=$$(ls build/ci | grep -c '\.failed$$'); \
+	echo "$$passed passed, $$failed failed, $$(($(words $(CI_STEPS)) - passed - failed)) not run"; \
+	test $$passed -eq $(words $(CI_STEPS))
+
+ci-step-function:
+	@echo "== function"
+	@if $(MAKE) --no-print-directory -j1 function FUNCTION_JOBS=$(CI_FUNCTION_JOBS); then touch build/ci/function.passed; \
+	else touch build/ci/function.failed; echo "== function failed"; fi
+
+ci-step-synth ci-step-floorplan ci-step-place $(addprefix ci-step-,$(CI_CHECKS)):
+	@echo "== $(@:ci-step-%=%)"
+	@if $(MAKE) --no-print-directory -j1 $(@:ci-step-%=%); then touch build/ci/$(@:ci-step-%=%).passed; \
+	else touch build/ci/$(@:ci-step-%=%).failed; echo "== $(@:ci-step-%=%) failed"; exit 1; fi
+
+ci-step-floorplan: ci-step-synth
+ci-step-place: ci-step-floorplan | $(CI_PLACE_AFTER)
+$(addprefix ci-step-,$(CI_CHECKS)): ci-step-place
 
 # Own sign-off scripts, for the targets that signoff does not measure
 OWN := build/check/own
