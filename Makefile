@@ -297,6 +297,16 @@ place-image:
 	ODB=$(RESULTS)/3_place.odb BOXES=build/check/place_boxes.tsv $(OPENROAD) flow/place_image.tcl
 	BOXES=build/check/place_boxes.tsv PNG=runs/wishram_place.png klayout -b -r flow/place_image.py
 
+# Picture of the ECO around the bank arbiters for its run record: the
+# ECO's cells in red over the other cells, with M2 to M4
+.PHONY: eco-image
+ECO_WINDOW ?= 196 38 252 72
+eco-image:
+	mkdir -p build/check
+	ODB=$(ECO_RESULTS)/6_final.odb BOXES=build/check/eco_boxes.tsv $(OPENROAD) eco/eco_boxes.tcl
+	GDS=$(ECO_RESULTS)/6_final.gds BOXES=build/check/eco_boxes.tsv WINDOW="$(ECO_WINDOW)" PNG=runs/wishram_eco_arbiters.png \
+		klayout -b -r eco/eco_image.py
+
 # Routed picture for the run record
 .PHONY: route-image
 route-image:

@@ -317,10 +317,23 @@ foreach inst $added {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
-# Unchanged signal nets whose pins span a new cell may have wires across
-# the new cells' pins, and the router moves no net that has no guide: such
-# nets are routed again too. Reconnecting one of their pins marks them for
-# the incremental global route, which gives them guides.
+# ECO_NETLIST_ONLY=1 stops here with the patched, legalized and unrouted
+# database, for an early equivalence run
+if {[env_var_equals ECO_NETLIST_ONLY 1]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_netlist.odb
+  exit
+}
+
+# Unchanged signal nets with wires across a new cell (on M1 to M3, or a
+# via from those layers) would short with its pins, and the router moves no
+# net that has wires and no guide; the incremental global route gives guides
+# only to nets whose pins changed. So these nets take their guides from the
+# base's global route (5_0_base_grt.odb, the base's 5_1_grt.odb), lose their
+# wires and are routed again within them. Only nets whose pins span a new
+# cell can cross it in a route that stays within its pins' box, so the
+# wires of those are read. A net that the base's routed repair changed
+# after the global route keeps its wires.
+source [file join [file dirname [info script]] wire_cross.tcl]
 set margin [expr {$dbu / 2}]
 set boxes {}
 foreach inst $added {
@@ -328,7 +341,13 @@ foreach inst $added {
   lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
-set neighbours 0
+set cell_boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set neighbours [dict create]
+set spanning 0
 foreach net [$block getNets] {
   if {[dict exists $changed [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -337,16 +356,14 @@ foreach net [$block getNets] {
   set y0 2147483647
   set x1 -2147483648
   set y1 -2147483648
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 0} {
-    continue
-  }
-  foreach iterm $iterms {
+  set pins 0
+  foreach iterm [$net getITerms] {
     set box [[$iterm getInst] getBBox]
     set x0 [expr {min($x0, [$box xMin])}]
     set y0 [expr {min($y0, [$box yMin])}]
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
+    incr pins
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
@@ -354,20 +371,23 @@ foreach net [$block getNets] {
     set y0 [expr {min($y0, [$box yMin])}]
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
+    incr pins
+  }
+  if {$pins == 0} {
+    continue
   }
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
     if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
-      set iterm [lindex $iterms 0]
-      $iterm disconnect
-      $iterm connect $net
-      touch $net
-      incr neighbours
+      incr spanning
+      if {[wire_crosses $net $cell_boxes 3]} {
+        dict set neighbours [$net getName] $net
+      }
       break
     }
   }
 }
-utl::info FLW 1019 "$neighbours unchanged nets span a new cell and are routed again"
+utl::info FLW 1020 "$spanning unchanged nets span a new cell, [dict size $neighbours] of them with wires across one"
 
 # The changed nets lose their wires and are routed again; the others keep
 # their wires, and lose their guides so that the router leaves them.
@@ -383,7 +403,34 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-utl::info FLW 1014 "[dict size $changed] nets to route again"
+
+set grt_db [odb::dbDatabase_create]
+odb::read_db $grt_db $::env(RESULTS_DIR)/5_0_base_grt.odb
+set grt_block [[$grt_db getChip] getBlock]
+set tech [$db getTech]
+set rerouted 0
+set kept 0
+dict for {name net} $neighbours {
+  set base_net [$grt_block findNet $name]
+  if {$base_net eq "NULL" || [llength [$base_net getGuides]] == 0 ||
+      [llength [$base_net getITerms]] != [llength [$net getITerms]] ||
+      [llength [$base_net getBTerms]] != [llength [$net getBTerms]]} {
+    incr kept
+    continue
+  }
+  foreach guide [$base_net getGuides] {
+    set box [$guide getBox]
+    set rect [odb::Rect]
+    $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
+      [$tech findLayer [[$guide getViaLayer] getName]] $rect [$guide isCongested]
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+odb::dbDatabase_destroy $grt_db
+utl::info FLW 1019 "[dict size $neighbours] nets with wires across a new cell: $rerouted routed again within the base's guides, $kept keep their wires"
+utl::info FLW 1014 "[expr {[dict size $changed] + $rerouted}] nets to route again"
 
 set drt_args {}
 append_env_var drt_args OR_SEED -or_seed 1

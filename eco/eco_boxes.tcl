@@ -1,0 +1,33 @@
+# Boxes for the ECO picture (eco/eco_image.py): the die, the macros, the
+# cells that the ECO added (eco_* and the new flops) and every other cell,
+# from the ECO's final database (ODB and BOXES in the environment)
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set out [open $::env(BOXES) w]
+
+proc write_box {out kind name box} {
+  puts $out [join [list $kind $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
+}
+
+write_box $out die - [$block getDieArea]
+set added 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    write_box $out macro [$master getName] [$inst getBBox]
+  } elseif {[string match eco_* $name] || [string match {*u_engine.denials*} $name] ||
+            [string match {*u_engine.urgent*} $name]} {
+    write_box $out eco $name [$inst getBBox]
+    incr added
+  } elseif {[$master getType] ne "CORE_SPACER" && ![string match *TAPCELL* [$master getName]]} {
+    write_box $out cell $name [$inst getBBox]
+  }
+}
+close $out
+if {$added == 0} {
+  puts "FAIL: no ECO cell in $::env(ODB)"
+  exit 1
+}
+puts "ECO cells: $added"
