@@ -163,8 +163,7 @@ eco-patch:
 
 eco-fix:
 	rm -f $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/repair_fix.tcl RUN_LOG_NAME_STEM=5_4_eco_fix \
-		REPAIR_ODB=5_4_eco_patch.odb
+	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/eco/eco_fix.tcl RUN_LOG_NAME_STEM=5_4_eco_fix
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_route.sdc
 

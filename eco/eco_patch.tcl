@@ -117,6 +117,9 @@ proc instantiate {module prefix inputs location} {
   set outputs [dict create]
   foreach cell [dict get $::modules $module cells] {
     lassign $cell master_name name connections
+    # The patch sits on the one-cycle arbitration path: its gates are the
+    # SLVT flavour of the mapped cells (ECO_PATCH_VT)
+    regsub {_ASAP7_75t_(L|R|SL)$} $master_name "_ASAP7_75t_$::env(ECO_PATCH_VT)" master_name
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} {
       utl::error FLW 1005 "No master $master_name"
@@ -186,10 +189,17 @@ for {set w 0} {$w < $engines} {incr w} {
   set engine "u_walk\[$w\].u_engine"
   set request [register $engine.request_valid]
   set master [$request getMaster]
+  # The urgent flag drives the gates of all eight banks and the enqueue
+  # denial, on the one-cycle arbitration path: a strong SLVT flop
+  set urgent_master [$db findMaster $::env(ECO_URGENT_FLOP)]
+  if {$urgent_master eq "NULL"} {
+    utl::error FLW 1021 "No master $::env(ECO_URGENT_FLOP)"
+  }
   set location [$request getLocation]
   set flops {}
   foreach name [list "$engine.denials\[0\]" "$engine.denials\[1\]" "$engine.urgent"] {
-    set flop [odb::dbInst_create $block $master [new_register $name]]
+    set flop_master [expr {[string match *urgent $name] ? $urgent_master : $master}]
+    set flop [odb::dbInst_create $block $flop_master [new_register $name]]
     $flop setLocation {*}$location
     $flop setPlacementStatus PLACED
     lappend added $flop
@@ -297,6 +307,51 @@ foreach iterm $write_loads {
 }
 touch $write_net
 utl::info FLW 1012 "Patch: [llength $added] cells added ([expr {3 * $engines}] flops), [llength $write_loads] loads of write and [llength [concat {*}[dict values $moves]]] request loads moved"
+
+# Hold buffers that the base put behind a request or write flop now sit
+# behind a patch gate, which adds more delay on those short paths than the
+# buffer did. On the one-cycle arbitration path they cost setup, so they
+# are removed and their loads join the gate's output; the sign-off hold
+# check judges the result.
+set removed {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      set buffer [$load getInst]
+      if {![string match hold* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+      }
+      set out [[$buffer findITerm Y] getNet]
+      if {$out eq "NULL" || [llength [$out getBTerms]] > 0} {
+        continue
+      }
+      set loads {}
+      foreach far [$out getITerms] {
+        if {![$far isOutputSignal]} {
+          lappend loads $far
+        }
+      }
+      $load disconnect
+      [$buffer findITerm Y] disconnect
+      foreach far $loads {
+        $far disconnect
+        $far connect $net
+      }
+      if {[dict exists $changed [$out getName]]} {
+        dict unset changed [$out getName]
+      }
+      odb::dbNet_destroy $out
+      lappend removed [$buffer getName]
+      odb::dbInst_destroy $buffer
+      touch $net
+    }
+  }
+}
+utl::info FLW 1022 "[llength $removed] hold buffers behind the patch gates removed: [join $removed {, }]"
 
 # Legalize the new cells only
 set unlock {}
