@@ -219,8 +219,8 @@ check-mutant-equiv-bad:
 
 # Hand-off views of both revisions, each against its own final database
 # and the other's abstract and pins
-BASE_VIEWS := $(VIEWS_DIR)/wishram
-ECO_VIEWS := $(VIEWS_DIR)/wishram_eco
+BASE_VIEWS = $(VIEWS_DIR)/wishram
+ECO_VIEWS = $(VIEWS_DIR)/wishram_eco
 .PHONY: check-views check-views-bad
 check-views:
 	python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --other $(ECO_VIEWS) \

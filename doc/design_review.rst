@@ -248,8 +248,9 @@ no part in it and read only the requirements and the plan.
        the patch feeds from the seen request. ``write`` is read only by
        E1's hold and the write's effects. Reload enables use
        ``request_valid`` and ``stage_valid``.
-     - Open: the sign-off equivalence of the ECO netlist against the
-       patched RTL has not run.
+     - Sign-off ``equiv`` of the ECO's final netlist against the
+       patched RTL's synthesis (``signoff/wishram_eco.toml``; run record
+       eco_02).
    * - R22
      - The enqueue denial, formed at the banks, makes a round trip across
        the strip before E1's hold and the 300 flops that it enables.
@@ -257,14 +258,20 @@ no part in it and read only the requirements and the plan.
      - The denial is formed beside E1 from the request flops and the
        urgent flags (``eco_enq_patch``), the same function without the
        trip.
-     - Open: ECO timing not yet measured.
+     - Sign-off ``slack`` of the ECO revision, which times every path
+       through the denial (run record eco_02).
    * - R23
      - The gate on the enqueue and free requests adds 40 to 60 ps, not one
        gate delay, to groups with 30 and 32 ps of slack.
      - medium
-     - Gates placed at their loads (the first patch run put every bank's
-       gates within 3 um of them). Sizing on those cones if needed.
-     - Open: ECO timing not yet measured.
+     - Gates placed at their loads (within 3 um). Measured: the routed
+       patch missed setup by 300 ps, far worse than the row said. Fixed
+       at the cause: urgent flags ``SDFHx4`` SLVT, patch gates SLVT, the
+       12 hold buffers behind the gated requests removed, and 79
+       threshold swaps on the failing cone (``eco/eco_fix.tcl``), 188
+       cells of the 250. The path keeps no margin (0.0 ps in the flow).
+     - Run record eco_02; sign-off ``slack`` and ``goals`` of the ECO
+       revision.
    * - R24
      - A new flop on a gated clock leaf would stop counting while that
        clock is off.
@@ -280,8 +287,12 @@ no part in it and read only the requirements and the plan.
      - Stated on the interface page (ECO revision). Each engine takes at
        most one enqueue cycle in four, so the bound holds only for fewer
        than four engines. ``WALK_ENGINES`` is 3.
-     - Open: the bench run ``bank_contention`` exists for the base, and
-       its ECO assertions are not written.
+     - ECO bench (``eco/bench.patch``): ``bank_contention`` asserts the
+       wait bound (longest run 3 denials) and the first retransmission
+       (11 cycles); ``enqueue_share`` asserts three descriptors in four
+       with a walk of misses (0.8125); ``make check-eco-grants`` binds the
+       grant check into every arbiter (12 of 12 runs). Only the walk's
+       first read is contended in ``bank_contention``.
    * - R26
      - The two cell estimates of the plan disagree (150 and 100).
      - low
@@ -299,4 +310,6 @@ no part in it and read only the requirements and the plan.
        section named only a full ring or a full egress buffer.
      - low
      - The interface page (ECO revision) names the denial as a held write.
-     - Open: ECO bench.
+     - ECO bench and model patch (``eco/bench.patch``), whose reference
+       model holds a denied write; sign-off ``bench`` of the ECO
+       revision.

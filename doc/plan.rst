@@ -810,7 +810,7 @@ The new flops are the counters and flags. The patch gates are mapped by
 Yosys and ABC with the flow's cells from a description over the
 database's own nets, which are the inverted outputs of the scan flops.
 
-.. list-table:: ECO cells, mapped by ``eco/map_patch.sh`` and added by the first patch run
+.. list-table:: ECO cells, mapped by ``eco/map_patch.sh`` and added by the patch
    :header-rows: 1
 
    * - Part
@@ -838,8 +838,11 @@ they take over, and the new flops beside their engine's request flop.
 Only the new cells are legalized, with every other cell locked. The three
 new flops of an engine join the clock net of the engine's
 ``request_valid`` flop, which is never gated, and follow that flop in its
-scan chain, so the chain grows by three. Only the nets
-whose pins changed are rerouted.
+scan chain, so the chain grows by three. The nets whose pins changed are
+rerouted, and so are the unchanged nets whose wires on M1 to M3 cross a
+new cell, within the guides of the base's own global route, since the
+router cannot move a net that has wires and no guide (run record
+eco_02).
 
 Timing
 ~~~~~~
@@ -856,3 +859,15 @@ the gated copies are placed at their loads and sized, and the first gates
 after them (an X1 inverter drives seven loads at 120 ps slew in the free
 path) are sized up. A broad repair pass is not used, because every cell
 that it touches counts against the limit.
+
+As built, that estimate was far too low (run record eco_02). The urgent
+flags each drive 19 loads, the gates in front of the enqueue and free
+requests are three deep (an ``OA222`` for the urgent term, its inverter
+and an ``OR2``), and the routed patch missed setup by 300 ps with the
+mapped flavours. The revision therefore makes the urgent flags
+``SDFHx4`` SLVT and every patch gate SLVT (added cells either way),
+removes the 12 hold buffers that stood behind the gated request flops
+(each gate adds more delay on those short paths than the buffer did), and
+repairs setup by threshold swaps on the failing cone within what is left
+of the 250 cells (``eco/eco_fix.tcl``): -128.6 ps before the swaps, 0.0 ps
+after 79 of them. The revision keeps no setup margin on this path.

@@ -1,5 +1,6 @@
 # Boxes for the ECO picture (eco/eco_image.py): the die, the macros, the
-# cells that the ECO added (eco_* and the new flops) and every other cell,
+# cells that the ECO added (the patch gates eco_bank*, eco_engine*,
+# eco_enq* and the new flops) and every other cell,
 # from the ECO's final database (ODB and BOXES in the environment)
 
 read_db $::env(ODB)
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     write_box $out macro [$master getName] [$inst getBBox]
-  } elseif {[string match eco_* $name] || [string match {*u_engine.denials*} $name] ||
+  } elseif {[regexp {^eco_(bank|engine|enq)} $name] || [string match {*u_engine.denials*} $name] ||
             [string match {*u_engine.urgent*} $name]} {
     write_box $out eco $name [$inst getBBox]
     incr added

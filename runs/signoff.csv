@@ -32,3 +32,41 @@ wishram,setup_slack_ns,0.014507
 wishram,synth_cells,49365
 wishram,timed_endpoints,25096
 wishram,wire_length_um,396043
+wishram_eco,bench_contention_enqueue_rate,0.3077
+wishram_eco,bench_contention_rtx_latency_cycles,11
+wishram_eco,bench_contention_walk_check_rate,0.8205
+wishram_eco,bench_contention_walk_wait_max,3
+wishram_eco,bench_cycles,31629
+wishram_eco,bench_egress_rate,1
+wishram_eco,bench_enqueue_rate,1
+wishram_eco,bench_free_latency_cycles,9
+wishram_eco,bench_free_rate,0.9953
+wishram_eco,bench_full_ring_stall_cycles,327
+wishram_eco,bench_lockstep_egress_rate,1
+wishram_eco,bench_lockstep_enqueue_rate,1
+wishram_eco,bench_lockstep_free_rate,1
+wishram_eco,bench_lockstep_window_cycles,10000
+wishram_eco,bench_payload_egress_rate,1
+wishram_eco,bench_retransmit_rate,1
+wishram_eco,bench_rtx_latency_cycles,8
+wishram_eco,bench_share_enqueue_rate,0.8125
+wishram_eco,bench_walk0_check_rate,0.3438
+wishram_eco,bench_walk1_check_rate,0.3281
+wishram_eco,bench_walk2_check_rate,0.3281
+wishram_eco,bench_walk_alone_check_rate,1
+wishram_eco,cell_area_um2,6796.03
+wishram_eco,core_area_um2,25719.1
+wishram_eco,die_area_um2,26595.1
+wishram_eco,eco_cells,188
+wishram_eco,eco_cells_removed,12
+wishram_eco,eco_nets_rerouted,436
+wishram_eco,excepted_endpoints,308
+wishram_eco,exceptions,16
+wishram_eco,hold_slack_ns,0.008709
+wishram_eco,max_delays_ns,1.25
+wishram_eco,period_ns,1.25
+wishram_eco,power_mw,69.3644
+wishram_eco,setup_slack_ns,1.6e-05
+wishram_eco,synth_cells,49214
+wishram_eco,timed_endpoints,25132
+wishram_eco,wire_length_um,398327
