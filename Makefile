@@ -80,7 +80,7 @@ gds:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-gds
 
 # Whole build of both revisions from a clean checkout to GDS, their views,
-# both sign-off runs and our own checks. It takes about four and a half
+# both sign-off runs and our own checks. It is estimated at four and a half
 # hours, so it runs outside CI.
 # make base runs each stage through flow/stage.sh, which skips a stage
 # whose inputs' content (files, recipe, settings, tools) is unchanged since

@@ -10,7 +10,8 @@ reading of the plan against the requirements. Two more cases of that
 reading were R12 and R13 again, and their tests were added to those rows.
 R20 was found by running the payload-done test on more seeds. Rows R21
 to R28 come from a review of the ECO revision's plan by a reviewer who had
-no part in it and read only the requirements and the plan.
+no part in it and read only the requirements and the plan. R29 was found
+by our own scan-shift check on the ECO revision's database.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +314,17 @@ no part in it and read only the requirements and the plan.
      - ECO bench and model patch (``eco/bench.patch``), whose reference
        model holds a denied write; sign-off ``bench`` of the ECO
        revision.
+   * - R29
+     - The physical patch moved every non-scan load of a request flop to
+       its gated copy, hold buffers on the flop's scan-out included, and
+       then removed the hold buffers behind the gates: four scan paths
+       passed a patch gate, and 207 flops fell off their chains. Found by
+       our own scan-shift check on the signed-off ECO database; the
+       sign-off run does not trace chains.
+     - high
+     - A buffer that leads only to scan inputs stays on the flop's own
+       output, and a scan input left on a gated copy goes back to its
+       flop (``eco/eco_patch.tcl``). Open: the fixed patch has not been
+       routed, repaired or signed off.
+     - ``make check-scan-shift`` on the unrouted fixed patch: 16 chains,
+       5,805 flops, none off (run record eco_02).

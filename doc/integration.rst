@@ -312,5 +312,24 @@ it.
 The check does not cover OCV, hold at the outputs, the shift-mode SDC
 beyond its presence, the values in the SPEF, the geometry in the GDS (the
 sign-off's DRC and LVS cover it), or the netlist's function (the
-sign-off's equivalence check covers it). The ECO's views are not built
-yet.
+sign-off's equivalence check covers it). ``make check-views`` passed 41
+of 41 items on the views of the base and of the ECO database of commit
+c3fe753, with each
+revision's LEF abstract and pins equal to the other's.
+
+Release 1.0
+-----------
+
+Release 1.0 holds the base revision (``wishram``), judged on the build of
+commit 76f4f79: it ends ``SIGNOFF PASS`` with the release bars from a
+clean build, and our own checks pass on it (run record release_1_0). It
+is the revision to integrate.
+
+The ECO revision (``wishram_eco``) is not part of the release. Its
+database of commit c3fe753 passes the sign-off command with the release
+bars, but fails our own scan-shift check: four scan paths pass a patch
+gate (review row R29). The fix is committed and checked only on the
+unrouted patch. The revision keeps the base's abstract, pins and outline,
+so its views will replace the base's without a floorplan change; its
+setup slack at SS was +0.016 ps against the base's +14.5 ps, so a top
+that takes it should time the slice flat or with its own views.

@@ -49,11 +49,38 @@ proc touch {net} {
   dict set ::changed [$net getName] $net
 }
 
-# Loads that move to a gated copy: every input but a scan input
+# Whether an input pin leads only to scan inputs, through buffers (the
+# base puts hold buffers on scan paths): such a pin stays on the flop's own
+# output, so that shifting never passes a patch gate
+proc feeds_only_scan {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL" || [llength [$out getBTerms]] > 0} {
+    return 0
+  }
+  foreach load [$out getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {![feeds_only_scan $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Loads that move to a gated copy: every input but a scan input or a
+# buffer on a scan path
 proc functional_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+    if {[$iterm isOutputSignal] || [feeds_only_scan $iterm]} {
       continue
     }
     lappend loads $iterm
@@ -258,6 +285,7 @@ for {set w 0} {$w < $engines} {incr w} {
 
 # Urgent term and gated requests of each bank
 set request_n [dict create]
+set ungated [dict create]
 for {set k 0} {$k < $banks} {incr k} {
   set loads {}
   set inputs {}
@@ -280,6 +308,7 @@ for {set k 0} {$k < $banks} {incr k} {
   foreach unit [list u_enq u_free {*}[lmap w {0 1 2} {string cat "u_walk\[$w\].u_engine"}]] \
       bit {enq_active_n free_active_n {walk_active_n[0]} {walk_active_n[1]} {walk_active_n[2]}} {
     set gated [output_of $outputs $bit]
+    dict set ungated [$gated getName] [dict get $request_n "$unit $k"]
     foreach iterm [dict get $moves "$unit $k"] {
       $iterm disconnect
       $iterm connect $gated
@@ -301,6 +330,7 @@ for {set w 0} {$w < $engines} {incr w} {
 }
 set outputs [instantiate eco_enq_patch eco_enq $inputs [centre [concat $write_loads [[register u_enq.write] findITerm QN]]]]
 set write_done_n [output_of $outputs write_done_n]
+dict set ungated [$write_done_n getName] $write_net
 foreach iterm $write_loads {
   $iterm disconnect
   $iterm connect $write_done_n
@@ -352,6 +382,22 @@ foreach inst $added {
   }
 }
 utl::info FLW 1022 "[llength $removed] hold buffers behind the patch gates removed: [join $removed {, }]"
+
+# A scan input that a moved or removed buffer left on a gated copy goes
+# back to the flop's own output, so that shifting never passes a gate
+set rescued 0
+dict for {name original} $ungated {
+  set gated [$block findNet $name]
+  foreach iterm [$gated getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect $original
+      touch $original
+      incr rescued
+    }
+  }
+}
+utl::info FLW 1023 "$rescued scan inputs moved back from a gated copy to their flop"
 
 # Legalize the new cells only
 set unlock {}

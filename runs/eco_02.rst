@@ -127,3 +127,39 @@ their request flops, east of the central column; the left-hand group is
 the enqueue denial beside enqueue's ``write`` flop.
 
 .. image:: wishram_eco_arbiters.png
+
+Sign-off and our own checks
+---------------------------
+
+On the database of commit c3fe753:
+
+- ``signoff run signoff/wishram_eco.toml --record -j 8``: ``SIGNOFF PASS
+  wishram_eco: 29 passed``; setup +0.016 ps at SS, hold +8.7 ps at FF;
+  ``eco_cells`` 188 (109 added, 79 resized, 0 moved), 12 removed, 436 nets
+  rerouted; frozen 7 of 7; equiv 6 of 6 against the patched RTL.
+- ``signoff run signoff/wishram_eco.toml --release -j 8``: ``SIGNOFF PASS
+  wishram_eco: 30 passed; not applicable: antenna, rebuilt, levels,
+  faults``.
+- ``make check-frozen``: 13 macros and 136,172 grid shapes unchanged;
+  ``make check-frozen-bad`` rejected a moved macro and a cut strap.
+- ``make check-own-eco``: 5 passed, 1 failed. Four-state, SLVT (14.06%),
+  utilization, clock (skew 18.4 ps, insertion 281.3 ps, worst macro 29.4
+  ps from the mean) and latency pass. **The scan shift fails**: 207 flops
+  (the tails of four chains, from ``u_bank[2].u_arbiter.turn`` on) are on
+  no chain, because four scan paths now pass a patch gate. The base had
+  hold buffers on the request flops' scan-out; a buffer that fed a scan
+  input (alone or beside functional loads) moved to the gated copy with
+  the other loads, and the hold-buffer removal then tied those scan
+  inputs to the gate. The sign-off run does not trace chains, so only our
+  own check saw it.
+
+The fix (commit after e11fced): a buffer that leads only to scan inputs
+stays on the flop's own output, and any scan input left on a gated copy
+goes back to its flop. On the unrouted patch (``ECO_NETLIST_ONLY=1``)
+it moved 181 request loads instead of 184, removed 9 hold buffers instead
+of 12, moved one scan input back, and ``make check-scan-shift`` on that
+netlist passed: 5,805 flops on 16 chains, none off. The revision was not
+routed, repaired or signed off again with the fix, so the signed-off
+database above is not releasable, and the timing of the fixed patch is
+unmeasured (three more hold buffers stay on the arbitration path, which
+had no margin).

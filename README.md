@@ -8,146 +8,200 @@ buffer manager once their packets are delivered. One slice serves 64 radio
 bearers with a 32-deep ring each. It is SystemVerilog RTL, implemented flat
 in ASAP7 at 800 MHz with OpenROAD-flow-scripts and our own Tcl, with 13 SRAM
 macros (eight 256x64 descriptor banks, two 32x46 range lists, three 64x64
-register files).
+register files), in a 326.16 x 81.54 um strip.
 
-![Placed layout](runs/wishram_place.png)
+![Routed layout, M3 to M7](runs/wishram_route.png)
 
-The base revision is **signed off**: the whole `signoff run` on its final
-database (run_13) ended `SIGNOFF PASS wishram: 28 passed`, with nothing in
-`signoff/pending`, and our own checks all pass on it. A `make signoff`
-build from a clean clone reproduced it byte for byte and also signed off.
-A second clean build (`make base` at commit 670c8a2, after the routed
-repair's rename) gave the same netlist apart from the repair buffers'
-names and the same repair figures (setup -3.7 ps before, 14.5 ps after 15
-swaps). The ECO revision `wishram_eco` is specified, its RTL patch and its
-physical patch are written, and the patch was placed on run_13's database
-(109 cells added), but it is **not signed off**: its routing, timing repair,
-bench patch and sign-off run are open (see Open below).
+Two revisions ship. The base revision `wishram` gives enqueue fixed
+priority at the descriptor banks; the ECO revision `wishram_eco` adds a
+walk-urgency rule (a walk denied three times in a row outranks enqueue and
+the free unit) so that no retransmission walk can be held off its bank for
+good. **The base is the revision that ships until the customer accepts the
+change.**
 
-RTL freeze: the RTL of commit aac2505 is frozen. From there on an RTL
-change needs a reason from a report, a review or a failing test. The die
-outline that the 50% starting utilization gave is 326.16 x 81.54 um
-(`die_area_um2` = 26,595), with a core of 324.00 x 79.38 um.
+**Release 1.0 holds the base revision.** It ends `SIGNOFF PASS` with the
+release bars in a clean build (`signoff run signoff/wishram.toml
+--release`: 28 passed), our own checks pass on it, and its views pass
+their check. **The ECO revision is not signed off.** Its database (commit
+c3fe753, built on run_13's database) passes the sign-off command, record
+and release (`SIGNOFF PASS wishram_eco: 30 passed` with the release
+bars), but fails our own scan-shift check: four scan paths pass a patch
+gate and 207 flops are off their chains (review row R29). The fix is
+committed and passes the scan check on the unrouted patch, but was not
+routed, repaired or signed off. That database also had no setup margin
+(+0.016 ps at SS). `signoff/pending` is empty because every check that
+the sign-off command makes passed. `runs/release_1_0.rst` and
+`runs/eco_02.rst` record the runs; the figures below come from the runs
+named with them, on the builds of commits 76f4f79 (base) and c3fe753
+(ECO).
 
 ## Targets and results
 
-Figures come from the runs named. "signoff" is the whole
-`signoff run signoff/wishram.toml --record -j 8` on the final database of
-run_13 (RTL of commit aac2505, flow of commit 2284ce1; `runs/run_13.rst`),
-with extracted parasitics at every corner; its figures are in
-`runs/signoff.csv`. "own" is `make check-own` on the same database.
+"base release" is `signoff run signoff/wishram.toml --release -j 8` in a
+clean clone whose `build/` began empty: `make base` built every stage at
+commit 5dbcecd (17:36 to 19:56 on 2026-12-24), the clone was then moved
+to commit 76f4f79, where `make base` found every stage's inputs unchanged
+and skipped them all, and the record run (`--record`, the figures in
+`runs/signoff.csv`) and the release run followed; `make check-own` ("own")
+passed 6 of 6 on the same build (`runs/release_1_0.rst`).
 
-| Target | Specification | Measured | Run |
+"ECO record" is `signoff run signoff/wishram_eco.toml --record -j 8` on
+the ECO revision built by `make eco-revision` from run_13's final database
+(the base database that `make base` rebuilds, identical apart from the
+routed repair's buffer names) at commit c3fe753, and "ECO release" the
+same with `--release` (`runs/eco_02.rst`, `runs/release_1_0.rst`). In the
+table the base column comes from the base record run and "own", and the
+ECO column from the ECO record run and `make check-own-eco` ("own") on
+that same ECO database.
+
+| Target | Specification | Base (`wishram`) | ECO (`wishram_eco`) |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns at SS with 5% OCV and 38 ps uncertainty | +14.5 ps at SS | signoff |
-| Hold | at SS and FF with 10 ps uncertainty | +9.1 ps (FF), +14.6 ps (SS) | signoff |
-| Register-ring clock, modes | 200 MHz; `func` and `shift` at 10 ns | met in both modes | signoff |
-| Placed instances | about 48,000 | 52,518 after clock tree, repair and ECO (taps and fill aside); 49,365 synthesized | run_13, signoff |
-| Macros | 13 | 13, legal, on the grid | signoff |
-| Starting utilization | 50% | 49.87% at the floorplan, 52% routed | own, run_13 |
-| SLVT share | at most 28% of cells | 13.74% | own |
-| Signal routing | M1 to M7 | M2 to M7, 0 router violations, 396,043 um of wire | signoff |
-| Static IR drop | 3% per rail with the macro powers | 2.41% (VSS, 16.9 mV) and 1.73% (VDD), 13 bumps a rail at a 50 um pitch | signoff |
-| Clock-pin slew | 60 ps at TT | 21.4 ps | signoff |
-| Data slew | Liberty's 320 ps | 272.7 ps (SS), 258.4 ps (FF) | signoff |
-| Skew at port registers | 5% or 30 ps of the mean | 13.0 ps; 18.4 ps at SS in our clock check (limit 30) | signoff, own |
-| Clock insertion, macro clock pins | our plan: 350 ps, macros within 60 ps of the register mean | 281.2 ps; worst macro 29.5 ps from the mean (bank 0) | own |
-| Power | | 69.3 mW on the workload at 1.25 ns (macro power as stated) | signoff |
-| Enqueue rate | at least 0.99 a cycle | 1.000 (lockstep 1.000) | signoff bench |
-| Egress rate | at least 0.99 a cycle | 1.000 (lockstep 1.000, payload reads of 100 to 400 cycles 1.000 on the bench's seed) | signoff bench |
-| Retransmit rate | at least 0.95 a cycle | 1.000 | signoff bench |
-| Report to first retransmission | at most 11 cycles | 8 cycles | signoff bench, own |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% | signoff |
-| DRC, LVS | no class of error beyond a stock block's | pass (macros as black boxes) | signoff |
-| Gate simulation, equivalence, RTL comparison | bench on both netlists; final equal to synthesized and to the RTL | pass | signoff |
-| Four-state reset, scan shift | no unknown control output after reset; every chain shifts | pass, 16 chains | own |
+| Core clock, setup | 1.25 ns at SS with 5% OCV and 38 ps uncertainty | +14.5 ps | +0.016 ps |
+| Hold | at SS and FF with 10 ps uncertainty | +9.1 ps (FF), +14.6 ps (SS) | +8.7 ps (FF), +14.6 ps (SS) |
+| Register-ring clock, modes | 200 MHz; `func` and `shift` at 10 ns | met in both modes | met in both modes |
+| Outline | `die_area_um2` 26,590 to 26,600 | 26,595.09 (326.16 x 81.54 um) | 26,595.09, unchanged |
+| Placed instances | about 48,000 | 52,505 placed (taps and fill aside); 49,365 synthesized | 52,602; 49,214 synthesized |
+| Macros | 13 | 13, legal, on the grid | 13, unmoved (`make check-frozen`) |
+| Starting utilization | 50% | 49.87% at the floorplan (own), 51.9% routed | 52.0% routed |
+| SLVT share | at most 28% of cells | 13.74% (own) | 14.06% (own) |
+| Signal routing | M1 to M7 | M2 to M7, 0 router violations, 396,043 um | 0 router violations, 398,327 um |
+| Static IR drop | 3% per rail with the macro powers | 2.41% (16.9 mV) | 2.41% (16.9 mV) |
+| Clock-pin slew | 60 ps at TT | 21.4 ps | 21.4 ps |
+| Skew at port registers | 5% or 30 ps of the mean | 14.1 ps; 18.4 ps at SS in our check | 14.0 ps; 18.4 ps at SS in our check |
+| Clock insertion, macro clock pins | our plan: 350 ps, macros within 60 ps of the register mean | 281.2 ps, worst macro 29.5 ps (own) | 281.3 ps, worst macro 29.4 ps (own) |
+| Power | | 69.3 mW on the workload | 69.4 mW |
+| Enqueue, egress, retransmit rate | at least 0.99, 0.99, 0.95 a cycle | 1.000, 1.000, 1.000 | 1.000, 1.000, 1.000 |
+| Report to first retransmission | at most 11 cycles | 8 cycles | 8 cycles |
+| Walk under full-rate enqueue to its banks (`bank_contention`) | ECO: wait bound 5 denials, first retransmission within 16 cycles | longest wait 62 denials, first retransmission after 53 cycles (starvation, recorded without a bar) | 3 denials, 11 cycles |
+| Enqueue share during a walk of misses (`enqueue_share`) | ECO: at least 3 in 4 | (not run) | 0.8125 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 90% |
+| ECO budget | at most 250 cells added, resized or moved | | 109 added, 79 resized, 0 moved (188); 12 removed; 436 nets rerouted |
+| Frozen items | ports, pins, pin order, outline, clock tree, placement; macros and grid | | pass; macros and 136,172 grid shapes unchanged (`make check-frozen`) |
+| DRC, LVS | no class of error beyond a stock block's | pass (see below) | pass (see below) |
+| Gate simulation, equivalence, RTL comparison | bench on both netlists; final equal to synthesized and to the RTL | pass | pass (against the patched RTL) |
+| Four-state reset, scan shift | no unknown control output after reset; every chain shifts | pass, 16 chains (own) | four-state pass; **scan shift fails**: 207 flops off the chains (own) |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | 41 of 41 checks (`make check-views`) | 41 of 41 checks |
 
 The block is one flat level, so sign-off's own timing is the flat timing.
 Timing of the macros rests on typical-only views with a 10% derate, so the
 slack, power and IR figures that involve them are estimates.
 
+### What the sign-off run did not judge, or judged in part
+
+Both revisions' runs report these checks as not applicable, with the
+reason that signoff gave:
+- `lock`: the clean clone has no locked copy beside it to compare with; the
+  working tree's lock check passes (`signoff lock`).
+- `frozen` (base only): the base's configuration freezes nothing. The ECO's
+  `[frozen]` table is judged.
+- `antenna`: the kit has no antenna rules.
+- `rebuilt`: no rebuilt view is listed.
+- `levels`: no macro is a hardened block with a GDS and no netlist.
+- `faults`: no fault is listed for the run.
+- `record` (record runs only): the figures were written, not compared.
+
+Notes of the passing checks that limit what they show:
+- DRC: the deck ran on 60 of the die's 297 windows (a new `--seed` draws
+  others); the SRAMs are black boxes taken as their LEF pins; 65,296
+  markers lie in 17 rules that stock blocks break too and are not judged.
+- LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
+  the cells' pins and no device was extracted; SRAMs as black boxes.
+- Equivalence and the RTL comparison compare functional mode only
+  (`scan_en` = 0, `test_mode` = 0); the scan outputs are not compared. In
+  the RTL comparison 76 of 18,808 compare points rest on 20,000 random
+  cycles, not a proof.
+- Power: activity from a run without cell delays (no glitch power); the
+  SRAMs' power is only what their Liberty and the stated macro power give.
+- IR drop is static, with ideal supplies at 13 bump points a rail.
+- One set of RC rules serves the slow and the fast corner.
+- Crossings: structure only; the shift mode only shifts chains and was
+  not searched.
+
 ## Status
 
 Closed:
-- Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
-  and the review table (`doc/design_review.rst`, rows R1 to R20).
+- Specification (`doc/interface.rst`, `doc/plan.rst`, each with its ECO
+  revision section), integration notes, review table
+  (`doc/design_review.rst`, rows R1 to R29; R29 is open).
 - Protocol models of the messages and the context pipeline (`make model`),
   cut to one bearer as `doc/protocol_models.rst` states.
-- Full-size RTL with all 13 macros and all units, `WALK_ENGINES` = 3,
-  frozen at aac2505.
-- Self-checking bench and reference model: 12 runs pass, with coverage and
-  mutants above their bars.
-- Constraints for `func` and `shift`, floorplan, power grid, placement,
-  scan chains (15 on `clk`, one on `ring_clk`), clock tree, routing, GDS.
-- The routed repair stage of the base (`make route-repair`): slew buffers
-  routed on the routed database, then threshold swaps.
-- The whole sign-off of the base revision (run_13), every check passed.
-- `make signoff` from a clean clone with an empty `build/`: the same final
-  netlist and DEF as run_13, SIGNOFF PASS with 28 checks, and our own six
-  checks passed (its sign-off step at 75de44e; `runs/run_13.rst`).
-- Our own checks (`make check-own`) on run_13, each with a `-bad` target
-  that must fail.
+- Full-size RTL with all 13 macros, `WALK_ENGINES` = 3, frozen at aac2505.
+- Bench and reference model: 16 runs pass, coverage 100% of lines and
+  branches, 29 of 30 mutants caught (control 20 of 20); the survivor,
+  mutant 21, is proved equal to the RTL (`make check-mutant-equiv`,
+  `runs/mutant_21.rst`). Free-unit latency, a lone walk's check rate, the
+  round-robin bounds and bank contention are specified and checked at the
+  ports.
+- The base revision: signed off with the release bars from a clean build
+  (above), the outline goal (`die_area_um2` 26,595.09 in 26,590 to
+  26,600) included.
+- Parts of the ECO revision `wishram_eco` (`runs/eco_02.rst`): behaviour
+  in the interface, plan reviewed against the requirements (rows R21 to
+  R28), RTL patch `eco/rtl.patch` and bench and model patch
+  `eco/bench.patch` applied to a copy by `make eco-source`, its own
+  synthesis, the physical patch `eco/eco_patch.tcl` on the routed base,
+  the setup repair `eco/eco_fix.tcl` (79 threshold swaps within the
+  250-cell budget), the grant check bound into every arbiter (`make
+  check-eco-grants`, 12 of 12 runs; `make check-eco-grants-bad` fails the
+  same bench on the base RTL), and the frozen macros and grid (`make
+  check-frozen`, with `make check-frozen-bad`).
+- Hand-off views of both revisions (`make views`, `make check-views`, 41 of
+  41 items each, the ECO's from its database of commit c3fe753; `make check-views-bad` rejects each of six damaged
+  views). The abstracts and pins of the two revisions are identical.
+- CI (`.ci/run`, `make ci`): function checks beside synthesis and the
+  floorplan, the placed checks side by side. A fresh clone of commit c3fe753 ran `.ci/run`
+  with an empty HOME: "9 passed, 0 failed, 0 not run" in 27.6 minutes on
+  seven threads beside other runs (the earlier serial `make ci` took about
+  40). Later commits change docs, records, the ECO picture script and the
+  views targets, which CI does not run.
 
 Open:
-- The ECO revision `wishram_eco` is not signed off. Done: the behaviour
-  (Wishram-RTX interface, ECO revision), the plan (Wishram-RTX plan, ECO
-  revision) reviewed against the requirements (review rows R21 to R28),
-  the RTL patch `eco/rtl.patch` (lint clean, arbiter proved by a scratch
-  formal run that was not committed), its synthesis (49,214 cells), and
-  the physical patch `eco/eco_patch.tcl`, which added 109 cells (9 flops)
-  to run_13's database and moved 184 request loads and 9 write loads in
-  its first run. The bench and model patch `eco/bench.patch` passed
-  the design and bench checks on the patched RTL in a scratch sign-off run
-  (bank_contention: longest wait 3 denials and first retransmission 11
-  cycles, against 62 and 53 on the base). Its white-box grant check
-  (`tb/bank_grant_check.sv`) is refused inside the sign-off bench, and its
-  own run script is not in the repository. The interface's claim that
-  enqueue keeps three descriptors in four cycles during a contending walk
-  holds for a walk of misses (0.8125) but not for a walk of hits (0.3077),
-  where egress sends the retransmissions first; the page must be reworded.
-  Open: the patch's routing (it was
-  still in detailed routing when this landed), timing, the views of the
-  revision, `signoff run signoff/wishram_eco.toml`, `make check-frozen`
-  on a real ECO database, and the release runs of both revisions.
-- The outline goal that joined the locked limits (`die_area_um2` between
-  26,590 and 26,600) has not been judged by a whole sign-off run yet; the
-  outline is 26,595 um2 by construction, and nothing in the flow changed
-  it.
-- The hand-off views: `tests/check_views.py` (`make check-views`, with
-  `make check-views-bad` for six damaged copies) passed 34 of 34 items on
-  the base views of run_13 and rejected each damaged copy, run outside
-  the build folder before `make views` moved each revision into its own
-  folder. The ECO revision has no views yet, so `make check-views` fails
-  until it does. The timing models carry no OCV (Integration notes,
-  Hand-off views).
-- Mutation: the free unit's timing and the round-robin bounds are now
-  specified and checked at the ports by new bench tests (`free_latency`,
-  `walk_alone`, `walk_rotation`, `bank_contention`, in the run list). A
-  function run (lock, design, bench, coverage, mutants) on the tree of
-  commit 644e6f0 caught 29 of 30 mutants (control 20 of
-  20), with coverage at 100% of lines and branches. The one survivor,
-  mutant 21, is proved equal to the RTL by `tests/mutant_equiv.sh`
-  (`runs/mutant_21.rst`). The whole sign-off has not been run on this
-  bench, so `runs/signoff.csv` does not hold its new figures yet.
-- Under payload reads outside the envelope of Wishram-RTX plan
+- The ECO revision is not signed off: on its database of commit c3fe753
+  our scan-shift check fails (207 flops off the chains, review row R29).
+  The fix in `eco/eco_patch.tcl` passed the scan check on the unrouted
+  patch only; the revision must be routed, repaired and signed off again
+  (`make eco-revision`, both sign-off runs, `make check-own-eco`).
+- The ECO revision had no setup margin: +0.016 ps at SS (ECO record). The
+  walk engines' bank request flops feed the urgent term of the bank gates,
+  which now lies in series with the enqueue and free requests' old cone to
+  `u_ctx_state.occ`, a path with about 30 ps of slack in the base; the
+  last failing paths had no cell left to swap, so the repair's 3 ps aim
+  was not reached (`runs/eco_02.rst`). A new chip-level extraction or a
+  different tool version could tip it. A real fix needs a restructured
+  gate (or a pipelined urgent term in the RTL), and a new routing run.
+- The ECO revision was built and signed off on run_13's database in the
+  working build, not in one `make signoff` from a clean checkout: the
+  clean build ran the base only (the ECO's routing
+  scripts were still changing), so the release condition, one
+  `make signoff` building and signing off both, has not been run.
+  `make signoff` now builds and signs off both revisions with the
+  release bars; it has not been run whole. Its time is estimated from
+  the measured parts: about 2.3 hours for the base stages, 1.2 for the
+  ECO's stages and views, and 1 for the two sign-offs and our checks.
+- ECO control mutants 94 and 101 (the arbiter's round-robin turn update,
+  `walk_grant != 0`) survive the ECO bench (control 18 of 20, bar 70%).
+  The base bench catches the same change in the base arbiter (its mutants
+  92 and 99) with `walk_rotation`; why the ECO bench's run of that test
+  does not has not been looked into, and no better test was written yet.
+- R20: under payload reads outside the envelope of Wishram-RTX plan
   (Payload-read envelope), a bearer that keeps getting lost ranges holds
-  its ring full and the in-order enqueue port stalls behind it. Inside it
-  the rate targets hold: with 64 bearers and reads of 16 to 200 cycles, or
-  100 to 400 cycles with a tenth of the beats lossy, no ring filled on 64
-  seeds and egress stayed at 1.000. With reads of 100 to 400 cycles and a
-  fifth of the beats lossy, egress fell below 0.99 in 9 of 64 windows
-  (lowest 0.957). Nothing is lost (run r20_envelope). The probe's load
-  knobs are not in the committed bench yet.
-- CI took about 36 minutes under load against an aim of 20; the time has
-  not been cut yet.
-- The README's results table leaves out the checks that signoff reported
-  as not applicable, and the DRC deck ran on 60 of the die's 297 windows;
-  both are still to be written out check by check.
-- The routed slew repair's detailed routing walks the whole die (16 minutes for five
-  nets in run_13), and it keeps only the wires of untouched nets, not
-  their guides.
+  its ring full and the in-order enqueue port stalls behind it; the rate
+  targets hold only inside that envelope (integration notes, Egress and
+  payload reads). With 64 bearers and reads of 16 to 200 cycles, or 100 to
+  400 cycles with a tenth of the beats lossy, no ring filled on 64 seeds
+  and egress stayed at 1.000; with reads of 100 to 400 cycles and a fifth
+  of the beats lossy, egress fell below 0.99 in 9 of 64 windows (lowest
+  0.957). Nothing is lost (`runs/r20_envelope.rst`). The probe's load
+  knobs and episode log are not in the committed bench, so the probe
+  cannot be repeated from the repository.
+- The ECO bench's `bank_contention` run contends only the walk's first
+  read; the `enqueue_share` run measures the share with a walk of misses.
 - The protocol models leave out every interaction between bearers.
+- The timing models of the hand-off views carry no OCV, and `VDD`/`VSS`
+  are plain pins in the Liberty views (integration notes, Hand-off views).
+- The base's routed slew repair reroutes its few nets over the whole die
+  (16 minutes for five nets in run_13).
 
 ## Layout of the repository
 
@@ -158,7 +212,8 @@ Open:
 | `model/` | Murphi protocol models and our behavioural models of the macros |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS configuration and our floorplan, scan, power grid and report scripts |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `eco/` | The ECO revision: RTL and bench patches, patch logic and its mapping, the physical patch, its setup repair, its flow settings and its picture |
+| `signoff/` | Sign-off configurations of both revisions, the locked limits and the pending list |
 | `doc/` | Specification, review table, protocol models |
 | `runs/` | Run table and run records |
 | `tests/` | Our own checks (floorplan and scan targets, four-state and scan shift simulation, SLVT share, utilization, clock skew and insertion delay, latency) |
@@ -173,11 +228,13 @@ Murphi models need the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command CI runs: `make ci` |
-| `make ci` | `signoff` lock, design, bench, coverage and mutants; synthesis through global placement with the floorplan check (and its damaged-copy test); `signoff --early` on the placed database |
+| `make ci` | `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan; placement; then the floorplan check, its three damaged-copy tests and `signoff --early` on the placed database side by side |
 | `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the routed repair (`make route-repair`); `make base` runs them all and skips a stage whose inputs are unchanged |
-| `make signoff` | The whole build from a clean checkout, then `make signoff-checks`: the sign-off run and our own checks (about three hours, outside CI) |
+| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (estimated at four and a half hours; outside CI) |
+| `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the physical patch on the base's final database), `eco-fix` (setup swaps within the budget), `eco-final`, `eco-gds` |
+| `make check-own-eco`, `make check-frozen`, `make check-eco-grants` | Our own checks on the ECO database; its macros and power grid against the base; the ECO bench with the grant check in every arbiter (`check-frozen` and `check-eco-grants` each have a `-bad` target that must fail; `check-own-bad` tests our own checks on the base) |
 | `make check-own` | Our own sign-off scripts on the current build |
-| `make views` | Hand-off views of the final block in `build/views`: Liberty at SS, TT and FF (a session each), LEF abstract, netlist, SDC of both modes, GDS and SPEF |
+| `make views`, `make check-views` | Hand-off views of each revision's final block in `build/views/REVISION`: Liberty at SS, TT and FF (a session each), LEF abstract, netlist, SDC of both modes, GDS and SPEF; and their check |
 | `signoff run signoff/wishram.toml` | The whole sign-off run (after `make final`) |
 | `make model` | Both protocol models (outside CI) |
 
