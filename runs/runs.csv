@@ -27,3 +27,6 @@ run_12,2026-12-24,final,8.4,0.0,5.6,0,0,13357,52524,7d4b7c7 with the ECO fix of 
 run_13,2026-12-24,cts,11.3,,13.3,,,13111,,365b9e3
 run_13,2026-12-24,grt,17.2,0.0,,0,,13355,,365b9e3
 run_13,2026-12-24,final,14.5,0.0,9.1,0,0,13356,52518,2284ce1
+release_1_0,2026-12-24,final,14.5,0.0,9.1,0,0,,52505,76f4f79 clean build (base)
+eco_02,2026-12-24,eco-patch,-128.6,,10.3,,0,,,c3fe753 routed patch before the setup repair
+eco_02,2026-12-24,final,0.016,0.0,8.7,,0,,52602,c3fe753 ECO revision (scan shift fails; R29)
