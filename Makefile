@@ -333,6 +333,14 @@ FUNCTION_JOBS ?= 8
 function:
 	signoff run signoff/wishram.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(FUNCTION_JOBS)
 
+# Payload-read envelope probe (run record r20_envelope): one load point of
+# payload_done over seeds, with the probe's load plusargs (tests/r20_probe.patch)
+.PHONY: r20-probe
+R20_SEEDS ?= 1 2 3
+R20_LOAD ?= +done_min=100 +done_max=400 +loss_pct=20
+r20-probe:
+	tests/r20_probe.sh build/check/r20_probe "$(R20_SEEDS)" $(R20_LOAD)
+
 # Protocol models (rumur), outside CI
 model:
 	$(MAKE) -C model

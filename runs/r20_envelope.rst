@@ -23,7 +23,7 @@ has been returned. The log gives its length, the number of ranges that
 raised the fence, and the ring occupancy (oldest unreturned SN to newest
 accepted SN, called retained in the log) at the start and at its peak. A
 peak above 32 means that a descriptor waited for a full ring. Neither
-change is in the repository.
+change is in the committed bench; both are in ``tests/r20_probe.patch``.
 Without the plusargs the copy gave the committed bench's figures on seeds
 12, 26 and 28.
 
@@ -422,5 +422,11 @@ estimate treats one bearer's lost ranges as independent arrivals, which
 the bench's bursts are not. With windows of 6,000 cycles and at most 64
 seeds, a point holds at most 35,000 fences, so fill rates below about one
 in 20,000 fences are not resolved. The four plusargs and the episode log
-are not in the committed bench, so these runs cannot be repeated from the
-repository as it stands.
+are not in the committed bench itself; they are in ``tests/r20_probe.patch``,
+which ``tests/r20_probe.sh`` (``make r20-probe``) applies to a copy of the
+tree before it builds the bench. ``make r20-probe`` at commit 91f0617 plus
+the probe's files repeated the 100 to 400 cycle, 20% lossy point on seeds
+1 to 3 exactly: enqueue 0.8762, 0.8627 and 0.8773, egress 1.0000, 0.9878
+(``BENCH FAIL``, the stall) and 1.0000, and on seed 2 the longest episode
+of 1,358 cycles on bearer 18 that reached a full ring. The other points
+were not repeated.

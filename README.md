@@ -193,8 +193,10 @@ Open:
   and egress stayed at 1.000; with reads of 100 to 400 cycles and a fifth
   of the beats lossy, egress fell below 0.99 in 9 of 64 windows (lowest
   0.957). Nothing is lost (`runs/r20_envelope.rst`). The probe's load
-  knobs and episode log are not in the committed bench, so the probe
-  cannot be repeated from the repository.
+  plusargs and episode log are in `tests/r20_probe.patch`, applied to a
+  copy by `make r20-probe`, which repeated one point (100 to 400 cycles,
+  a fifth lossy, seeds 1 to 3) exactly; the other points were not
+  repeated.
 - The ECO bench's `bank_contention` run contends only the walk's first
   read; the `enqueue_share` run measures the share with a walk of misses.
 - The protocol models leave out every interaction between bearers.
