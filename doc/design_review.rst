@@ -11,7 +11,8 @@ reading were R12 and R13 again, and their tests were added to those rows.
 R20 was found by running the payload-done test on more seeds. Rows R21
 to R28 come from a review of the ECO revision's plan by a reviewer who had
 no part in it and read only the requirements and the plan. R29 was found
-by our own scan-shift check on the ECO revision's database.
+by our own scan-shift check on the ECO revision's database, and R30 by the
+sign-off's mutation check.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +237,8 @@ by our own scan-shift check on the ECO revision's database.
        interface states the stall. With reads of 16 to 200 cycles, or with
        a tenth of the beats lossy, every seed kept egress at 1.000.
      - Bench run ``payload_done`` (seed 12 meets the rate; seeds 26 and 28
-       show the stall).
+       show the stall); ``make r20-probe`` for points of the envelope (run
+       record r20_envelope).
    * - R21
      - The physical patch moves every load of a request flop and of
        enqueue's ``write`` to its gated copy. If a requester's reload
@@ -328,3 +330,17 @@ by our own scan-shift check on the ECO revision's database.
        routed, repaired or signed off.
      - ``make check-scan-shift`` on the unrouted fixed patch: 16 chains,
        5,805 flops, none off (run record eco_02).
+   * - R30
+     - Mutation left five mutants alive in the base: 20 (the free unit's
+       delivered count), 92 and 99 (a bank arbiter's round-robin turn),
+       103 (the retransmission FIFO's turn) and 21 (a comparison in the
+       report unit). The interface did not specify what they change.
+     - medium
+     - The free unit's latency and rate, a lone walk's check rate and the
+       round-robin bounds at a bank and at the FIFO writer are now in the
+       interface; mutant 21 is proved equal to the RTL.
+     - Bench runs ``free_latency``, ``walk_alone``, ``walk_rotation`` and
+       ``bank_contention`` (sign-off ``mutants``: 29 of 30, control 20 of
+       20); ``make check-mutant-equiv`` with ``make check-mutant-equiv-bad``
+       (run record mutant_21). In the ECO revision control mutants 94 and
+       101 (the arbiter's turn) survive; not yet looked into.

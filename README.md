@@ -123,7 +123,7 @@ Notes of the passing checks that limit what they show:
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`, each with its ECO
   revision section), integration notes, review table
-  (`doc/design_review.rst`, rows R1 to R29; R29 is open).
+  (`doc/design_review.rst`, rows R1 to R30; R29 is open).
 - Protocol models of the messages and the context pipeline (`make model`),
   cut to one bearer as `doc/protocol_models.rst` states.
 - Full-size RTL with all 13 macros, `WALK_ENGINES` = 3, frozen at aac2505.
