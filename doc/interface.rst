@@ -275,6 +275,12 @@ hit gives ``egr_valid`` with that hit in cycle 8, if the walk engines, the
 retransmit FIFO and the egress are idle, a credit is held, and no enqueue
 or free uses the hit's bank in its read cycle.
 
+A beat whose range finds a walk engine free and the range queue empty
+starts its walk after the same delay as on an idle block, whatever the
+other engines are doing. Ranges of beats accepted in consecutive cycles
+therefore start their walks in consecutive cycles. A walk requests the next
+SN of its range in the cycle after each grant of its bank.
+
 Egress port (south)
 -------------------
 

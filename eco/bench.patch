@@ -1,15 +1,17 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -38,7 +38,7 @@
+@@ -38,8 +38,8 @@
      "plusargs": [
        "+test=workload +seed=1",
        "+test=lockstep +seed=2",
 -      "+test=latency,free_latency,walk_alone,bank_contention +seed=3",
+-      "+test=fence,miss_settle,walk_rotation +seed=4",
 +      "+test=latency,free_latency,walk_alone,bank_contention,enqueue_share,urgent_rotation +seed=3",
-       "+test=fence,miss_settle,walk_rotation +seed=4",
++      "+test=fence,miss_settle,walk_rotation,urgent_pointer +seed=4",
        "+test=reset_core +seed=5",
        "+test=reset_ring +seed=6",
+       "+test=reset_sweep +seed=7",
 diff -ruN a/model/wishram_ref.sv b/model/wishram_ref.sv
 --- a/model/wishram_ref.sv
 +++ b/model/wishram_ref.sv
@@ -368,7 +370,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
  
        // The profile must hold the walk's first read for three denials at least, which either
        // revision allows
-@@ -3046,9 +3130,198 @@
+@@ -3046,9 +3130,326 @@
      check_counters(where);
    endtask
  
@@ -560,6 +562,134 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
 +    check_counters("urgent_rotation");
 +  endtask
 +
++  // Round robin among urgent walks. Enqueue writes bank k every cycle while three beats
++  // follow one another: walk A starts two banks before k, and B and C start at k. B reaches
++  // k first and is granted alone once urgent, and A and C turn urgent together a cycle later.
++  // The bank must then grant whichever of them comes first from the engine after B's. Only
++  // the SNs in bank k hit, so the retransmissions leave in the bank's grant order. The ranges
++  // are 3, 1 and 2 SNs long, so the rise of WALK_CHECKS_n tells which engine walked which.
++  localparam int POINTER_BANKS = 8;
++  localparam int POINTER_START[WALK_ENGINES] = '{-2, 0, 0};
++  localparam int POINTER_LENGTH[WALK_ENGINES] = '{3, 1, 2};
++
++  function automatic string walk_names(int walks[$]);
++    string names;
++    names = "";
++    foreach (walks[i]) names = {names, walks[i] == 0 ? "A" : walks[i] == 1 ? "B" : "C"};
++    return names;
++  endfunction
++
++  task automatic test_urgent_pointer();
++    sn_t       base;
++    sn_t       last_sent;
++    int        sendable;
++    int        walkers[WALK_ENGINES];
++    int        others[$];
++    int        order[POINTER_BANKS][$];
++    int        expected[$];
++    int        engine[WALK_ENGINES];
++    int        rise;
++    int        walk;
++    int        second;
++    int        b;
++    int        waited;
++    longint    beats;
++    bit [31:0] checks_start[16];
++    bit [31:0] checks_end[16];
++    string     where;
++
++    directed_start();
++    foreach (checks_start[n]) checks_start[n] = 0;
++    for (int n = 0; n < WALK_ENGINES; n++) reg_read(6'(REG_WALK_CHECKS + n), checks_start[n]);
++
++    for (int k = 0; k < POINTER_BANKS; k++) begin
++      where = $sformatf("urgent_pointer bank %0d", k);
++      scripted();
++      foreach (walkers[j]) begin
++        walkers[j] = k * WALK_ENGINES + j;
++        next_sn[walkers[j]] = sn_t'({21'(rnd()), 3'(k + POINTER_START[j])});
++        for (int i = 0; i < POINTER_LENGTH[j]; i++)
++          enq_script.push_back(make_enq(walkers[j], next_sn[walkers[j]][2:0] != 3'(k)));
++      end
++      wait_sent(3000, where);
++      wait_idle();
++
++      // Empty rings started in bank k hold it from before the beats
++      others.delete();
++      for (int i = 0; i < BEARERS; i++)
++        if (i < k * WALK_ENGINES || i >= (k + 1) * WALK_ENGINES) others.push_back(i);
++      others.shuffle();
++      for (int i = 0; i < HOLD_LEAD + 16; i++) begin
++        b = others[i];
++        next_sn[b] = sn_t'({21'(rnd()), 3'(k)});
++        enq_script.push_back(make_enq(b, 0));
++      end
++      track_order();
++      wait_cycles(3);
++      beats = n_rpt;
++      foreach (walkers[j]) begin
++        void'(model.window(walkers[j], base, last_sent, sendable));
++        rpt_script.push_back(make_beat(walkers[j], last_sent, 1, sn_t'(base + 1), last_sent));
++      end
++
++      // The walks meet as planned only when the beats are taken in consecutive cycles
++      waited = 0;
++      while (n_rpt == beats && waited < 100) begin
++        wait_cycles(1);
++        waited++;
++      end
++      wait_cycles(WALK_ENGINES - 1);
++      if (n_rpt != beats + WALK_ENGINES)
++        fail($sformatf("%s: %0d beats taken in the %0d cycles from the first, so the walks did not meet",
++                       where, n_rpt - beats, WALK_ENGINES));
++
++      waited = 0;
++      while (order_bearer.size() < WALK_ENGINES && waited < 300) begin
++        wait_cycles(1);
++        waited++;
++      end
++      order_track = 0;
++      if (order_bearer.size() != WALK_ENGINES)
++        fail($sformatf("%s: %0d retransmissions, expected %0d", where, order_bearer.size(), WALK_ENGINES));
++      foreach (order_bearer[i])
++        foreach (walkers[j]) if (order_bearer[i] == walkers[j]) order[k].push_back(j);
++      wait_scripts(1000, where);
++      drain(where, 1);
++    end
++
++    // Engine of each walk
++    check_registers("urgent_pointer", checks_end);
++    foreach (engine[j]) engine[j] = -1;
++    for (int n = 0; n < 16; n++) begin
++      rise = int'(checks_end[n] - checks_start[n]);
++      if (rise == 0) continue;
++      walk = -1;
++      foreach (engine[j]) if (rise == POINTER_BANKS * POINTER_LENGTH[j] && engine[j] < 0) walk = j;
++      if (walk < 0) begin
++        fail($sformatf("urgent_pointer: WALK_CHECKS_%0d rose by %0d, which is no one walk's checks", n, rise));
++        return;
++      end
++      engine[walk] = n;
++    end
++    foreach (engine[j]) if (engine[j] < 0) begin
++      fail($sformatf("urgent_pointer: no walk engine made the checks of walk %s", walk_names('{j})));
++      return;
++    end
++    $display("INFO urgent_pointer: walks A, B and C on engines %0d, %0d and %0d", engine[0], engine[1], engine[2]);
++
++    // B first, then the first of A and C from the engine after B's
++    second = -1;
++    for (int i = 1; i <= WALK_ENGINES && second < 0; i++)
++      foreach (engine[j]) if (j != 1 && engine[j] == (engine[1] + i) % WALK_ENGINES) second = j;
++    expected = '{1, second, 2 - second};
++    if (engine[second] > engine[2 - second])
++      $display("INFO urgent_pointer: walk %s goes before a lower engine, so a fixed order would fail", walk_names('{second}));
++    for (int k = 0; k < POINTER_BANKS; k++)
++      if (order[k] != expected)
++        fail($sformatf("urgent_pointer bank %0d: retransmissions in the order %s, expected %s", k,
++                       walk_names(order[k]), walk_names(expected)));
++  endtask
++
    // Main
    task automatic finish_run();
      $display("FIGURE cycles %0d", cycle);
@@ -567,7 +697,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      if (total_errors() == 0) begin
        $display("INFO %s: %0d enqueues, %0d beats, %0d egress beats (%0d retransmissions), %0d frees, %0d core resets",
                 test_name, n_enq, n_rpt, n_egr, n_rtx, n_free, core_resets);
-@@ -3057,8 +3330,8 @@
+@@ -3057,8 +3458,8 @@
                 test_name, model.new_phases, model.ignored_maybe);
        $display("BENCH PASS");
      end else begin
@@ -578,12 +708,13 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      end
      $finish;
    endtask
-@@ -3143,6 +3416,8 @@
+@@ -3143,6 +3544,9 @@
          "walk_alone": fork test_walk_alone(); join
          "walk_rotation": fork test_walk_rotation(); join
          "bank_contention": fork test_bank_contention(); join
 +        "enqueue_share": fork test_enqueue_share(); join
 +        "urgent_rotation": fork test_urgent_rotation(); join
++        "urgent_pointer": fork test_urgent_pointer(); join
          default: fail($sformatf("unknown test %s", tests[i]));
        endcase
      end

@@ -11,8 +11,8 @@ gds = "build/flow/results/asap7/wishram/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/wishram/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_walk*.u_engine.denials*", "u_walk*.u_engine.urgent*", "hold11145", "hold13377", "hold10744", "hold13337", "hold13113", "hold13358", "hold11706", "hold10988", "hold11104", "hold12839", "hold13435", "hold11187"]
-reason = "each walk engine gains its denial count and urgent flag, three scan flops that join the clock leaf of the engine's request flop; the twelve hold buffers that stood behind the gated request flops are removed, since each patch gate now adds more delay on those paths than its buffer did (eco/eco_patch.tcl)"
+except = ["u_walk*.u_engine.denials*", "u_walk*.u_engine.urgent*", "hold13377", "hold10744", "hold13337", "hold13113", "hold11706", "hold10988", "hold11104", "hold12839", "hold13435"]
+reason = "each walk engine gains its denial count and urgent flag, three scan flops that join the clock leaf of the engine's request flop; the nine hold buffers that stood behind the gated request flops, on functional paths only, are removed, since each patch gate now adds more delay on those paths than its buffer did (eco/eco_patch.tcl)"
 
 [[mode]]
 name = "func"
