@@ -326,10 +326,10 @@ sign-off's mutation check.
      - high
      - A buffer that leads only to scan inputs stays on the flop's own
        output, and a scan input left on a gated copy goes back to its
-       flop (``eco/eco_patch.tcl``). Open: the fixed patch has not been
-       routed, repaired or signed off.
-     - ``make check-scan-shift`` on the unrouted fixed patch: 16 chains,
-       5,805 flops, none off (run record eco_02).
+       flop (``eco/eco_patch.tcl``).
+     - ``make check-own-eco`` on the routed and repaired ECO database:
+       scan shift of 16 chains, 5,805 flops, none off (``make signoff``
+       at commit fbe89ff, run records eco_02 and release_1_0).
    * - R30
      - Mutation left five mutants alive in the base: 20 (the free unit's
        delivered count), 92 and 99 (a bank arbiter's round-robin turn),
@@ -343,4 +343,7 @@ sign-off's mutation check.
        ``bank_contention`` (sign-off ``mutants``: 29 of 30, control 20 of
        20); ``make check-mutant-equiv`` with ``make check-mutant-equiv-bad``
        (run record mutant_21). In the ECO revision control mutants 94 and
-       101 (the arbiter's turn) survive; not yet looked into.
+       101 (the arbiter's turn) survived ``walk_rotation``, since urgent
+       walks are served in order of arrival there; the ECO bench's
+       ``urgent_pointer`` run catches both (ECO record: control 20 of
+       20).

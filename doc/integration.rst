@@ -312,24 +312,23 @@ it.
 The check does not cover OCV, hold at the outputs, the shift-mode SDC
 beyond its presence, the values in the SPEF, the geometry in the GDS (the
 sign-off's DRC and LVS cover it), or the netlist's function (the
-sign-off's equivalence check covers it). ``make check-views`` passed 41
-of 41 items on the views of the base and of the ECO database of commit
-c3fe753, with each
-revision's LEF abstract and pins equal to the other's.
+sign-off's equivalence check covers it). In the release build's ``make
+signoff`` (commit fbe89ff) ``make check-views`` passed 41 of 41 items on
+the views of each revision, with each revision's LEF abstract and pins
+equal to the other's. The ECO views' worst margins there were 97.1 ps,
+24.6 ps and 188.1 ps at SS (input setup, input hold, output setup),
+216.4 ps, 21.1 ps and 322.9 ps at TT, and 278.8 ps, 16.8 ps and 398.2 ps
+at FF, on the same ports as the base's.
 
 Release 1.0
 -----------
 
-Release 1.0 holds the base revision (``wishram``), judged on the build of
-commit 76f4f79: it ends ``SIGNOFF PASS`` with the release bars from a
-clean build, and our own checks pass on it (run record release_1_0). It
-is the revision to integrate.
-
-The ECO revision (``wishram_eco``) is not part of the release. Its
-database of commit c3fe753 passes the sign-off command with the release
-bars, but fails our own scan-shift check: four scan paths pass a patch
-gate (review row R29). The fix is committed and checked only on the
-unrouted patch. The revision keeps the base's abstract, pins and outline,
-so its views will replace the base's without a floorplan change; its
-setup slack at SS was +0.016 ps against the base's +14.5 ps, so a top
+Release 1.0 holds both revisions, judged in one ``make signoff`` in a
+clean clone at commit fbe89ff: each ends ``SIGNOFF PASS`` with the
+release bars, and our own checks, the ECO's grant and frozen-item checks
+and the views check pass (run record release_1_0). The base revision
+(``wishram``) is the one to integrate until the customer accepts the
+change. The ECO revision (``wishram_eco``) keeps the base's abstract, pins
+and outline, so its views replace the base's without a floorplan change.
+Its setup slack at SS is +1.2 ps against the base's +14.5 ps, so a top
 that takes it should time the slice flat or with its own views.

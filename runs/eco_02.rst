@@ -120,16 +120,17 @@ bank gate), against +14.5 ps for the base.
 Layout around the arbiters
 --------------------------
 
-``make eco-image`` (window x 196 to 252 um, y 38 to 72 um): the ECO's 109
-cells in red over the other cells, with M2 to M4. The right-hand group is
+``make eco-image`` (window x 196 to 252 um, y 38 to 72 um), on the
+database with the scan fix (below): the ECO's 109 cells in red over the
+other cells, with M2 to M4. The right-hand group is
 the eight banks' gates and the three engines' counters and flags beside
 their request flops, east of the central column; the left-hand group is
 the enqueue denial beside enqueue's ``write`` flop.
 
 .. image:: wishram_eco_arbiters.png
 
-Sign-off and our own checks
----------------------------
+Sign-off of the c3fe753 database
+--------------------------------
 
 On the database of commit c3fe753:
 
@@ -163,3 +164,75 @@ routed, repaired or signed off again with the fix, so the signed-off
 database above is not releasable, and the timing of the fixed patch is
 unmeasured (three more hold buffers stay on the arbitration path, which
 had no margin).
+
+The run with the scan fix (commit 0acae84)
+------------------------------------------
+
+``make signoff`` in a clean clone at commit 0acae84, whose base stages
+were skipped by their content keys (the base was built there from an
+empty ``build/`` at commit 5dbcecd, run record release_1_0), ran the
+ECO's stages on the base that it had built. Eight threads, beside other
+work. The patch log:
+
+.. code-block:: text
+
+   [INFO FLW-1012] Patch: 109 cells added (9 flops), 9 loads of write and 181 request loads moved
+   [INFO FLW-1022] 9 hold buffers behind the patch gates removed: hold13377, hold10744, hold13337, hold13113, hold11706, hold10988, hold11104, hold12839, hold13435
+   [INFO FLW-1023] 1 scan inputs moved back from a gated copy to their flop
+   [INFO FLW-1019] 270 nets with wires across a new cell: 270 routed again within the base's guides, 0 keep their wires
+   [INFO FLW-1014] 431 nets to route again
+
+Detailed routing took 16 minutes and ended with 0 violations. The three
+hold buffers that now stay (hold11145, hold13358, hold11187) feed scan
+inputs only, so they sit off the arbitration path, and the patch came out
+10 ps better than at c3fe753 before the repair:
+
+.. code-block:: text
+
+   [INFO FLW-1031] Before the repair: setup -118.9 ps, hold 9.5 ps
+   [INFO FLW-1032] The patch added, resized or moved 109 cells; 141 of 250 are left for swaps
+   [INFO FLW-1037] Round 0: 75 swaps undone, setup -1.6 ps
+   [INFO FLW-1037] Round 1: 1 swaps undone, setup 1.2 ps
+   [INFO FLW-1033] Repair: 69 threshold swaps; setup 1.2 ps, hold 9.5 ps
+
+.. list-table:: Arbitration paths at SS, worst setup slack
+   :header-rows: 1
+
+   * - Database
+     - Setup
+     - Hold (FF)
+     - Cells added, resized, moved
+     - Removed
+   * - Base (run_13, rebuilt by ``make base``)
+     - +14.5 ps
+     - +9.1 ps
+     - 
+     - 
+   * - ECO patch, before the repair
+     - -118.9 ps
+     - +9.5 ps
+     - 109, 0, 0
+     - 9
+   * - ECO after ``eco/eco_fix.tcl`` (sign-off)
+     - +1.2 ps
+     - +9.1 ps
+     - 109, 69, 0 (178 of 250)
+     - 9
+
+The worst path is still the one named above (a walk engine's bank request
+through the bank gate into enqueue's cone to ``u_ctx_state.occ``), so the
+ECO revision keeps a margin of only 1.2 ps at SS on it. The repair's 3 ps
+aim was again not reached.
+
+In that run the base's release sign-off passed (``SIGNOFF PASS wishram:
+28 passed``), ``make check-own-eco`` passed 6 of 6 (the scan shift: 5,805
+flops on 16 chains, none off), the grant check passed 12 of 12 runs,
+``make check-frozen`` passed (13 macros, 136,172 grid shapes unchanged)
+and the views passed 41 of 41 on both revisions. The ECO's release run
+failed two checks: ``frozen`` (``3 frozen.except names that match no
+change: hold11145, hold13358, hold11187``, since the configuration still
+listed the twelve buffers of c3fe753) and ``record`` (``eco_cells 178,
+recorded as 188``; ``eco_cells_removed 9, recorded as 12``). Both were
+records of the earlier database: the next commit lists the nine buffers,
+and a record run wrote the new figures (run record release_1_0).
+

@@ -1,50 +1,104 @@
 Release 1.0 runs
 ================
 
-Base revision ``wishram``
--------------------------
+Release 1.0 holds both revisions. One ``make signoff`` in a clean clone
+built the ECO revision on the base, wrote the views of both, and ran both
+sign-offs with the release bars and our own checks. Every figure below
+comes from that run unless another run is named.
 
-A clean clone of the repository at commit 5dbcecd, with ``build/`` a link
-to an empty folder, ran ``make base`` from 17:36 to 19:56 on 2026-12-24
-(eight threads, beside other work): every stage was built, and each
-stage's content key was stamped. The clone was then moved to commit
-76f4f79, whose later commits change no input of a base stage: ``make
-base`` found every key unchanged and skipped all eight stages. On that
-build:
+The clean build
+---------------
 
-- ``signoff run signoff/wishram.toml --record -j 8``: SIGNOFF PASS, 27
-  passed; not applicable: lock (no locked copy beside the clone), frozen,
-  antenna, rebuilt, levels, faults, record. Its figures are the
-  ``wishram`` rows of ``runs/signoff.csv`` (signoff writes them with
-  ``--record``; the file was copied from the clone unchanged).
-- ``signoff run signoff/wishram.toml --release -j 8``: ``SIGNOFF PASS
-  wishram: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
-  levels, faults`` (the record check compared 35 figures and passed).
-- ``make check-own``: 6 passed, 0 failed (four-state reset, scan shift of
-  16 chains, SLVT 13.74%, utilization 49.87%, clock skew 18.4 ps and
-  insertion 281.2 ps with every macro clock within 29.5 ps of the register
-  mean, report to retransmission 8 cycles).
+A clean clone of the repository, with ``build/`` a link to an empty
+folder, ran ``make base`` at commit 5dbcecd from 17:36 to 19:56 on
+2026-12-24 (eight threads, beside other work): every base stage was built,
+and each stage's content key was stamped. No later commit changes an input
+of a base stage, so each later ``make base`` in that clone found every key
+unchanged and skipped all eight stages.
 
-The final figures equal run_13's: setup +14.5 ps at SS, hold +9.1 ps at
-FF, 52,505 placed cells, 396,043 um of wire, 69.3 mW, IR drop 2.41%, die
-area 26,595.09 um2 against the outline goal of 26,590 to 26,600.
+On that base, the clone ran:
 
-ECO revision ``wishram_eco``
-----------------------------
-
-Built by ``make eco-revision`` in the working build from run_13's final
-database at commit c3fe753 (run record eco_02), not in a clean checkout.
-
-- ``signoff run signoff/wishram_eco.toml --record -j 8``: ``SIGNOFF PASS
-  wishram_eco: 29 passed``; its figures are the ``wishram_eco`` rows of
+- At commit 76f4f79, ``signoff run signoff/wishram.toml --record -j 8``:
+  SIGNOFF PASS, 27 passed. Its figures are the ``wishram`` rows of
   ``runs/signoff.csv``.
-- ``signoff run signoff/wishram_eco.toml --release -j 8``: ``SIGNOFF PASS
-  wishram_eco: 30 passed; not applicable: antenna, rebuilt, levels,
-  faults`` (record 40 of 40).
-- ``make check-own-eco``: 5 passed, 1 failed: the scan shift (207 flops
-  off the chains; run record eco_02). ``make check-views``: 41 of 41 on
-  both revisions' views.
+- At commit 0acae84, ``make signoff`` (23:01 to 00:44 on 2026-12-24/25).
+  The base passed with the release bars and every own check passed, and
+  the ECO revision was built with the scan fix for the first time. Its
+  release run failed ``frozen`` and ``record`` on the configuration and
+  records of the earlier ECO database (run record eco_02), which commit
+  d9bb1f1 corrected.
+- At commit d9bb1f1, in a second clone with a copy of that build (the ECO
+  stages' inputs are the same at both commits),
+  ``signoff run signoff/wishram_eco.toml --record -j 8``: ``SIGNOFF PASS
+  wishram_eco: 28 passed``. Its figures are the ``wishram_eco`` rows of
+  ``runs/signoff.csv`` (commit fbe89ff). The same clone ran ``make
+  check-eco-grants-bad``, which failed the ECO bench on the base RTL as it
+  must.
 
-So release 1.0 holds the base revision only. The ECO revision passes the
-sign-off command but fails our own scan check on this database, and its
-fix has not been through routing and sign-off.
+The release run
+---------------
+
+The clone at commit fbe89ff ran ``make signoff`` from 01:01 to 02:46 on
+2026-12-25, on eight threads with other work on the remaining cores.
+``make base`` skipped all eight base stages by their keys, and ``make
+eco-revision`` built the ECO revision again from the source patches and
+the base's final database. The patch and repair logs were the same as in
+the run at 0acae84 (109 cells added, 9 hold buffers removed, setup -118.9
+ps before the repair and +1.2 ps after 69 swaps). ``make views`` then
+wrote both revisions' views, and ``make signoff-checks`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS wishram: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wishram_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   EXIT 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``wishram``
+     - ``wishram_eco``
+   * - ``signoff run ... --release -j 8``
+     - PASS, record 35 of 35
+     - PASS, record 40 of 40, frozen 7 of 7
+   * - Setup at SS, hold at FF
+     - +14.5 ps, +9.1 ps
+     - +1.2 ps, +9.1 ps
+   * - Mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - ECO cells (added, resized, moved), removed, nets rerouted
+     - 
+     - 178 (109, 69, 0), 9, 435
+   * - ``make check-own`` / ``check-own-eco``
+     - 6 of 6
+     - 6 of 6
+   * - Scan shift
+     - 16 chains
+     - 16 chains, 5,805 flops
+   * - SLVT share
+     - 13.74%
+     - 14.04%
+   * - Clock skew and insertion at SS (own)
+     - 18.4 ps, 281.2 ps
+     - 18.4 ps, 281.4 ps
+   * - ``make check-eco-grants``
+     - 
+     - 12 of 12 runs
+   * - ``make check-frozen``
+     - 
+     - 13 macros, 136,172 grid shapes unchanged
+   * - ``make check-views``
+     - 41 of 41
+     - 41 of 41
+
+``lock`` is not applicable in a clone, which has no locked copy beside
+it; the working tree's ``signoff lock`` passes. Antenna is not applicable
+because the kit has no antenna rules (README, What the sign-off run did
+not judge).
+
+Not run in this build: ``make check-frozen-bad``, ``make check-views-bad``
+and ``make check-own-bad`` (each was run on earlier builds, and none of
+their inputs changed), and one ``make signoff`` from an empty ``build/``,
+which would take about four hours.

@@ -19,68 +19,56 @@ the free unit) so that no retransmission walk can be held off its bank for
 good. **The base is the revision that ships until the customer accepts the
 change.**
 
-**Release 1.0 holds the base revision.** It ends `SIGNOFF PASS` with the
-release bars in a clean build (`signoff run signoff/wishram.toml
---release`: 28 passed), our own checks pass on it, and its views pass
-their check. **The ECO revision is not signed off.** Its database (commit
-c3fe753, built on run_13's database) passes the sign-off command, record
-and release (`SIGNOFF PASS wishram_eco: 30 passed` with the release
-bars), but fails our own scan-shift check: four scan paths pass a patch
-gate and 207 flops are off their chains (review row R29). The fix is
-committed and passes the scan check on the unrouted patch, but was not
-routed, repaired or signed off. That database also had no setup margin
-(+0.016 ps at SS). `signoff/pending` is empty because every check that
-the sign-off command makes passed. `runs/release_1_0.rst` and
-`runs/eco_02.rst` record the runs; the figures below come from the runs
-named with them, on the builds of commits 76f4f79 (base) and c3fe753
-(ECO).
+**Release 1.0 holds both revisions.** One `make signoff` in a clean
+clone at commit fbe89ff built the ECO revision on the base, wrote the views
+of both, and ended `SIGNOFF PASS` on each with the release bars
+(`wishram`: 28 passed; `wishram_eco`: 29 passed; `lock` is not
+applicable in a clone). Our own checks, the ECO's grant and frozen-item checks and the views check passed on both
+(`runs/release_1_0.rst`). The base stages of that build were skipped by
+their content keys, since the same clone had built them from an empty
+`build/` at commit 5dbcecd. The ECO revision's setup margin at SS is
++1.2 ps, against +14.5 ps for the base. `signoff/pending` is empty. The
+figures below come from the runs named with them, on that build.
 
 ## Targets and results
 
-"base release" is `signoff run signoff/wishram.toml --release -j 8` in a
-clean clone whose `build/` began empty: `make base` built every stage at
-commit 5dbcecd (17:36 to 19:56 on 2026-12-24), the clone was then moved
-to commit 76f4f79, where `make base` found every stage's inputs unchanged
-and skipped them all, and the record run (`--record`, the figures in
-`runs/signoff.csv`) and the release run followed; `make check-own` ("own")
-passed 6 of 6 on the same build (`runs/release_1_0.rst`).
-
-"ECO record" is `signoff run signoff/wishram_eco.toml --record -j 8` on
-the ECO revision built by `make eco-revision` from run_13's final database
-(the base database that `make base` rebuilds, identical apart from the
-routed repair's buffer names) at commit c3fe753, and "ECO release" the
-same with `--release` (`runs/eco_02.rst`, `runs/release_1_0.rst`). In the
-table the base column comes from the base record run and "own", and the
-ECO column from the ECO record run and `make check-own-eco` ("own") on
-that same ECO database.
+The base column comes from the base's record run (`signoff run
+signoff/wishram.toml --record -j 8` at commit 76f4f79, the figures in
+`runs/signoff.csv`), the ECO column from the ECO's record run at commit
+d9bb1f1 on the ECO database that `make signoff` had built at commit
+0acae84. "own" is `make check-own` and `make check-own-eco` in the
+release's `make signoff` at commit fbe89ff, which rebuilt the ECO
+database with the same patch and repair logs, and whose release runs
+measured the same slack, cells and power as the record runs
+(`runs/release_1_0.rst`).
 
 | Target | Specification | Base (`wishram`) | ECO (`wishram_eco`) |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns at SS with 5% OCV and 38 ps uncertainty | +14.5 ps | +0.016 ps |
-| Hold | at SS and FF with 10 ps uncertainty | +9.1 ps (FF), +14.6 ps (SS) | +8.7 ps (FF), +14.6 ps (SS) |
+| Core clock, setup | 1.25 ns at SS with 5% OCV and 38 ps uncertainty | +14.5 ps | +1.2 ps |
+| Hold | at SS and FF with 10 ps uncertainty | +9.1 ps (FF), +14.6 ps (SS) | +9.1 ps (FF), +14.3 ps (SS) |
 | Register-ring clock, modes | 200 MHz; `func` and `shift` at 10 ns | met in both modes | met in both modes |
 | Outline | `die_area_um2` 26,590 to 26,600 | 26,595.09 (326.16 x 81.54 um) | 26,595.09, unchanged |
-| Placed instances | about 48,000 | 52,505 placed (taps and fill aside); 49,365 synthesized | 52,602; 49,214 synthesized |
+| Placed instances | about 48,000 | 52,505 placed (taps and fill aside); 49,365 synthesized | 52,605; 49,214 synthesized |
 | Macros | 13 | 13, legal, on the grid | 13, unmoved (`make check-frozen`) |
 | Starting utilization | 50% | 49.87% at the floorplan (own), 51.9% routed | 52.0% routed |
-| SLVT share | at most 28% of cells | 13.74% (own) | 14.06% (own) |
-| Signal routing | M1 to M7 | M2 to M7, 0 router violations, 396,043 um | 0 router violations, 398,327 um |
+| SLVT share | at most 28% of cells | 13.74% (own) | 14.04% (own) |
+| Signal routing | M1 to M7 | M2 to M7, 0 router violations, 396,043 um | 0 router violations, 398,308 um |
 | Static IR drop | 3% per rail with the macro powers | 2.41% (16.9 mV) | 2.41% (16.9 mV) |
 | Clock-pin slew | 60 ps at TT | 21.4 ps | 21.4 ps |
 | Skew at port registers | 5% or 30 ps of the mean | 14.1 ps; 18.4 ps at SS in our check | 14.0 ps; 18.4 ps at SS in our check |
-| Clock insertion, macro clock pins | our plan: 350 ps, macros within 60 ps of the register mean | 281.2 ps, worst macro 29.5 ps (own) | 281.3 ps, worst macro 29.4 ps (own) |
+| Clock insertion, macro clock pins | our plan: 350 ps, macros within 60 ps of the register mean | 281.2 ps, worst macro 29.5 ps (own) | 281.4 ps, worst macro 29.3 ps (own) |
 | Power | | 69.3 mW on the workload | 69.4 mW |
 | Enqueue, egress, retransmit rate | at least 0.99, 0.99, 0.95 a cycle | 1.000, 1.000, 1.000 | 1.000, 1.000, 1.000 |
 | Report to first retransmission | at most 11 cycles | 8 cycles | 8 cycles |
 | Walk under full-rate enqueue to its banks (`bank_contention`) | ECO: wait bound 5 denials, first retransmission within 16 cycles | longest wait 62 denials, first retransmission after 53 cycles (starvation, recorded without a bar) | 3 denials, 11 cycles |
 | Enqueue share during a walk of misses (`enqueue_share`) | ECO: at least 3 in 4 | (not run) | 0.8125 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 90% |
-| ECO budget | at most 250 cells added, resized or moved | | 109 added, 79 resized, 0 moved (188); 12 removed; 436 nets rerouted |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% |
+| ECO budget | at most 250 cells added, resized or moved | | 109 added, 69 resized, 0 moved (178); 9 removed; 435 nets rerouted |
 | Frozen items | ports, pins, pin order, outline, clock tree, placement; macros and grid | | pass; macros and 136,172 grid shapes unchanged (`make check-frozen`) |
 | DRC, LVS | no class of error beyond a stock block's | pass (see below) | pass (see below) |
 | Gate simulation, equivalence, RTL comparison | bench on both netlists; final equal to synthesized and to the RTL | pass | pass (against the patched RTL) |
-| Four-state reset, scan shift | no unknown control output after reset; every chain shifts | pass, 16 chains (own) | four-state pass; **scan shift fails**: 207 flops off the chains (own) |
+| Four-state reset, scan shift | no unknown control output after reset; every chain shifts | pass, 16 chains (own) | pass, 16 chains (own) |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | 41 of 41 checks (`make check-views`) | 41 of 41 checks |
 
 The block is one flat level, so sign-off's own timing is the flat timing.
@@ -123,7 +111,7 @@ Notes of the passing checks that limit what they show:
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`, each with its ECO
   revision section), integration notes, review table
-  (`doc/design_review.rst`, rows R1 to R30; R29 is open).
+  (`doc/design_review.rst`, rows R1 to R30).
 - Protocol models of the messages and the context pipeline (`make model`),
   cut to one bearer as `doc/protocol_models.rst` states.
 - Full-size RTL with all 13 macros, `WALK_ENGINES` = 3, frozen at aac2505.
@@ -136,54 +124,53 @@ Closed:
 - The base revision: signed off with the release bars from a clean build
   (above), the outline goal (`die_area_um2` 26,595.09 in 26,590 to
   26,600) included.
-- Parts of the ECO revision `wishram_eco` (`runs/eco_02.rst`): behaviour
-  in the interface, plan reviewed against the requirements (rows R21 to
-  R28), RTL patch `eco/rtl.patch` and bench and model patch
-  `eco/bench.patch` applied to a copy by `make eco-source`, its own
-  synthesis, the physical patch `eco/eco_patch.tcl` on the routed base,
-  the setup repair `eco/eco_fix.tcl` (79 threshold swaps within the
-  250-cell budget), the grant check bound into every arbiter (`make
-  check-eco-grants`, 12 of 12 runs; `make check-eco-grants-bad` fails the
-  same bench on the base RTL), and the frozen macros and grid (`make
-  check-frozen`, with `make check-frozen-bad`).
+- The ECO revision `wishram_eco` (`runs/eco_02.rst`): behaviour in the
+  interface, plan reviewed against the requirements (rows R21 to R28),
+  RTL patch `eco/rtl.patch` and bench and model patch `eco/bench.patch`
+  applied to a copy by `make eco-source`, its own synthesis, the physical
+  patch `eco/eco_patch.tcl` on the routed base, the setup repair
+  `eco/eco_fix.tcl` (69 threshold swaps, 178 of the 250 cells), the grant
+  check bound into every arbiter (`make check-eco-grants`, 12 of 12 runs;
+  `make check-eco-grants-bad` fails the same bench on the base RTL), the
+  frozen macros and grid (`make check-frozen`, with `make
+  check-frozen-bad`), and our own checks on its database (scan shift of
+  16 chains, R29 closed). Signed off with the release bars in `make
+  signoff` at commit fbe89ff.
+- ECO control mutants 94 and 101 (the arbiter's round-robin turn update)
+  are caught by the ECO bench's `urgent_pointer` run, which checks the
+  order among urgent walks from the pointer at every bank (ECO record:
+  control 20 of 20). It relies on the walk start timing that the
+  interface now states (Retransmission).
 - Hand-off views of both revisions (`make views`, `make check-views`, 41 of
-  41 items each, the ECO's from its database of commit c3fe753; `make check-views-bad` rejects each of six damaged
-  views). The abstracts and pins of the two revisions are identical.
+  41 items each, in `make signoff` at commit fbe89ff; `make
+  check-views-bad` rejects each of six damaged views). The abstracts and
+  pins of the two revisions are identical.
 - CI (`.ci/run`, `make ci`): function checks beside synthesis and the
-  floorplan, the placed checks side by side. A fresh clone of commit c3fe753 ran `.ci/run`
-  with an empty HOME: "9 passed, 0 failed, 0 not run" in 27.6 minutes on
-  seven threads beside other runs (the earlier serial `make ci` took about
-  40). Later commits change docs, records, the ECO picture script and the
-  views targets, which CI does not run.
+  floorplan, the placed checks side by side. A fresh clone of commit
+  0acae84 ran `.ci/run` with an empty HOME: "9 passed, 0 failed, 0 not
+  run" in 25 minutes on seven threads beside other runs (synthesis 4
+  minutes, floorplan 3, placement 15, the placed checks 3; the function
+  checks ended beside the floorplan). Later commits change the ECO bench
+  patch, docs and records, which CI does not run.
 
 Open:
-- The ECO revision is not signed off: on its database of commit c3fe753
-  our scan-shift check fails (207 flops off the chains, review row R29).
-  The fix in `eco/eco_patch.tcl` passed the scan check on the unrouted
-  patch only; the revision must be routed, repaired and signed off again
-  (`make eco-revision`, both sign-off runs, `make check-own-eco`).
-- The ECO revision had no setup margin: +0.016 ps at SS (ECO record). The
+- The ECO revision's setup margin at SS is only +1.2 ps (ECO record). The
   walk engines' bank request flops feed the urgent term of the bank gates,
   which now lies in series with the enqueue and free requests' old cone to
   `u_ctx_state.occ`, a path with about 30 ps of slack in the base; the
-  last failing paths had no cell left to swap, so the repair's 3 ps aim
-  was not reached (`runs/eco_02.rst`). A new chip-level extraction or a
+  repair stopped short of its 3 ps aim when the last failing paths had no
+  cell left to swap (`runs/eco_02.rst`). A new chip-level extraction or a
   different tool version could tip it. A real fix needs a restructured
   gate (or a pipelined urgent term in the RTL), and a new routing run.
-- The ECO revision was built and signed off on run_13's database in the
-  working build, not in one `make signoff` from a clean checkout: the
-  clean build ran the base only (the ECO's routing
-  scripts were still changing), so the release condition, one
-  `make signoff` building and signing off both, has not been run.
-  `make signoff` now builds and signs off both revisions with the
-  release bars; it has not been run whole. Its time is estimated from
-  the measured parts: about 2.3 hours for the base stages, 1.2 for the
-  ECO's stages and views, and 1 for the two sign-offs and our checks.
-- ECO control mutants 94 and 101 (the arbiter's round-robin turn update,
-  `walk_grant != 0`) survive the ECO bench (control 18 of 20, bar 70%).
-  The base bench catches the same change in the base arbiter (its mutants
-  92 and 99) with `walk_rotation`; why the ECO bench's run of that test
-  does not has not been looked into, and no better test was written yet.
+- The release's `make signoff` skipped the base stages by their content
+  keys; the base was built from an empty `build/` in the same clone at
+  commit 5dbcecd, and no later commit changes a base stage's input. One
+  `make signoff` from an empty `build/` (about four hours) has not been
+  run.
+- CI's 20-minute aim is not met (25 minutes above). Placement takes 15 of
+  them, and the floorplan check needs the legalized placement: on the
+  global placement alone it failed 14 items (keep-outs, supply and
+  legality), so CI cannot stop at global placement as it is written.
 - R20: under payload reads outside the envelope of Wishram-RTX plan
   (Payload-read envelope), a bearer that keeps getting lost ranges holds
   its ring full and the in-order enqueue port stalls behind it; the rate
@@ -232,7 +219,7 @@ Murphi models need the Debian package `rumur`.
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan; placement; then the floorplan check, its three damaged-copy tests and `signoff --early` on the placed database side by side |
 | `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the routed repair (`make route-repair`); `make base` runs them all and skips a stage whose inputs are unchanged |
-| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (estimated at four and a half hours; outside CI) |
+| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (1 hour 45 minutes with the base stages skipped by their keys; about four hours from an empty `build/`, estimated; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the physical patch on the base's final database), `eco-fix` (setup swaps within the budget), `eco-final`, `eco-gds` |
 | `make check-own-eco`, `make check-frozen`, `make check-eco-grants` | Our own checks on the ECO database; its macros and power grid against the base; the ECO bench with the grant check in every arbiter (`check-frozen` and `check-eco-grants` each have a `-bad` target that must fail; `check-own-bad` tests our own checks on the base) |
 | `make check-own` | Our own sign-off scripts on the current build |
