@@ -98,7 +98,12 @@ it; the working tree's ``signoff lock`` passes. Antenna is not applicable
 because the kit has no antenna rules (README, What the sign-off run did
 not judge).
 
-Not run in this build: ``make check-frozen-bad``, ``make check-views-bad``
-and ``make check-own-bad`` (each was run on earlier builds, and none of
-their inputs changed), and one ``make signoff`` from an empty ``build/``,
-which would take about four hours.
+After that run, the same clone ran the damaged-input tests on this build:
+``make check-frozen-bad`` (a moved macro and a cut strap, both rejected),
+``make check-views-bad`` (six damaged views, each rejected on its line)
+and ``make check-own-bad`` (seven bad inputs to our own checks, each
+rejected), all ending with exit status 0.
+
+Not run: one ``make signoff`` from an empty ``build/``, which would take
+about four hours. The base stages were built from empty in this clone at
+commit 5dbcecd and skipped by their keys afterwards.
