@@ -171,6 +171,13 @@ Open:
   them, and the floorplan check needs the legalized placement: on the
   global placement alone it failed 14 items (keep-outs, supply and
   legality), so CI cannot stop at global placement as it is written.
+- A review draw with `--seed 2` on the release build
+  (`runs/review_seed_2.rst`) passed DRC on 60 other windows of each
+  revision and caught all 30 and 20 of the base's mutants, but left two of
+  the ECO's 30 alive: 7 (the free unit's look-ahead count of delivered
+  slots) and 24 (engine 1 missing from the pointer mask at bank 2). Mutant
+  24 needs the `urgent_pointer` case with the roles turned; mutant 7 has
+  not been analysed. Neither has a better test yet.
 - R20: under payload reads outside the envelope of Wishram-RTX plan
   (Payload-read envelope), a bearer that keeps getting lost ranges holds
   its ring full and the in-order enqueue port stalls behind it; the rate
