@@ -10,7 +10,7 @@ we drew other windows and mutants with
 
    signoff run signoff/NAME.toml --only drc,mutants --seed 2 -j 4 --out ...
 
-for each revision, side by side on seven cores each (03:03 to 03:39 on
+for each revision, side by side on seven cores each (03:09 to 03:28 on
 2026-12-25). Neither run is a sign-off, and neither changes a record.
 
 .. list-table::
