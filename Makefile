@@ -208,14 +208,19 @@ check-frozen-bad:
 	@$(call must_fail,env START=$(RESULTS)/6_final.odb FINAL=$(OWN)/frozen_macro.odb $(OWN_OPENROAD) tests/check_frozen.tcl,$(OWN)/frozen_macro.log,^FAIL: macros)
 	@$(call must_fail,env START=$(RESULTS)/6_final.odb FINAL=$(OWN)/frozen_strap.odb $(OWN_OPENROAD) tests/check_frozen.tcl,$(OWN)/frozen_strap.log,^FAIL: power grid)
 
-# Mutant 21 proved equal to the RTL, and a change that the proof must reject
+# Mutant 21 of the base and mutant 7 of the ECO revision proved equal to
+# the RTL, and for each a change that the proof must reject
 .PHONY: check-mutant-equiv check-mutant-equiv-bad
 check-mutant-equiv:
+	test -f $(ECO_SOURCE)/rtl/free_unit.sv || $(MAKE) eco-source
 	OUT=build/check/mutant_equiv tests/mutant_equiv.sh
+	OUT=build/check/mutant_equiv_7 MUTANT=7 ECO_SOURCE=$(ECO_SOURCE) tests/mutant_equiv.sh
 
 check-mutant-equiv-bad:
 	mkdir -p $(OWN)
+	test -f $(ECO_SOURCE)/rtl/free_unit.sv || $(MAKE) eco-source
 	@$(call must_fail,env OUT=build/check/mutant_equiv_bad MUTANT=bad tests/mutant_equiv.sh,$(OWN)/mutant_equiv_bad.log,MUTANT EQUIV FAIL: mutant bad. not equivalent)
+	@$(call must_fail,env OUT=build/check/mutant_equiv_7bad MUTANT=7bad ECO_SOURCE=$(ECO_SOURCE) tests/mutant_equiv.sh,$(OWN)/mutant_equiv_7bad.log,MUTANT EQUIV FAIL: mutant 7bad. 4 .equiv cells unproven)
 
 # Hand-off views of both revisions, each against its own final database
 # and the other's abstract and pins

@@ -8,7 +8,7 @@ diff -ruN a/design.json b/design.json
 -      "+test=latency,free_latency,walk_alone,bank_contention +seed=3",
 -      "+test=fence,miss_settle,walk_rotation +seed=4",
 +      "+test=latency,free_latency,walk_alone,bank_contention,enqueue_share,urgent_rotation +seed=3",
-+      "+test=fence,miss_settle,walk_rotation,urgent_pointer +seed=4",
++      "+test=fence,miss_settle,walk_rotation,urgent_pointer,urgent_pointer_turned +seed=4",
        "+test=reset_core +seed=5",
        "+test=reset_ring +seed=6",
        "+test=reset_sweep +seed=7",
@@ -370,7 +370,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
  
        // The profile must hold the walk's first read for three denials at least, which either
        // revision allows
-@@ -3046,9 +3130,326 @@
+@@ -3046,9 +3130,516 @@
      check_counters(where);
    endtask
  
@@ -690,6 +690,196 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
 +                       walk_names(order[k]), walk_names(expected)));
 +  endtask
 +
++  // Round robin among urgent walks from each position of the pointer. Enqueue writes bank k
++  // every cycle, as in urgent_pointer, through three rounds at k:
++  //   lone  X starts at k and is granted alone once urgent, then Y (from k - 1) and Z
++  //         (at k) turn urgent together two cycles later
++  //   wrap  W keeps off bank k while P (from k - 1) and Q (at k) turn urgent together
++  //   pair  P and Q as in wrap, with no third walk
++  // Nothing but these walks is granted at k, so the wrap and pair rounds start from the
++  // pointer that the last grant at k of the round before left. When the lowest idle engine
++  // takes each walk, the pairs meet on engines 1 and 2 with the pointer at engine 1, on
++  // engines 1 and 2 with it at engine 0, and on engines 0 and 1 with it at engine 0.
++  localparam int TURNED_ROUNDS = 3;
++  localparam int TURNED_WALKS[TURNED_ROUNDS] = '{3, 3, 2};
++  localparam int TURNED_LONE[TURNED_ROUNDS] = '{0, -1, -1};
++  localparam int TURNED_START[TURNED_ROUNDS][WALK_ENGINES] = '{'{0, -1, 0}, '{1, -1, 0}, '{-1, 0, 0}};
++  localparam int TURNED_LENGTH[TURNED_ROUNDS][WALK_ENGINES] = '{'{3, 2, 1}, '{4, 2, 1}, '{2, 1, 0}};
++  localparam string TURNED_NAME[TURNED_ROUNDS] = '{"lone", "wrap", "pair"};
++
++  function automatic string engine_list(int engines[$]);
++    string names;
++    names = "";
++    foreach (engines[i]) names = {names, i == 0 ? "" : " ", $sformatf("%0d", engines[i])};
++    return names;
++  endfunction
++
++  task automatic test_urgent_pointer_turned();
++    sn_t       base;
++    sn_t       last_sent;
++    int        sendable;
++    int        bearers[$];
++    int        walkers[WALK_ENGINES];
++    int        walks;
++    int        engine[WALK_ENGINES];
++    int        meeting[$];
++    int        order[$];
++    int        expected[$];
++    int        last_engine;
++    int        pointer;
++    int        lone;
++    int        rise;
++    int        hits;
++    int        walk;
++    int        b;
++    int        waited;
++    bit        known;
++    longint    beats;
++    longint    counted;
++    bit [31:0] checks_before[WALK_ENGINES];
++    bit [31:0] checks_after[WALK_ENGINES];
++    string     where;
++
++    // Quick payload reads keep each round's drain short
++    directed_start();
++    done_min = 1;
++    done_max = 8;
++    for (int n = 0; n < WALK_ENGINES - 1; n++) reg_read(6'(REG_WALK_CHECKS + n), checks_before[n]);
++    counted = model.count[C_HITS] + model.count[C_MISSES];
++
++    for (int k = 0; k < 8; k++) begin
++      last_engine = -1;
++      for (int r = 0; r < TURNED_ROUNDS; r++) begin
++        where = $sformatf("urgent_pointer_turned bank %0d %s", k, TURNED_NAME[r]);
++        walks = TURNED_WALKS[r];
++        lone = TURNED_LONE[r];
++        bearers.delete();
++        for (int i = 0; i < BEARERS; i++) bearers.push_back(i);
++        bearers.shuffle();
++
++        // Walk rings, with hits in bank k only
++        scripted();
++        for (int j = 0; j < walks; j++) begin
++          walkers[j] = bearers.pop_front();
++          next_sn[walkers[j]] = sn_t'({21'(rnd()), 3'(k + TURNED_START[r][j])});
++          for (int i = 0; i < TURNED_LENGTH[r][j]; i++)
++            enq_script.push_back(make_enq(walkers[j], next_sn[walkers[j]][2:0] != 3'(k)));
++        end
++        wait_sent(3000, where);
++        wait_idle();
++
++        // Empty rings started in bank k hold it from before the beats
++        for (int i = 0; i < HOLD_LEAD + 16; i++) begin
++          b = bearers.pop_front();
++          next_sn[b] = sn_t'({21'(rnd()), 3'(k)});
++          enq_script.push_back(make_enq(b, 0));
++        end
++        track_order();
++        wait_cycles(3);
++        beats = n_rpt;
++        for (int j = 0; j < walks; j++) begin
++          void'(model.window(walkers[j], base, last_sent, sendable));
++          rpt_script.push_back(make_beat(walkers[j], last_sent, 1, sn_t'(base + 1), last_sent));
++        end
++
++        // The walks meet as planned only when the beats are taken in consecutive cycles
++        waited = 0;
++        while (n_rpt == beats && waited < 100) begin
++          wait_cycles(1);
++          waited++;
++        end
++        wait_cycles(walks - 1);
++        known = 1;
++        if (n_rpt != beats + walks) begin
++          fail($sformatf("%s: %0d beats taken in the %0d cycles from the first, so the walks did not meet",
++                         where, n_rpt - beats, walks));
++          known = 0;
++        end
++
++        // One retransmission for each walk that reaches bank k
++        meeting.delete();
++        for (int j = 0; j < walks; j++)
++          if (TURNED_START[r][j] <= 0 && TURNED_START[r][j] + TURNED_LENGTH[r][j] > 0 && j != lone) meeting.push_back(j);
++        hits = meeting.size() + (lone >= 0 ? 1 : 0);
++        waited = 0;
++        while (order_bearer.size() < hits && waited < 300) begin
++          wait_cycles(1);
++          waited++;
++        end
++        order_track = 0;
++        order.delete();
++        foreach (order_bearer[i])
++          for (int j = 0; j < walks; j++) if (order_bearer[i] == walkers[j]) order.push_back(j);
++        if (order.size() != hits) begin
++          fail($sformatf("%s: %0d retransmissions, expected %0d", where, order.size(), hits));
++          known = 0;
++        end
++
++        // Engine of each walk, from the rise of WALK_CHECKS_n. The checks are all made by
++        // now, and the counters are read over the ring while the block drains. The last
++        // engine's counter is not read, which saves a ring access a round. It made the
++        // checks of the round that the others did not, and check_counters compares the sum
++        // of every counter with the model's at the end.
++        fork
++          begin
++            wait_scripts(1000, where);
++            drain(where, 1);
++          end
++          for (int n = 0; n < WALK_ENGINES - 1; n++) reg_read(6'(REG_WALK_CHECKS + n), checks_after[n]);
++        join
++        foreach (engine[j]) engine[j] = -1;
++        for (int n = 0; n < WALK_ENGINES; n++) begin
++          if (n < WALK_ENGINES - 1) begin
++            rise = int'(checks_after[n] - checks_before[n]);
++            checks_before[n] = checks_after[n];
++            counted += rise;
++          end else begin
++            rise = int'(model.count[C_HITS] + model.count[C_MISSES] - counted);
++            counted = model.count[C_HITS] + model.count[C_MISSES];
++          end
++          if (rise == 0) continue;
++          walk = -1;
++          for (int j = 0; j < walks; j++) if (rise == TURNED_LENGTH[r][j] && engine[j] < 0) walk = j;
++          if (walk < 0) begin
++            fail($sformatf("%s: WALK_CHECKS_%0d rose by %0d, which is no one walk's checks", where, n, rise));
++            known = 0;
++          end else begin
++            engine[walk] = n;
++          end
++        end
++        for (int j = 0; j < walks; j++) if (engine[j] < 0) begin
++          fail($sformatf("%s: no walk engine made the checks of walk %0d", where, j));
++          known = 0;
++        end
++        if (!known) begin
++          last_engine = -1;
++          continue;
++        end
++        foreach (order[i]) order[i] = engine[order[i]];
++
++        // The lone walk first, then the meeting walks from the engine after the last grant at k
++        expected.delete();
++        if (lone >= 0) begin
++          expected.push_back(engine[lone]);
++          last_engine = engine[lone];
++        end
++        if (last_engine >= 0) begin
++          pointer = (last_engine + 1) % WALK_ENGINES;
++          for (int i = 0; i < WALK_ENGINES; i++)
++            foreach (meeting[j]) if (engine[meeting[j]] == (pointer + i) % WALK_ENGINES) expected.push_back(engine[meeting[j]]);
++          if (k == 0)
++            $display("INFO %s: engines %s urgent together with the pointer at engine %0d", where,
++                     engine_list(expected[expected.size() - meeting.size():$]), pointer);
++          if (order != expected)
++            fail($sformatf("%s: retransmissions from engines %s, expected %s", where,
++                           engine_list(order), engine_list(expected)));
++        end
++        last_engine = order[$];
++      end
++    end
++    check_counters("urgent_pointer_turned");
++  endtask
++
    // Main
    task automatic finish_run();
      $display("FIGURE cycles %0d", cycle);
@@ -697,7 +887,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      if (total_errors() == 0) begin
        $display("INFO %s: %0d enqueues, %0d beats, %0d egress beats (%0d retransmissions), %0d frees, %0d core resets",
                 test_name, n_enq, n_rpt, n_egr, n_rtx, n_free, core_resets);
-@@ -3057,8 +3458,8 @@
+@@ -3057,8 +3648,8 @@
                 test_name, model.new_phases, model.ignored_maybe);
        $display("BENCH PASS");
      end else begin
@@ -708,13 +898,14 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      end
      $finish;
    endtask
-@@ -3143,6 +3544,9 @@
+@@ -3143,6 +3734,10 @@
          "walk_alone": fork test_walk_alone(); join
          "walk_rotation": fork test_walk_rotation(); join
          "bank_contention": fork test_bank_contention(); join
 +        "enqueue_share": fork test_enqueue_share(); join
 +        "urgent_rotation": fork test_urgent_rotation(); join
 +        "urgent_pointer": fork test_urgent_pointer(); join
++        "urgent_pointer_turned": fork test_urgent_pointer_turned(); join
          default: fail($sformatf("unknown test %s", tests[i]));
        endcase
      end

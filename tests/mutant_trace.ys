@@ -1,9 +1,9 @@
 # Search from reset for a beat on which range_valid or commit_accepted
 # differ. Unreset registers start at zero in both copies, which is one
 # state they can power up in.
-read_slang gold/wishram_pkg.sv gold/rpt_unit.sv --top rpt_unit
+read_slang gold/wishram_pkg.sv gold/unit.sv --top rpt_unit
 rename rpt_unit gold
-read_slang gate/wishram_pkg.sv gate/rpt_unit.sv --top rpt_unit
+read_slang gate/wishram_pkg.sv gate/unit.sv --top rpt_unit
 rename rpt_unit gate
 proc
 memory
