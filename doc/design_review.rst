@@ -346,4 +346,7 @@ sign-off's mutation check.
        101 (the arbiter's turn) survived ``walk_rotation``, since urgent
        walks are served in order of arrival there; the ECO bench's
        ``urgent_pointer`` run catches both (ECO record: control 20 of
-       20).
+       20). A review draw with seed 2 left ECO mutants 7 and 24 alive.
+       Mutant 7 is proved equal to the RTL (``make check-mutant-equiv``);
+       the ECO bench's ``urgent_pointer_turned`` catches mutant 24 (run
+       record review_seed_2).

@@ -141,6 +141,14 @@ Closed:
   order among urgent walks from the pointer at every bank (ECO record:
   control 20 of 20). It relies on the walk start timing that the
   interface now states (Retransmission).
+- A review draw with `--seed 2` on the release build
+  (`runs/review_seed_2.rst`) passed DRC on 60 other windows of each
+  revision and caught all 30 and 20 of the base's mutants. Of the ECO's
+  30, it left 7 and 24 alive. Mutant 7 (the free unit's look-ahead count,
+  held in its comparison with 1 only) is proved equal to the RTL by `make
+  check-mutant-equiv`. Mutant 24 (engine 1 missing from the pointer mask at
+  bank 2) is caught by the new ECO bench test `urgent_pointer_turned`,
+  which checks the urgent order from every pointer position at each bank.
 - Hand-off views of both revisions (`make views`, `make check-views`, 41 of
   41 items each, in `make signoff` at commit fbe89ff; `make
   check-views-bad` rejects each of six damaged views). The abstracts and
@@ -171,13 +179,10 @@ Open:
   them, and the floorplan check needs the legalized placement: on the
   global placement alone it failed 14 items (keep-outs, supply and
   legality), so CI cannot stop at global placement as it is written.
-- A review draw with `--seed 2` on the release build
-  (`runs/review_seed_2.rst`) passed DRC on 60 other windows of each
-  revision and caught all 30 and 20 of the base's mutants, but left two of
-  the ECO's 30 alive: 7 (the free unit's look-ahead count of delivered
-  slots) and 24 (engine 1 missing from the pointer mask at bank 2). Mutant
-  24 needs the `urgent_pointer` case with the roles turned; mutant 7 has
-  not been analysed. Neither has a better test yet.
+- The ECO bench does not check where a bank's round-robin pointer starts
+  after a core reset, since the interface does not say. A pointer bit of
+  engine 0 held at 0 acts only before a bank's first walk grant and passes
+  every test (`runs/review_seed_2.rst`).
 - R20: under payload reads outside the envelope of Wishram-RTX plan
   (Payload-read envelope), a bearer that keeps getting lost ranges holds
   its ring full and the in-order enqueue port stalls behind it; the rate
