@@ -104,6 +104,42 @@ After that run, the same clone ran the damaged-input tests on this build:
 and ``make check-own-bad`` (seven bad inputs to our own checks, each
 rejected), all ending with exit status 0.
 
-Not run: one ``make signoff`` from an empty ``build/``, which would take
-about four hours. The base stages were built from empty in this clone at
-commit 5dbcecd and skipped by their keys afterwards.
+Release run from an empty build
+-------------------------------
+
+A fresh clone at commit 169fe77, with ``build/`` a link to an empty
+folder, ran ``make signoff`` from 04:08 to 08:19 on 2026-12-25, pinned to
+eight cores with other work on the rest. It built every base stage (2 h
+13 min to the GDS), then the ECO revision, the views of both and every
+check, and ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS wishram: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wishram_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   make signoff EXIT 0
+
+Record 35 of 35 and 40 of 40, frozen 7 of 7, ``check-own`` and
+``check-own-eco`` 6 of 6 each (scan shift of 16 chains on both),
+``check-eco-grants`` 12 of 12 runs, ``check-frozen`` (13 macros, 136,172
+grid shapes unchanged) and ``check-views`` 41 of 41 on each revision all
+passed. Setup at SS was +14.5 ps for the base and +1.2 ps for the ECO
+revision, as in the run above. The base's and the ECO revision's final
+netlists and DEF files are byte-identical to those of the clone that ran
+the release above, so that run's figures stand for this one too.
+
+The commits after 169fe77 add the ECO bench test ``urgent_pointer_turned``
+and the proof of review mutant 7 (run record review_seed_2), and change
+docs. The ECO bench change alters no stage input. At commit 0a7b7de, a
+record run of the ECO revision with the new bench on a copy of the
+release build (``signoff run signoff/wishram_eco.toml --record -j 7``,
+05:13 to 05:41) passed with 28 checks, bench 12 of 12 runs, mutants 29 of
+30 (control 20 of 20), and wrote every ``runs/signoff.csv`` figure
+unchanged. Then the clone of the release run above, at commit 92bb00c, ran
+``make signoff`` again from 05:47 to 07:52 on seven cores. It skipped the
+eight base stages by their keys, rebuilt the ECO revision (again
+byte-identical), and passed everything that the run from empty passed:
+``SIGNOFF PASS wishram: 28 passed`` and ``SIGNOFF PASS wishram_eco: 29
+passed`` with the release bars, record 35 of 35 and 40 of 40, own checks
+6 of 6 on each, grants 12 of 12, frozen items unchanged and views 41 of 41
+on each.

@@ -32,3 +32,5 @@ eco_02,2026-12-24,eco-patch,-128.6,,10.3,,0,,,c3fe753 routed patch before the se
 eco_02,2026-12-24,final,0.016,0.0,8.7,,0,,52602,c3fe753 ECO revision (scan shift fails; R29)
 eco_02,2026-12-24,eco-patch,-118.9,,9.5,,0,,,0acae84 routed patch with the scan fix before the setup repair (make signoff)
 release_1_0,2026-12-25,final,1.2,0.0,9.1,,0,,52605,fbe89ff clean build (ECO revision)
+release_1_0,2026-12-25,final,14.5,0.0,9.1,,0,,52505,169fe77 make signoff from an empty build (base)
+release_1_0,2026-12-25,final,1.2,0.0,9.1,,0,,52605,169fe77 make signoff from an empty build (ECO revision)

@@ -19,16 +19,19 @@ the free unit) so that no retransmission walk can be held off its bank for
 good. **The base is the revision that ships until the customer accepts the
 change.**
 
-**Release 1.0 holds both revisions.** One `make signoff` in a clean
-clone at commit fbe89ff built the ECO revision on the base, wrote the views
-of both, and ended `SIGNOFF PASS` on each with the release bars
-(`wishram`: 28 passed; `wishram_eco`: 29 passed; `lock` is not
-applicable in a clone). Our own checks, the ECO's grant and frozen-item checks and the views check passed on both
-(`runs/release_1_0.rst`). The base stages of that build were skipped by
-their content keys, since the same clone had built them from an empty
-`build/` at commit 5dbcecd. The ECO revision's setup margin at SS is
-+1.2 ps, against +14.5 ps for the base. `signoff/pending` is empty. The
-figures below come from the runs named with them, on that build.
+**Release 1.0 holds both revisions.** One `make signoff` in a fresh
+clone at commit 169fe77, with an empty `build/`, built the base from the
+RTL, built the ECO revision on it, wrote the views of both, and ended
+`SIGNOFF PASS` on each with the release bars (`wishram`: 28 passed;
+`wishram_eco`: 29 passed; `lock` is not applicable in a clone). Our own
+checks, the ECO's grant and frozen-item checks and the views check passed
+on both (`runs/release_1_0.rst`). The later commits add an ECO bench test
+and a mutant proof; at commit 92bb00c a second `make signoff`, with the
+base stages skipped by their content keys, passed all of the same again.
+Both runs' final netlists and DEF files are byte-identical to those of
+the earlier release run at commit fbe89ff. The ECO revision's setup margin
+at SS is +1.2 ps, against +14.5 ps for the base. `signoff/pending` is
+empty. The figures below come from the runs named with them.
 
 ## Targets and results
 
@@ -40,7 +43,9 @@ d9bb1f1 on the ECO database that `make signoff` had built at commit
 release's `make signoff` at commit fbe89ff, which rebuilt the ECO
 database with the same patch and repair logs, and whose release runs
 measured the same slack, cells and power as the record runs
-(`runs/release_1_0.rst`).
+(`runs/release_1_0.rst`). The release runs of the `make signoff` from an
+empty `build/` at commit 169fe77 compared every recorded figure and found
+it unchanged (record 35 of 35 and 40 of 40).
 
 | Target | Specification | Base (`wishram`) | ECO (`wishram_eco`) |
 |---|---|---|---|
@@ -135,7 +140,7 @@ Closed:
   frozen macros and grid (`make check-frozen`, with `make
   check-frozen-bad`), and our own checks on its database (scan shift of
   16 chains, R29 closed). Signed off with the release bars in `make
-  signoff` at commit fbe89ff.
+  signoff` from an empty `build/` at commit 169fe77.
 - ECO control mutants 94 and 101 (the arbiter's round-robin turn update)
   are caught by the ECO bench's `urgent_pointer` run, which checks the
   order among urgent walks from the pointer at every bank (ECO record:
@@ -150,8 +155,9 @@ Closed:
   bank 2) is caught by the new ECO bench test `urgent_pointer_turned`,
   which checks the urgent order from every pointer position at each bank.
 - Hand-off views of both revisions (`make views`, `make check-views`, 41 of
-  41 items each, in `make signoff` at commit fbe89ff; `make
-  check-views-bad` rejects each of six damaged views). The abstracts and
+  41 items each, in the `make signoff` runs at commits fbe89ff, 169fe77
+  and 92bb00c; `make check-views-bad` rejected each of six damaged views
+  at fbe89ff). The abstracts and
   pins of the two revisions are identical.
 - CI (`.ci/run`, `make ci`): function checks beside synthesis and the
   floorplan, the placed checks side by side. A fresh clone of commit
@@ -170,11 +176,6 @@ Open:
   cell left to swap (`runs/eco_02.rst`). A new chip-level extraction or a
   different tool version could tip it. A real fix needs a restructured
   gate (or a pipelined urgent term in the RTL), and a new routing run.
-- The release's `make signoff` skipped the base stages by their content
-  keys; the base was built from an empty `build/` in the same clone at
-  commit 5dbcecd, and no later commit changes a base stage's input. One
-  `make signoff` from an empty `build/` (about four hours) has not been
-  run.
 - CI's 20-minute aim is not met (25 minutes above). Placement takes 15 of
   them, and the floorplan check needs the legalized placement: on the
   global placement alone it failed 14 items (keep-outs, supply and
