@@ -312,10 +312,11 @@ it.
 The check does not cover OCV, hold at the outputs, the shift-mode SDC
 beyond its presence, the values in the SPEF, the geometry in the GDS (the
 sign-off's DRC and LVS cover it), or the netlist's function (the
-sign-off's equivalence check covers it). In the release build's ``make
-signoff`` (commit fbe89ff) ``make check-views`` passed 41 of 41 items on
+sign-off's equivalence check covers it). In the release's ``make
+signoff`` from an empty build (commit 169fe77) and in the runs at commits
+fbe89ff and 92bb00c, ``make check-views`` passed 41 of 41 items on
 the views of each revision, with each revision's LEF abstract and pins
-equal to the other's. The ECO views' worst margins there were 97.1 ps,
+equal to the other's. The ECO views' worst margins were 97.1 ps,
 24.6 ps and 188.1 ps at SS (input setup, input hold, output setup),
 216.4 ps, 21.1 ps and 322.9 ps at TT, and 278.8 ps, 16.8 ps and 398.2 ps
 at FF, on the same ports as the base's.
@@ -324,8 +325,8 @@ Release 1.0
 -----------
 
 Release 1.0 holds both revisions, judged in one ``make signoff`` in a
-clean clone at commit fbe89ff: each ends ``SIGNOFF PASS`` with the
-release bars, and our own checks, the ECO's grant and frozen-item checks
+fresh clone with an empty build at commit 169fe77: each ends ``SIGNOFF
+PASS`` with the release bars, and our own checks, the ECO's grant and frozen-item checks
 and the views check pass (run record release_1_0). The base revision
 (``wishram``) is the one to integrate until the customer accepts the
 change. The ECO revision (``wishram_eco``) keeps the base's abstract, pins
