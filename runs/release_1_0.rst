@@ -127,6 +127,10 @@ passed. Setup at SS was +14.5 ps for the base and +1.2 ps for the ECO
 revision, as in the run above. The base's and the ECO revision's final
 netlists and DEF files are byte-identical to those of the clone that ran
 the release above, so that run's figures stand for this one too.
+Afterwards, from 08:24 to 08:33, the same clone ran ``make
+check-frozen-bad``, ``make check-views-bad`` and ``make check-own-bad`` on
+that build. Each rejected every damaged input (16 in all) and ended with
+exit status 0.
 
 The commits after 169fe77 add the ECO bench test ``urgent_pointer_turned``
 and the proof of review mutant 7 (run record review_seed_2), and change
