@@ -129,7 +129,7 @@ netlists and DEF files are byte-identical to those of the clone that ran
 the release above, so that run's figures stand for this one too.
 Afterwards, from 08:24 to 08:33, the same clone ran ``make
 check-frozen-bad``, ``make check-views-bad`` and ``make check-own-bad`` on
-that build. Each rejected every damaged input (16 in all) and ended with
+that build. Each rejected every damaged input (15 in all: 2, 6 and 7) and ended with
 exit status 0.
 
 The commits after 169fe77 add the ECO bench test ``urgent_pointer_turned``
