@@ -164,8 +164,10 @@ Closed:
   0acae84 ran `.ci/run` with an empty HOME: "9 passed, 0 failed, 0 not
   run" in 25 minutes on seven threads beside other runs (synthesis 4
   minutes, floorplan 3, placement 15, the placed checks 3; the function
-  checks ended beside the floorplan). Later commits change the ECO bench
-  patch, docs and records, which CI does not run.
+  checks ended beside the floorplan). A fresh clone of commit 96c6665
+  passed it again ("9 passed, 0 failed, 0 not run") in 29 minutes on
+  seven cores beside the damaged-input tests. Later commits change only
+  records.
 
 Open:
 - The ECO revision's setup margin at SS is only +1.2 ps (ECO record). The
@@ -176,7 +178,7 @@ Open:
   cell left to swap (`runs/eco_02.rst`). A new chip-level extraction or a
   different tool version could tip it. A real fix needs a restructured
   gate (or a pipelined urgent term in the RTL), and a new routing run.
-- CI's 20-minute aim is not met (25 minutes above). Placement takes 15 of
+- CI's 20-minute aim is not met (25 and 29 minutes above). Placement takes 15 of
   them, and the floorplan check needs the legalized placement: on the
   global placement alone it failed 14 items (keep-outs, supply and
   legality), so CI cannot stop at global placement as it is written.
