@@ -321,6 +321,71 @@ equal to the other's. The ECO views' worst margins were 97.1 ps,
 216.4 ps, 21.1 ps and 322.9 ps at TT, and 278.8 ps, 16.8 ps and 398.2 ps
 at FF, on the same ports as the base's.
 
+Power
+-----
+
+The figures below come from the sign-off's power check in the release 1.0
+build (``make signoff`` from an empty build at commit 169fe77, run record
+release_1_0), at the TT corner (0.7 V, 25 C) with the routed TT
+parasitics, 800 MHz on ``clk`` and 200 MHz on ``ring_clk``. The activity
+is the sign-off bench's sustained workload run on the final netlist
+(31,629 cycles at full enqueue and egress rate, with a 2,048-beat loss
+phase). The split by group is read from the per-instance table that the
+check writes (``power/instances.tsv``).
+
+.. list-table:: Power of one slice at TT, mW
+   :header-rows: 1
+
+   * - Group
+     - ``wishram``
+     - ``wishram_eco``
+     - Basis
+   * - Standard cells, total
+     - 14.01
+     - 14.04
+     - Kit Liberty, workload activity
+   * - of which the clock network
+     - 4.88
+     - 4.88
+     - Kit Liberty
+   * - of which leakage
+     - 0.12
+     - 0.12
+     - Kit Liberty
+   * - Macros, from their own models (estimate)
+     - 36.33
+     - 36.33
+     - Typical macro views
+   * - of which macro leakage (estimate)
+     - 1.68
+     - 1.68
+     - Typical macro views
+   * - Macros, stated power (estimate)
+     - 19.00
+     - 19.00
+     - Limits file, ``[power]``
+   * - Slice total
+     - 69.33
+     - 69.36
+     - Sign-off figure ``power_mw``
+   * - 32 slices
+     - 2,219
+     - 2,220
+     - Slice total times 32
+
+Only the standard cells' 14 mW rests on the kit's characterized cells
+and the workload. Every macro figure is an estimate. The macros' views
+charge the clock pin on every edge whether or not the memory is accessed
+(2.69 pJ a cycle for each ``fakeram_256x64``, so 2.15 mW at 800 MHz), so
+their 36.3 mW does not follow the access rate. The sign-off then adds the
+stated power that the specification assumes for the IR-drop target (2.0 mW
+for each of the 8 descriptor banks and 0.6 mW for each of the other 5
+macros). Both macro rows stand for the same 13 memories, so their sum
+(55.3 mW) most likely counts part of the memories' power twice. A chip
+budget should use the memories' own figures once they are known. The
+sign-off's leakage figure (1.79 mW) is the sum of the
+macros' 1.68 mW and the standard cells' 0.12 mW.
+
 Release 1.0
 -----------
 
