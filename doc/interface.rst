@@ -580,6 +580,16 @@ pointer of the same kind. An engine that offers a hit waits at most
 ``WALK_ENGINES - 1`` = 2 cycles in which the FIFO takes a hit of another
 engine.
 
+A core reset puts every bank's pointer and the FIFO writer's pointer at
+engine 0, whatever they held before. The first walk grant at a bank after
+the reset therefore goes to the lowest-numbered engine that requests, and
+the pointer then moves as above. For example, when engines 0, 1 and 2 all
+request one bank in the same cycle after a reset, that bank grants them in
+the order 0, 1, 2, even if the reset came just after a grant to engine 0
+had moved the pointer to engine 1. The FIFO writer takes the engines'
+first hits after a reset in the same order. This holds from the first
+cycle after the reset ends. The ring reset leaves both pointers alone.
+
 Within these bounds the interleaving of ranges walked at the same time is
 free. Both bounds can be seen at the egress port. For example, when three
 walks wait on one bank and only their SNs in that bank hit, the hits leave
