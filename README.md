@@ -234,7 +234,7 @@ Murphi models need the Debian package `rumur`.
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan; placement; then the floorplan check, its three damaged-copy tests and `signoff --early` on the placed database side by side |
 | `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the routed repair (`make route-repair`); `make base` runs them all and skips a stage whose inputs are unchanged |
-| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (1 hour 45 minutes with the base stages skipped by their keys; about four hours from an empty `build/`, estimated; outside CI) |
+| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (measured on eight pinned threads: 4 h 11 min from an empty `build/` at 169fe77, of which 2 h 13 min to the base's GDS; 2 h 04 min and 2 h 05 min with the base stages skipped by their keys, at 13f0196 and 92bb00c; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the physical patch on the base's final database), `eco-fix` (setup swaps within the budget), `eco-final`, `eco-gds` |
 | `make check-own-eco`, `make check-frozen`, `make check-eco-grants` | Our own checks on the ECO database; its macros and power grid against the base; the ECO bench with the grant check in every arbiter (`check-frozen` and `check-eco-grants` each have a `-bad` target that must fail; `check-own-bad` tests our own checks on the base) |
 | `make check-own` | Our own sign-off scripts on the current build |
