@@ -38,9 +38,9 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=lockstep +seed=2",
-      "+test=latency,free_latency,walk_alone,bank_contention +seed=3",
+      "+test=latency,free_latency,walk_alone,bank_contention,contended_walk +seed=3",
       "+test=fence,miss_settle,walk_rotation +seed=4",
-      "+test=reset_core +seed=5",
+      "+test=reset_arbiters,reset_core +seed=5",
       "+test=reset_ring +seed=6",
       "+test=reset_sweep +seed=7",
       "+test=registers +seed=8",

@@ -5,11 +5,11 @@ diff -ruN a/design.json b/design.json
      "plusargs": [
        "+test=workload +seed=1",
        "+test=lockstep +seed=2",
--      "+test=latency,free_latency,walk_alone,bank_contention +seed=3",
+-      "+test=latency,free_latency,walk_alone,bank_contention,contended_walk +seed=3",
 -      "+test=fence,miss_settle,walk_rotation +seed=4",
-+      "+test=latency,free_latency,walk_alone,bank_contention,enqueue_share,urgent_rotation +seed=3",
++      "+test=latency,free_latency,walk_alone,bank_contention,contended_walk,enqueue_share,urgent_rotation +seed=3",
 +      "+test=fence,miss_settle,walk_rotation,urgent_pointer,urgent_pointer_turned +seed=4",
-       "+test=reset_core +seed=5",
+       "+test=reset_arbiters,reset_core +seed=5",
        "+test=reset_ring +seed=6",
        "+test=reset_sweep +seed=7",
 diff -ruN a/model/wishram_ref.sv b/model/wishram_ref.sv
@@ -238,7 +238,7 @@ diff -ruN a/tb/bank_grant_check.sv b/tb/bank_grant_check.sv
 diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
 --- a/tb/wishram_tb.sv
 +++ b/tb/wishram_tb.sv
-@@ -243,7 +243,7 @@
+@@ -248,7 +248,7 @@
    endfunction
  
    function automatic int total_errors();
@@ -247,7 +247,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
    endfunction
  
    function automatic void clear_bearer_stats();
-@@ -331,6 +331,87 @@
+@@ -336,6 +336,87 @@
      if (steer_write.exists(cycle - 16)) steer_write.delete(cycle - 16);
    endfunction
  
@@ -335,7 +335,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
    // A bearer for the bank that the walk will request when this offer is written: one whose
    // next SN lies there, else an empty ring started there, else any with room
    function automatic int steer_pick();
-@@ -338,7 +419,7 @@
+@@ -343,7 +424,7 @@
      int  bank;
      int  start;
      int  b;
@@ -344,7 +344,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      bank = int'(target[2:0]);
      start = int'(rnd() % BEARERS);
      if (target != steer_end) begin
-@@ -670,7 +751,8 @@
+@@ -677,7 +758,8 @@
          else if (free_watch_cycle < 0) frees_before_watch++;
        end
        if (free_ready && rst_n) model.free_ready_cycle();
@@ -354,7 +354,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      end
  
      // Internal reset is asserted by now, so everything before it is gone
-@@ -2929,6 +3011,7 @@
+@@ -2936,6 +3018,7 @@
        if (order_bearer.size() != WALK_ENGINES * RING_DEPTH / 8)
          fail($sformatf("%s: %0d retransmissions, expected %0d", where, order_bearer.size(), WALK_ENGINES * RING_DEPTH / 8));
        check_rotation(where, walkers, 0);
@@ -362,7 +362,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
        drain(where, 1);
      end
  
-@@ -3035,6 +3118,7 @@
+@@ -3042,6 +3125,7 @@
        $display("FIGURE contention_walk_check_rate %0.4f", check_rate);
        $display("FIGURE contention_walk_wait_max %0d", wait_max);
        $display("FIGURE contention_rtx_latency_cycles %0d", rtx_latency);
@@ -370,7 +370,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
  
        // The profile must hold the walk's first read for three denials at least, which either
        // revision allows
-@@ -3046,9 +3130,516 @@
+@@ -3053,6 +3137,527 @@
      check_counters(where);
    endtask
  
@@ -434,6 +434,21 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
 +      fail($sformatf("%s: a read of the walk was denied %0d times in a row, limit %0d", where, wait_max, WALK_WAIT_LIMIT));
 +    if (rtx_latency > RTX_CONTENTION_CYCLES)
 +      fail($sformatf("%s: first retransmission %0d cycles after the beat, limit %0d", where, rtx_latency, RTX_CONTENTION_CYCLES));
++  endtask
++
++  // Each read of a walk that the source holds at every bank is granted within the bound.
++  // The enqueue write held by an urgent grant is made in the next cycle, in the bank just
++  // read, so the read after an urgent grant is not denied. The source must deny the one
++  // after that, or it has lost the walk.
++  task automatic check_every_read_eco(input string where, input int denials[$], input longint latency);
++    foreach (denials[i])
++      if (denials[i] > WALK_WAIT_LIMIT)
++        fail($sformatf("%s: read %0d of the walk denied %0d times in a row, limit %0d", where, i, denials[i], WALK_WAIT_LIMIT));
++      else if (denials[i] == 0 && (i == 0 || denials[i - 1] == 0))
++        fail($sformatf("%s: reads %0d and %0d of the walk not denied, so the source did not hold their banks",
++                       where, i == 0 ? 0 : i - 1, i));
++    if (latency > RTX_CONTENTION_CYCLES)
++      fail($sformatf("%s: first retransmission %0d cycles after the beat, limit %0d", where, latency, RTX_CONTENTION_CYCLES));
 +  endtask
 +
 +  // One walk of misses while the source writes the bank that the walk will request, as in
@@ -880,6 +895,44 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
 +    check_counters("urgent_pointer_turned");
 +  endtask
 +
+   // Every read of a walk contended. As in bank_contention, the source writes at the full
+   // rate the bank that the walk will request when each descriptor is written, but here it
+   // keeps on through the whole range, for one walk over all eight banks from each bank.
+@@ -3114,6 +3719,9 @@
+       steer_from = -1;
+       steer_write.delete();
+       steer_seen = 0;
++      steer_denials = 0;
++      steer_hold_at = -1;
++      steer_eco = 1;
+       steer_on = 1;
+       enq_mode = ENQ_STEER;
+       wait_cycles(16);
+@@ -3135,6 +3743,7 @@
+       end
+       order_track = 0;
+       steer_on = 0;
++      steer_eco = 0;
+ 
+       if (tracked_of(b) != SIEGE_LENGTH) begin
+         fail($sformatf("%s: %0d of %0d retransmissions of the walk", where, tracked_of(b), SIEGE_LENGTH));
+@@ -3163,6 +3772,7 @@
+         // either revision allows
+         if (denials[0] < 3)
+           fail($sformatf("%s: first read denied %0d times, so enqueue never held the walk's bank", where, denials[0]));
++        check_every_read_eco(where, denials, latency);
+       end
+       drain(where, 1);
+     end
+@@ -3176,6 +3786,7 @@
+       $display("INFO contended_walk: longest wait %0d denials at read %0d of trial %0d, %0d of %0d reads denied at least once",
+                wait_max, worst_read, worst_trial, held, reads);
+     end
++    report_grants("contended_walk");
+     check_counters("contended_walk");
+   endtask
+ 
+@@ -3440,6 +4051,7 @@
    // Main
    task automatic finish_run();
      $display("FIGURE cycles %0d", cycle);
@@ -887,7 +940,7 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      if (total_errors() == 0) begin
        $display("INFO %s: %0d enqueues, %0d beats, %0d egress beats (%0d retransmissions), %0d frees, %0d core resets",
                 test_name, n_enq, n_rpt, n_egr, n_rtx, n_free, core_resets);
-@@ -3057,8 +3648,8 @@
+@@ -3448,8 +4060,8 @@
                 test_name, model.new_phases, model.ignored_maybe);
        $display("BENCH PASS");
      end else begin
@@ -898,10 +951,10 @@ diff -ruN a/tb/wishram_tb.sv b/tb/wishram_tb.sv
      end
      $finish;
    endtask
-@@ -3143,6 +3734,10 @@
-         "walk_alone": fork test_walk_alone(); join
-         "walk_rotation": fork test_walk_rotation(); join
+@@ -3536,6 +4148,10 @@
          "bank_contention": fork test_bank_contention(); join
+         "contended_walk": fork test_contended_walk(); join
+         "reset_arbiters": fork test_reset_arbiters(); join
 +        "enqueue_share": fork test_enqueue_share(); join
 +        "urgent_rotation": fork test_urgent_rotation(); join
 +        "urgent_pointer": fork test_urgent_pointer(); join

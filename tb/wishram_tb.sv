@@ -223,6 +223,11 @@ module wishram_tb;
   int        order_bearer[$];
   longint    order_cycle[$];
 
+  // Acceptance cycles at the input ports, while logged
+  bit        taken_log = 0;
+  longint    rpt_taken[$];
+  longint    enq_taken[$];
+
   // Steering of the source in bank_contention. The walk's next SN is predicted from the
   // bank that each accepted descriptor writes two cycles later, and set again from each
   // retransmission of the walk, which leaves four cycles after its bank grant.
@@ -561,6 +566,7 @@ module wishram_tb;
         n_enq++;
         enq_offer = 0;
         if (steer_on) steer_write[cycle + ENQ_BANK_CYCLES] = int'(enq_data[2:0]);
+        if (taken_log) enq_taken.push_back(cycle);
         if (watch_on && enq_data[47:24] == watch_ptr) begin
           watch_cycle = cycle;
           watch_enq = n_enq;
@@ -581,6 +587,7 @@ module wishram_tb;
           lat_armed = 2;
         end
         if (steer_on && steer_from < 0 && int'(rpt_data[5:0]) == steer_bearer) steer_from = cycle + WALK_READ_CYCLES;
+        if (taken_log) rpt_taken.push_back(cycle);
       end
 
       if (egr_valid) begin
@@ -3046,6 +3053,390 @@ module wishram_tb;
     check_counters(where);
   endtask
 
+  // Every read of a walk contended. As in bank_contention, the source writes at the full
+  // rate the bank that the walk will request when each descriptor is written, but here it
+  // keeps on through the whole range, for one walk over all eight banks from each bank.
+  // Every SN hits, and with nothing else queued each retransmission leaves WALK_READ_CYCLES
+  // after its grant, so the denials in a row before every read are read off the egress port.
+  // The ranges are short because the walk's retransmissions go ahead of new traffic: over a
+  // longer range the egress buffer fills, enqueue stops and the walk runs free.
+  localparam int SIEGE_LENGTH = 8;
+  localparam int SIEGE_WINDOW = 600;
+
+  task automatic test_contended_walk();
+    sn_t    base;
+    sn_t    last_sent;
+    int     sendable;
+    int     b;
+    int     waited;
+    int     denied;
+    int     denials[$];
+    int     wait_max;
+    int     trial_max;
+    int     worst_trial;
+    int     worst_read;
+    int     held;
+    int     reads;
+    longint beat;
+    longint enq0;
+    longint window_end;
+    longint latency;
+    longint latency_max;
+    longint walk_cycles;
+    longint enq_cycles;
+    longint taken;
+    longint taken_trial;
+    string  where;
+
+    directed_start();
+    wait_max = -1;
+    worst_trial = -1;
+    worst_read = -1;
+    held = 0;
+    reads = 0;
+    latency_max = -1;
+    walk_cycles = 0;
+    enq_cycles = 0;
+    taken = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      where = $sformatf("contended_walk bank %0d", trial);
+      scripted();
+      b = 8 + trial;
+      fill_bearer(b, SIEGE_LENGTH, sn_t'({21'(rnd()), 3'(trial)}));
+      wait_sent(3000, where);
+      wait_idle();
+      void'(model.window(b, base, last_sent, sendable));
+
+      // The source holds the range's first bank before the beat arrives
+      steer_bearer = b;
+      steer_sn = sn_t'(base + 1);
+      steer_end = sn_t'(last_sent + 1);
+      steer_from = -1;
+      steer_write.delete();
+      steer_seen = 0;
+      steer_on = 1;
+      enq_mode = ENQ_STEER;
+      wait_cycles(16);
+      track_order();
+      rpt_script.push_back(make_beat(b, last_sent, 1, sn_t'(base + 1), last_sent));
+      wait_scripts(300, where);
+      beat = last_rpt_cycle;
+      enq0 = n_enq;
+      while (tracked_of(b) < SIEGE_LENGTH && cycle < beat + SIEGE_WINDOW) wait_cycles(1);
+      window_end = cycle;
+      enq_mode = ENQ_OFF;
+      enq_cycles += window_end - beat;
+      taken_trial = n_enq - enq0;
+      taken += taken_trial;
+      waited = 0;
+      while (tracked_of(b) < SIEGE_LENGTH && waited < 1000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      order_track = 0;
+      steer_on = 0;
+
+      if (tracked_of(b) != SIEGE_LENGTH) begin
+        fail($sformatf("%s: %0d of %0d retransmissions of the walk", where, tracked_of(b), SIEGE_LENGTH));
+      end else begin
+        denials.delete();
+        trial_max = -1;
+        for (int i = 0; i < SIEGE_LENGTH; i++) begin
+          denied = i == 0 ? int'(order_cycle[0] - beat) - RTX_IDLE_CYCLES : int'(order_cycle[i] - order_cycle[i - 1]) - 1;
+          denials.push_back(denied);
+          reads++;
+          if (denied > 0) held++;
+          if (denied > trial_max) trial_max = denied;
+          if (denied > wait_max) begin
+            wait_max = denied;
+            worst_trial = trial;
+            worst_read = i;
+          end
+        end
+        latency = order_cycle[0] - beat;
+        if (latency > latency_max) latency_max = latency;
+        walk_cycles += order_cycle[SIEGE_LENGTH - 1] - beat - (RTX_IDLE_CYCLES - 1);
+        $display("INFO %s: first retransmission %0d cycles after the beat, denials before each read %s, %0d descriptors taken in %0d cycles",
+                 where, latency, numbers_text(denials), taken_trial, window_end - beat);
+
+        // The source must hold the range's first bank for three denials at least, which
+        // either revision allows
+        if (denials[0] < 3)
+          fail($sformatf("%s: first read denied %0d times, so enqueue never held the walk's bank", where, denials[0]));
+      end
+      drain(where, 1);
+    end
+
+    if (reads != 0) begin
+      $display("FIGURE contended_walk_wait_max %0d", wait_max);
+      $display("FIGURE contended_walk_rtx_latency_cycles %0d", latency_max);
+      $display("FIGURE contended_walk_held_share %0.4f", real'(held) / real'(reads));
+      $display("FIGURE contended_walk_check_rate %0.4f", real'(reads) / real'(walk_cycles));
+      $display("FIGURE contended_walk_enqueue_rate %0.4f", real'(taken) / real'(enq_cycles));
+      $display("INFO contended_walk: longest wait %0d denials at read %0d of trial %0d, %0d of %0d reads denied at least once",
+               wait_max, worst_read, worst_trial, held, reads);
+    end
+    check_counters("contended_walk");
+  endtask
+
+  // Round-robin pointers after a core reset. Each case begins right after a reset, with
+  // three walks that meet. In a bank case each walk has one hit, in bank k, and enqueue
+  // writes that bank in the two cycles in which the first two walks arrive, so all three
+  // request it in the same cycle and none is denied three times. In a FIFO case the walks
+  // pass over misses so that their hits, in three banks, are checked in the same cycle.
+  // Either way the retransmissions leave in the order of the grants. The range lengths
+  // tell from WALK_CHECKS_n which engine walked which range.
+  localparam int PRE_WALK_LENGTH = 16;
+  localparam int BANK_CASE_START[WALK_ENGINES] = '{0, 0, 0};
+  localparam int BANK_CASE_LENGTH[WALK_ENGINES] = '{3, 1, 2};
+  localparam int FIFO_CASE_START[WALK_ENGINES] = '{0, 3, 6};
+  localparam int FIFO_CASE_LENGTH[WALK_ENGINES] = '{3, 2, 1};
+  localparam int FILLER_BANK_OFFSET = 4;
+
+  function automatic string numbers_text(int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) text = {text, i == 0 ? "" : " ", $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
+  function automatic int case_length(bit fifo, int walk);
+    return fifo ? FIFO_CASE_LENGTH[walk] : BANK_CASE_LENGTH[walk];
+  endfunction
+
+  task automatic pointer_start();
+    directed_start();
+    done_min = 1;
+    done_max = 8;
+  endtask
+
+  // Empty rings, in random order
+  function automatic void empty_rings(output int pool[$]);
+    pool.delete();
+    for (int b = 0; b < BEARERS; b++)
+      if (model.retained(b) == 0 && !rpt_offer_on(b) && !(enq_offer && int'(enq_offer_data[69:64]) == b))
+        pool.push_back(b);
+    pool.shuffle();
+  endfunction
+
+  // Rings of the three walks, offered from now on. Only the SN in bank k (bank case) or
+  // the last SN (FIFO case) hits.
+  task automatic pointer_rings(input bit fifo, input int k, output int walkers[WALK_ENGINES], output int spare[$]);
+    int start;
+    int length;
+    empty_rings(spare);
+    foreach (walkers[j]) begin
+      walkers[j] = spare.pop_front();
+      start = fifo ? FIFO_CASE_START[j] : BANK_CASE_START[j];
+      length = case_length(fifo, j);
+      next_sn[walkers[j]] = sn_t'({21'(rnd()), 3'(k + start)});
+      for (int i = 0; i < length; i++)
+        enq_script.push_back(make_enq(walkers[j], fifo ? i != length - 1 : i != 0));
+    end
+  endtask
+
+  // Beats of the three walks in consecutive cycles, and for a bank case two descriptors for
+  // bank k taken two and three cycles after the first beat, behind two for another bank
+  task automatic pointer_walks(input string where, input bit fifo, input int k, input int walkers[WALK_ENGINES],
+                               input int spare[$], input bit at_once);
+    sn_t       base;
+    sn_t       last_sent;
+    int        sendable;
+    int        engine[WALK_ENGINES];
+    int        order[$];
+    int        expected[$];
+    int        waited;
+    int        walk;
+    int        b;
+    bit        known;
+    longint    released;
+    bit [31:0] checks[WALK_ENGINES];
+
+    // Beats name only SNs that have left as new traffic
+    waited = 0;
+    while ((enq_script.size() != 0 || enq_offer || model.new_q.size() != 0) && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 1000) fail($sformatf("%s: walk rings not sent within 1000 cycles", where));
+    if (!at_once) wait_idle();
+    released = cycle - core_high_edges + 1;
+
+    rpt_taken.delete();
+    enq_taken.delete();
+    taken_log = 1;
+    track_order();
+    foreach (walkers[j]) begin
+      void'(model.window(walkers[j], base, last_sent, sendable));
+      rpt_script.push_back(make_beat(walkers[j], last_sent, 1, sn_t'(base + 1), last_sent));
+    end
+    if (!fifo)
+      for (int i = 0; i < 4; i++) begin
+        b = spare[i];
+        next_sn[b] = sn_t'({21'(rnd()), 3'(i < 2 ? k + FILLER_BANK_OFFSET : k)});
+        enq_script.push_back(make_enq(b, 0));
+      end
+    waited = 0;
+    while (order_bearer.size() < WALK_ENGINES && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    order_track = 0;
+    taken_log = 0;
+
+    // The walks meet as planned only with the transfers in these cycles
+    known = 1;
+    if (rpt_taken.size() != WALK_ENGINES || rpt_taken[WALK_ENGINES - 1] != rpt_taken[0] + WALK_ENGINES - 1) begin
+      fail($sformatf("%s: %0d beats, not taken in consecutive cycles, so the walks did not meet", where, rpt_taken.size()));
+      known = 0;
+    end else if (!fifo && (enq_taken.size() < 4 || enq_taken[2] != rpt_taken[0] + 2 || enq_taken[3] != rpt_taken[0] + 3)) begin
+      fail($sformatf("%s: descriptors for bank %0d not taken two and three cycles after the first beat", where, k));
+      known = 0;
+    end
+    if (order_bearer.size() != WALK_ENGINES) begin
+      fail($sformatf("%s: %0d retransmissions, expected %0d", where, order_bearer.size(), WALK_ENGINES));
+      known = 0;
+    end
+    if (at_once && rpt_taken.size() != 0)
+      $display("INFO %s: first beat taken %0d cycles after the first edge with rst_n high, first walk request %0d cycles after it",
+               where, rpt_taken[0] - released, rpt_taken[0] - released + RTX_IDLE_CYCLES - WALK_READ_CYCLES);
+
+    // Engine of each walk
+    wait_scripts(1000, where);
+    drain(where, 1);
+    for (int n = 0; n < WALK_ENGINES; n++) reg_read(6'(REG_WALK_CHECKS + n), checks[n]);
+    foreach (engine[j]) engine[j] = -1;
+    for (int n = 0; n < WALK_ENGINES; n++) begin
+      walk = -1;
+      foreach (engine[j]) if (int'(checks[n]) == case_length(fifo, j) && engine[j] < 0) walk = j;
+      if (walk < 0) begin
+        fail($sformatf("%s: WALK_CHECKS_%0d reads %0d since the reset, which is no one walk's checks", where, n, checks[n]));
+        known = 0;
+      end else begin
+        engine[walk] = n;
+      end
+    end
+    if (!known) return;
+
+    foreach (order_bearer[i])
+      foreach (walkers[j]) if (order_bearer[i] == walkers[j]) order.push_back(engine[j]);
+    for (int n = 0; n < WALK_ENGINES; n++) expected.push_back(n);
+    if (order != expected)
+      fail($sformatf("%s: first %s after the reset from engines %s, expected 0 1 2", where,
+                     fifo ? "FIFO takes" : "grants", numbers_text(order)));
+  endtask
+
+  // One walk of hits over every bank, alone, leaves each bank's pointer and the FIFO
+  // writer's at the engine after its own. Returns that engine.
+  task automatic pointer_pre_walk(input string where, output int engine);
+    sn_t       base;
+    sn_t       last_sent;
+    int        sendable;
+    int        pool[$];
+    int        b;
+    int        waited;
+    bit [31:0] checks_before[WALK_ENGINES];
+    bit [31:0] checks_after[WALK_ENGINES];
+
+    empty_rings(pool);
+    b = pool[0];
+    fill_bearer(b, PRE_WALK_LENGTH, sn_t'(rnd()));
+    wait_sent(2000, where);
+    wait_idle();
+    for (int n = 0; n < WALK_ENGINES; n++) reg_read(6'(REG_WALK_CHECKS + n), checks_before[n]);
+    void'(model.window(b, base, last_sent, sendable));
+    track_order();
+    rpt_script.push_back(make_beat(b, last_sent, 1, sn_t'(base + 1), last_sent));
+    waited = 0;
+    while (tracked_of(b) < PRE_WALK_LENGTH && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    order_track = 0;
+    for (int n = 0; n < WALK_ENGINES; n++) reg_read(6'(REG_WALK_CHECKS + n), checks_after[n]);
+    engine = -1;
+    for (int n = 0; n < WALK_ENGINES; n++)
+      if (checks_after[n] - checks_before[n] == PRE_WALK_LENGTH) engine = n;
+      else if (checks_after[n] != checks_before[n]) fail($sformatf("%s: WALK_CHECKS_%0d rose by %0d", where, n, checks_after[n] - checks_before[n]));
+    if (engine < 0) fail($sformatf("%s: no walk engine made the %0d checks of the walk", where, PRE_WALK_LENGTH));
+  endtask
+
+  task automatic test_reset_arbiters();
+    int    walkers[WALK_ENGINES];
+    int    spare[$];
+    int    engine;
+    int    k;
+    int    first;
+    int    waited;
+    bit    fifo;
+    longint checks0;
+    real   fall;
+    string where;
+
+    first = int'(rnd() % 8);
+
+    // Block start, both resets as at power-up; the first case follows the reset that
+    // began the test
+    for (int i = 0; i <= 8; i++) begin
+      k = (first + i) % 8;
+      fifo = i == 8;
+      where = fifo ? "reset_arbiters start FIFO" : $sformatf("reset_arbiters start bank %0d", k);
+      if (i > 0) restart_block();
+      pointer_start();
+      pointer_rings(fifo, k, walkers, spare);
+      pointer_walks(where, fifo, k, walkers, spare, 0);
+    end
+
+    // Core reset in traffic after a walk has moved every pointer off engine 0. The traffic
+    // makes no lost range, so no walk is granted between that walk and the reset.
+    for (int i = 0; i <= 8; i++) begin
+      k = (first + i) % 8;
+      fifo = i == 8;
+      where = fifo ? "reset_arbiters traffic FIFO" : $sformatf("reset_arbiters traffic bank %0d", k);
+      pointer_start();
+      pointer_pre_walk(where, engine);
+      if (engine == WALK_ENGINES - 1)
+        fail($sformatf("%s: the walk before the reset ran on engine %0d, which leaves the pointers at engine 0", where, engine));
+      checks0 = model.count[C_HITS] + model.count[C_MISSES];
+      random_traffic_knobs();
+      loss_pct = 0;
+      wait_cycles(rnd_range(100, 400));
+      if (model.count[C_HITS] + model.count[C_MISSES] != checks0)
+        fail($sformatf("%s: a walk ran in the traffic before the reset", where));
+      #((rnd() % 1250) / 1000.0);
+      core_pulse(RESET_MIN_NS);
+      stop_stimulus();
+      wait_core_up();
+      waited = 0;
+      while ((enq_offer || rpt_offer) && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      randomize_phases();
+      pointer_start();
+      pointer_rings(fifo, k, walkers, spare);
+      pointer_walks(where, fifo, k, walkers, spare, 0);
+    end
+
+    // Walk rings offered during the reset, so they are taken at the first ready, and the
+    // beats offered as soon as those descriptors have left
+    for (int i = 0; i <= 8; i++) begin
+      k = (first + i) % 8;
+      fifo = i == 8;
+      where = fifo ? "reset_arbiters early FIFO" : $sformatf("reset_arbiters early bank %0d", k);
+      pointer_start();
+      #((rnd() % 1250) / 1000.0);
+      fall = $realtime;
+      rst_n = 0;
+      while (core_low_edges < 6) @(negedge clk);
+      pointer_rings(fifo, k, walkers, spare);
+      #(RESET_MIN_NS - ($realtime - fall));
+      rst_n = 1;
+      pointer_walks(where, fifo, k, walkers, spare, 1);
+    end
+    check_counters("reset_arbiters");
+  endtask
+
   // Main
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
@@ -3143,6 +3534,8 @@ module wishram_tb;
         "walk_alone": fork test_walk_alone(); join
         "walk_rotation": fork test_walk_rotation(); join
         "bank_contention": fork test_bank_contention(); join
+        "contended_walk": fork test_contended_walk(); join
+        "reset_arbiters": fork test_reset_arbiters(); join
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
