@@ -12,7 +12,8 @@ R20 was found by running the payload-done test on more seeds. Rows R21
 to R28 come from a review of the ECO revision's plan by a reviewer who had
 no part in it and read only the requirements and the plan. R29 was found
 by our own scan-shift check on the ECO revision's database, and R30 by the
-sign-off's mutation check.
+sign-off's mutation check. R31 came from a mutant of a review draw, and
+R32 from a second reading of the ECO's claim against its bench.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +351,35 @@ sign-off's mutation check.
        Mutant 7 is proved equal to the RTL (``make check-mutant-equiv``);
        the ECO bench's ``urgent_pointer_turned`` catches mutant 24 (run
        record review_seed_2).
+   * - R31
+     - Where a bank's round-robin pointer, and the FIFO writer's, stand
+       after a core reset was not specified. A pointer bit of engine 0
+       held at 0 acts only before a bank's first walk grant, so it passed
+       every test (ECO review draw with seed 2).
+     - low
+     - The interface now states that a core reset puts both pointers at
+       engine 0 (Retransmission, after the round-robin bounds), as the
+       frozen RTL does. No RTL change.
+     - Bench run ``reset_arbiters`` in both revisions: three walks meet
+       at every bank and at the FIFO writer after the power-on reset,
+       after a core reset in mid-traffic with the pointers at engine 1,
+       and with the first requests 18 cycles after the reset ends (the
+       earliest that the ports allow). With the pointer bit of engine 0
+       held at 0 in ``bank_arbiter`` it fails 24 cases, and in
+       ``rtx_fifo`` 3 cases, in both revisions.
+   * - R32
+     - The ECO's claim is a bound on every wait of a walk, but
+       ``bank_contention`` contended only the walk's first read.
+     - medium
+     - No design change. The bench contends every read.
+     - Bench run ``contended_walk`` in both revisions: eight 8-SN walks of
+       hits, one starting in each bank, with full-rate enqueue steered to
+       the bank of the walk's next read all the way through. The ECO
+       bench asserts at most 5 denials on every read and the first
+       retransmission within 16 cycles (longest wait 3, first
+       retransmission after 11 cycles). The base records 62 and 53
+       without a bar. In the ECO a read that follows an urgent grant is
+       never denied, because the enqueue write that the grant held goes
+       to the bank just read, so about half of the reads can be
+       contended. The bench checks that no two reads in a row go
+       undenied.

@@ -1,4 +1,9 @@
 name,figure,value
+wishram,bench_contended_walk_check_rate,0.0444
+wishram,bench_contended_walk_enqueue_rate,0.9626
+wishram,bench_contended_walk_held_share,0.5
+wishram,bench_contended_walk_rtx_latency_cycles,53
+wishram,bench_contended_walk_wait_max,62
 wishram,bench_contention_rtx_latency_cycles,53
 wishram,bench_contention_walk_check_rate,0.1538
 wishram,bench_contention_walk_wait_max,62
@@ -32,6 +37,11 @@ wishram,setup_slack_ns,0.014507
 wishram,synth_cells,49365
 wishram,timed_endpoints,25096
 wishram,wire_length_um,396043
+wishram_eco,bench_contended_walk_check_rate,0.4211
+wishram_eco,bench_contended_walk_enqueue_rate,0.6923
+wishram_eco,bench_contended_walk_held_share,0.5
+wishram_eco,bench_contended_walk_rtx_latency_cycles,11
+wishram_eco,bench_contended_walk_wait_max,3
 wishram_eco,bench_contention_enqueue_rate,0.3077
 wishram_eco,bench_contention_rtx_latency_cycles,11
 wishram_eco,bench_contention_walk_check_rate,0.8205
