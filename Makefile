@@ -243,6 +243,8 @@ check-views-bad:
 	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage slow-output --work $(OWN)/views_bad,$(OWN)/views_slow_output.log,^FAIL: SS output setup: .*over budget on egr_valid)
 	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage arc-type --work $(OWN)/views_bad,$(OWN)/views_arc_type.log,^FAIL: FF arc types: not interpreted: recovery_rising on rpt_valid)
 	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage other-outline --work $(OWN)/views_bad,$(OWN)/views_other_outline.log,^FAIL: LEF outline against .*82.62)
+	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage no-derate --work $(OWN)/views_bad,$(OWN)/views_no_derate.log,^FAIL: SS OCV agreement: .*off ([0-9][0-9]*): )
+	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage no-supply --work $(OWN)/views_bad,$(OWN)/views_no_supply.log,^FAIL: TT supply pins: .*no pg_pin VDD)
 
 # Outline from a synthesized netlist, for flow/config.mk
 .PHONY: die-size

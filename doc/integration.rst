@@ -159,28 +159,107 @@ How the timing models are made
 Each corner has a session of its own, because with several corners loaded
 in one session a fast view gets the slow corner's clock-to-output. The
 session reads the final SPEF and the functional SDC without its
-``set_driving_cell``. The driving cell stands for the top's driver, and the
-top times its own drivers, so it must not end up inside the arcs. While
-OpenSTA writes the model it also sets the SDC's port delays, port loads
-and derates aside. The arcs are therefore the slice's own delays without
-OCV, and a top that signs off with OCV must derate the instance itself.
+``set_driving_cell`` and ``set_load``. The driving cell and the load stand
+for the top's driver and load, and the top times its own, so they must not
+end up inside the arcs. While OpenSTA writes the model it also sets the
+SDC's port delays aside.
+
+The models carry the slice's OCV as its sign-off applies it: early and
+late derates of 5% on cell and net delays, and of 10% on the memory macros.
+OpenSTA's ``write_timing_model`` cannot carry them by itself, because it
+sets the SDC's derates aside while it times the arcs. A TT model written
+with the derates in force was identical, byte for byte, to one written
+after ``unset_timing_derate`` (run views_ocv). Each session therefore
+writes the slice's delays to an SDF, scales the early (min) delays by the
+early derates and the late (max) delays by the late ones, and reads the SDF
+back with the derates removed. The SDF's timing checks are left out,
+because OpenSTA's reader would give every hold check its late value. With
+the annotated delays, each session's worst setup and hold slack equal
+those with the SDC's derates (14.51 and 15.49 ps for the base at SS), and
+the log shows both.
+
+A setup arc is thus the late data arrival against the early clock, and a
+hold arc the early data against the late clock. The clock-to-output arcs
+and ``max_clock_tree_path`` are late, and ``min_clock_tree_path`` is early.
+A top that derates its cells must give the slice's instance a derate of
+1.0 (on its library cell, for example), or OCV is counted twice.
 
 The SDC views count every port budget from the mean clock arrival at the
 slice's registers (the ``-reference_pin`` of each delay). The timing models
 carry the earliest and latest register arrival as ``min_clock_tree_path``
-and ``max_clock_tree_path`` on ``clk`` and ``ring_clk`` (218.0 and
-270.3 ps for ``clk`` at SS). With an ideal clock, OpenSTA takes the top's
-clock edge as the edge at the slice's registers and moves the edge at the
-clock pin earlier by the insertion delay (the minimum for a setup check,
-the maximum for a hold check and for clock-to-output). A top with ideal
-clocks can therefore give the slice's ports their budgets as plain input
-and output delays. We have not tried a top with a propagated clock.
+and ``max_clock_tree_path`` on ``clk`` and ``ring_clk`` (207.1 and
+283.8 ps for ``clk`` at SS, with OCV). With an ideal clock, OpenSTA takes
+the top's clock edge as the edge at the slice's registers and moves the
+edge at the clock pin earlier by the insertion delay (the minimum for a
+setup check, the maximum for a hold check and for clock-to-output). A top
+with ideal clocks can therefore give the slice's ports their budgets as
+plain input and output delays. We have not tried a top with a propagated
+clock.
+
+The clock-to-output arcs give the latest arrival only, and OpenSTA uses
+them for hold as well, so a top's hold check on the slice's outputs is
+optimistic. ``write_timing_model`` writes no earliest arrival, and a
+Liberty ``rising_edge`` arc has one delay table for both checks. The
+slice's own sign-off holds every output against a minimum output delay of
+0. The table gives the earliest clock-to-output of each output group at FF
+with OCV and the SDC's 4 fF load, from the slice's own timing of the final
+database (``make check-views``, run views_ocv). A top can turn them into
+minimum delays for its hold checks on paths from the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - Base
+     - ECO
+   * - ``enq_ready``
+     - ``clk``
+     - 196.5 ps
+     - 196.8 ps
+   * - ``free_valid``, ``free_ptr``
+     - ``clk``
+     - 196.1 ps
+     - 195.8 ps
+   * - ``rpt_ready``
+     - ``clk``
+     - 194.6 ps
+     - 194.6 ps
+   * - ``egr_valid``, ``egr_data``
+     - ``clk``
+     - 186.6 ps
+     - 186.6 ps
+   * - ``scan_out[14:0]``
+     - ``clk``
+     - 206.4 ps
+     - 206.4 ps
+   * - ``ring_out``, ``ring_out_valid``
+     - ``ring_clk``
+     - 84.3 ps
+     - 84.3 ps
+   * - ``scan_out[15]``
+     - ``ring_clk``
+     - 99.2 ps
+     - 99.2 ps
+
+The latest clock-to-output is exact at the pin's own load, where
+``write_timing_model`` anchors its load table. At the SDC's 4 fF the table
+misses the load's delay along the slice's output wire. On the base views
+it reads 5.3 to 6.3 ps short on the egress outputs and at most 1.6 ps
+short on the others (run views_ocv), so a top should keep that much setup
+margin on the egress outputs.
+
+OpenSTA writes no ``pg_pin``, so ``flow/liberty_supply.py`` rewrites each
+model right after it is written. ``VDD`` and ``VSS`` become ``pg_pin``
+groups of type ``primary_power`` and ``primary_ground``, the library gets
+the ``voltage_map`` of the kit's cell libraries at its corner (``VDD`` at
+0.63, 0.70 and 0.77 V at SS, TT and FF, ``VSS`` at 0 V), and every signal
+pin gets ``related_power_pin`` and ``related_ground_pin``. A comment at the
+top of each model names the script. The netlist has no supply ports, and
+the abstract has both as power pins on M9.
 
 A few ports look odd in the models:
 
-* ``VDD`` and ``VSS`` are input pins without arcs in the Liberty views,
-  since OpenSTA writes no ``pg_pin``. The netlist has no supply ports, and
-  the abstract has both as power pins on M9.
 * ``egr_data[71]`` is tied low inside the slice, and ``enq_data[71:70]``
   and ``rpt_data[79]`` drive nothing. None of them has an arc.
 * ``scan_en`` and ``test_mode`` have no arcs, because the functional SDC
@@ -188,9 +267,6 @@ A few ports look odd in the models:
 * ``rst_n`` and ``ring_rst_n`` have setup arcs that come from the
   one-period bound of the functional SDC. They are asynchronous and have
   no budget.
-* The clock-to-output arcs give the latest arrival only, and OpenSTA uses
-  them for hold as well. The slice's own sign-off holds every output
-  against a minimum output delay of 0.
 
 The abstract obstructs M1 to M9 over the whole slice, so the top routes
 nothing across it. The ``VDD`` and ``VSS`` pins are the M9 straps of the
@@ -260,6 +336,16 @@ mismatch, and on any file, section or session that it cannot read.
    * - GDS and SPEF
      - Top cell and undefined cells of the GDS, design name and ports of
        the SPEF
+   * - Own timing with OCV
+     - At each corner, the worst setup and hold arc of every input group
+       and the latest clock-to-output of every output group, against the
+       slice's own timing of its final database with the sign-off SDC's
+       derates
+   * - Supply pins
+     - At each corner, ``pg_pin`` types, ``voltage_map`` against the kit's
+       cell libraries, related supplies on every signal pin, the comment
+       that names the script, and ``VDD`` and ``VSS`` read by OpenROAD as
+       the macro's power and ground (Liberty direction and LEF ``USE``)
    * - Against the other revision
      - Abstract text, netlist ports and Liberty pins identical
 
@@ -279,8 +365,20 @@ capacitance, as OpenSTA reads it. An input or output with a budget but no
 arc passes only when the SDC holds it constant, when it drives nothing, or
 when a tie cell drives it.
 
-On the base views of run_13 every item passed (41 of 41, with a copy of
-the base views standing in for the ECO's), and the worst margins were:
+For the OCV item, a port group is one interface's inputs or outputs on one
+clock (``enq``, ``free``, ``rpt``, ``egr``, ``ring``, and ``scan`` on each
+clock), without the ports that the SDC holds constant. The slice's own
+timing gives every port a delay of 0 from its clock, leaves out the SDC's
+driving cells and loads as the models do, and reads the clock-to-output at
+the pin's own load. Each figure must agree with the model within 0.5 ps,
+and must move by more than that when the derates are removed, so a model
+written without them fails. The item also prints each group's earliest
+clock-to-output at the SDC's load.
+
+On the views of both revisions written from the release build (run
+views_ocv), 46 of 47 items passed on each. The own timing agreed with the
+models within 0.01 ps at every corner, and the derates moved its figures
+by 3.9 to 34.3 ps. The worst margins of the rules were:
 
 .. list-table::
    :header-rows: 1
@@ -290,36 +388,41 @@ the base views standing in for the ECO's), and the worst margins were:
      - Input hold
      - Output setup
    * - SS
-     - 97.0 ps (``free_ready``)
-     - 24.6 ps (``scan_in[14]``)
-     - 189.4 ps (``egr_data[70]``)
+     - 55.6 ps (``free_ready``)
+     - -0.6 ps (``scan_in[14]``)
+     - 144.7 ps (``egr_data[70]``)
    * - TT
-     - 216.4 ps (``free_ready``)
-     - 21.1 ps (``scan_in[14]``)
-     - 324.0 ps (``egr_data[70]``)
+     - 185.7 ps (``free_ready``)
+     - 1.9 ps (``scan_in[14]``)
+     - 291.2 ps (``egr_data[70]``)
    * - FF
-     - 278.2 ps (``free_ready``)
-     - 16.8 ps (``scan_in[14]``)
-     - 399.2 ps (``egr_data[70]``)
+     - 252.5 ps (``free_ready``)
+     - 0.4 ps (``scan_in[7]``)
+     - 373.0 ps (``egr_data[70]``)
 
-These margins leave out OCV, like the models. ``make check-views-bad``
-checks six damaged copies (a renamed pin and a renamed macro in the
-abstract, a pin dropped from the TT model, an ``egr_valid`` arc 600 ps
-slower at SS, an arc type that the check does not read, and an ECO
-abstract with another outline), and each must fail on the line that names
-it.
+These margins include the models' OCV. The ECO's were within 1.5 ps of
+the base's, on the same ports. The one miss, in both revisions, is the
+input hold rule at SS on ``scan_in[14]``. The rule takes the model's
+earliest register arrival, 207.1 ps at SS with OCV, while the budget
+counts from its reference register, whose early arrival is 246.3 ps. The
+slice's own timing of the same path, with the SDC's driving cell, holds
+with 17.0 ps at SS (run views_ocv). The models without OCV of release 1.0
+passed this rule with 24.6 ps.
 
-The check does not cover OCV, hold at the outputs, the shift-mode SDC
-beyond its presence, the values in the SPEF, the geometry in the GDS (the
+``make check-views-bad`` checks eight damaged copies (a renamed pin and a
+renamed macro in the abstract, a pin dropped from the TT model, an
+``egr_valid`` arc 600 ps slower at SS, an arc type that the check does not
+read, an ECO abstract with another outline, an SS model written without
+the derates, and a TT model without its supply pins), and each must fail
+on the line that names it.
+
+The check does not cover hold at the outputs, the shift-mode SDC beyond
+its presence, the values in the SPEF, the geometry in the GDS (the
 sign-off's DRC and LVS cover it), or the netlist's function (the
-sign-off's equivalence check covers it). In the release's ``make
-signoff`` from an empty build (commit 169fe77) and in the runs at commits
-fbe89ff and 92bb00c, ``make check-views`` passed 41 of 41 items on
-the views of each revision, with each revision's LEF abstract and pins
-equal to the other's. The ECO views' worst margins were 97.1 ps,
-24.6 ps and 188.1 ps at SS (input setup, input hold, output setup),
-216.4 ps, 21.1 ps and 322.9 ps at TT, and 278.8 ps, 16.8 ps and 398.2 ps
-at FF, on the same ports as the base's.
+sign-off's equivalence check covers it). Release 1.0 (commit 169fe77) and
+the runs at commits fbe89ff and 92bb00c had models without OCV and supply
+pins, and an earlier check of 41 items, which passed on the views of each
+revision.
 
 Power
 -----

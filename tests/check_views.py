@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import gzip
 import os
 import re
 import shutil
@@ -23,6 +24,12 @@ KNOWN_ARCS = {"setup_rising", "hold_rising", "rising_edge", "min_clock_tree_path
 # The STA cross-check reads the model's tables at the same loads; the two
 # differ only by rounding in the report.
 STA_TOLERANCE_PS = 0.05
+# The models' arcs and the block's own timing come from the same delay
+# calculation, and differ only by the rounding of the annotated delays and
+# of the Liberty numbers (at most 0.01 ps on both revisions in run
+# views_ocv). The derates moved every figure by 3.9 ps or more there, so a
+# model without them fails.
+OCV_TOLERANCE_PS = 0.5
 
 
 class ViewError(Exception):
@@ -229,6 +236,7 @@ class Group:
         self.kind = kind
         self.args = args
         self.attributes = {}
+        self.repeated = []
         self.groups = []
 
     def children(self, kind):
@@ -298,6 +306,7 @@ class LibertyParser:
                     if self.text[self.position:self.position + 1] == ";":
                         self.position += 1
                     group.attributes[name] = args
+                    group.repeated.append((name, args))
             else:
                 self.fail(f"attribute {name} has neither ':' nor '('")
 
@@ -321,7 +330,9 @@ class LibertyParser:
 
 
 def parse_liberty(path, cell_name):
-    library = LibertyParser(read_text(path), path).library()
+    text = read_text(path)
+    header = re.match(r"\s*/\*(.*?)\*/", text, re.S)
+    library = LibertyParser(text, path).library()
     if library.attributes.get("time_unit") != "1ps":
         raise ViewError(f"{path} time_unit is {library.attributes.get('time_unit')}, not 1ps")
     if library.attributes.get("capacitive_load_unit") != ["1", "fF"]:
@@ -337,6 +348,7 @@ def parse_liberty(path, cell_name):
     cell = cells[0]
     pins = {}
     buses = {}
+    supplies = {}
     for group in cell.groups:
         if group.kind == "pin":
             pins[group.args[0]] = pin_record(group, path)
@@ -354,11 +366,21 @@ def parse_liberty(path, cell_name):
                 if not record["direction"]:
                     record["direction"] = group.attributes.get("direction")
                 pins[member.args[0]] = record
-        elif group.kind in ("pg_pin", "bundle", "ff", "latch", "statetable", "test_cell"):
+        elif group.kind == "pg_pin":
+            supplies[group.args[0]] = {"pg_type": group.attributes.get("pg_type"),
+                                       "voltage_name": group.attributes.get("voltage_name")}
+        elif group.kind in ("bundle", "ff", "latch", "statetable", "test_cell"):
             raise ViewError(f"{path} has a {group.kind} group, which this check does not read")
     if not pins:
         raise ViewError(f"no pins in cell {cell_name} of {path}")
-    return {"library": library.args[0], "templates": templates, "pins": pins, "buses": buses}
+    voltages = {}
+    for name, args in library.repeated:
+        if name == "voltage_map":
+            if len(args) != 2 or args[0] in voltages:
+                raise ViewError(f"{path} has a voltage_map ({', '.join(args)}) that this check does not read")
+            voltages[args[0]] = float(args[1])
+    return {"library": library.args[0], "templates": templates, "pins": pins, "buses": buses, "supplies": supplies,
+            "voltages": voltages, "header": header.group(1).strip() if header else None}
 
 
 def pin_record(group, path):
@@ -373,7 +395,8 @@ def pin_record(group, path):
                         "type": timing.attributes.get("timing_type", "combinational"),
                         "sense": timing.attributes.get("timing_sense"), "tables": tables})
     return {"direction": group.attributes.get("direction"), "clock": group.attributes.get("clock") == "true",
-            "capacitance": float(group.attributes.get("capacitance", "nan")), "timings": timings}
+            "capacitance": float(group.attributes.get("capacitance", "nan")), "timings": timings,
+            "power": group.attributes.get("related_power_pin"), "ground": group.attributes.get("related_ground_pin")}
 
 
 def table_value(table, templates, load, what):
@@ -464,12 +487,15 @@ def parse_sdc(path):
         if named:
             raise ViewError(f"{command} on the budgeted ports {short(named)} in {path}, which this check does not read")
     budgets = {}
+    references = {}
     for delay in delays:
         budget = budgets.setdefault(delay["port"], {"kind": delay["kind"], "clock": delay["clock"]})
         if budget["kind"] != delay["kind"] or budget["clock"] != delay["clock"] or delay["side"] in budget:
             raise ViewError(f"port {delay['port']} has more than one {delay['kind']} delay per side in {path}")
         budget[delay["side"]] = delay["value"]
         budget["from_registers"] = delay["reference"] is not None
+        if delay["reference"] is not None:
+            references.setdefault(delay["clock"], set()).add(delay["reference"])
     for port, budget in budgets.items():
         if "min" not in budget or "max" not in budget:
             raise ViewError(f"port {port} lacks a min or max delay in {path}")
@@ -477,7 +503,11 @@ def parse_sdc(path):
         for side in ("setup", "hold"):
             if (name, side) not in uncertainty:
                 raise ViewError(f"clock {name} has no {side} uncertainty in {path}")
-    return {"clocks": clocks, "uncertainty": uncertainty, "budgets": budgets, "cases": cases, "loads": loads}
+    for clock, pins in references.items():
+        if len(pins) != 1:
+            raise ViewError(f"clock {clock} has {len(pins)} reference pins in {path}, which this check does not read")
+    return {"clocks": clocks, "uncertainty": uncertainty, "budgets": budgets, "cases": cases, "loads": loads,
+            "references": {clock: pins.pop() for clock, pins in references.items()}}
 
 
 # Checks
@@ -553,6 +583,8 @@ def check_liberty_against_netlist(results, corner, liberty, netlist, lef):
     problems = []
     pins = liberty["pins"]
     supply_pins = set(pins) & supplies
+    forms = [f"{name} ({'pg_pin' if name in liberty['supplies'] else 'plain pin' if name in pins else 'absent'})"
+             for name in sorted(supplies)]
     for name in supply_pins:
         if pins[name]["timings"] or pins[name]["capacitance"] != 0.0:
             problems.append(f"supply pin {name} carries timing or capacitance")
@@ -578,7 +610,7 @@ def check_liberty_against_netlist(results, corner, liberty, netlist, lef):
             problems.append(f"bus {name} is [{bus['range'][0]}:{bus['range'][1]}] {bus['direction']} with {bus['members']} pins "
                             f"in the Liberty, [{port['range'][0]}:{port['range'][1]}] {port['direction']} in the netlist")
     results.line(not problems, f"{corner} Liberty pins against the netlist: {liberty['library']}, {len(signal)} signal pins, "
-                 f"{len(liberty['buses'])} buses, supplies {', '.join(sorted(supply_pins)) or 'none'} as pins without arcs"
+                 f"{len(liberty['buses'])} buses, supplies {', '.join(forms) or 'none'}"
                  + ("" if not problems else "; " + "; ".join(problems)))
 
 
@@ -645,27 +677,33 @@ def check_budgets_against_limits(results, sdc, netlist, limits_path):
 
 
 # Timing rules (item 3). OpenSTA's write_timing_model writes, with the
-# port delays, port loads and derates of the SDC set aside:
-#   setup_rising  max over paths of data arrival - clock latency at the
-#                 register + setup time, from an ideal edge at the input
-#                 pin at time 0 and the clock edge at the clock pin at 0
-#   hold_rising   max over paths of clock latency - data arrival + hold time
+# port delays and port loads of the SDC set aside, and with the block's
+# derates in its annotated delays (flow/write_views.tcl):
+#   setup_rising  max over paths of late data arrival - early clock latency
+#                 at the register + setup time, from an ideal edge at the
+#                 input pin at time 0 and the clock edge at the clock pin at 0
+#   hold_rising   max over paths of late clock latency - early data arrival
+#                 + hold time
 #   rising_edge   latest arrival at the output after the clock pin's edge,
 #                 a table on the whole load of the block's output driver, so
 #                 it is read at the SDC load plus the pin's own capacitance
 #                 (the block's wire), as OpenSTA reads it
 #   min/max_clock_tree_path  earliest and latest clock latency to the
 #                 registers
-# The budgets of wishram_func.sdc count from the mean clock arrival at the
-# registers (-reference_pin), which lies between the two clock tree path
-# values, so each rule takes the end that is worse for it (L_late for
-# input setup, L_early otherwise). With T the period, U the uncertainty:
+# The budgets of wishram_func.sdc count from the clock arrival at one
+# reference register (-reference_pin), which lies between the two clock
+# tree path values. The setup rules take the end that is worse for them
+# (L_late for input setup, L_early for output setup). Input hold reads the
+# reference register's own early arrival R_early with the derates, from
+# the own timing of the database: with OCV the earliest register arrival
+# lies about 40 ps before it at SS, and that bound alone failed a hold
+# budget that the block meets. With T the period, U the uncertainty:
 #   input setup   L_late + input max + setup_rising <= T - U_setup
-#   input hold    L_early + input min >= hold_rising + U_hold
+#   input hold    R_early + input min >= hold_rising + U_hold
 #   output setup  rising_edge(SDC load) + output max <= T + L_early - U_setup
-# A delay without a reference pin counts from the clock pin (L = 0).
+# A delay without a reference pin counts from the clock pin (L = R = 0).
 # The model has no minimum clock-to-output, so output hold is not judged.
-def check_timing(results, corner, liberty, sdc, netlist):
+def check_timing(results, corner, liberty, sdc, netlist, reference_arrivals):
     pins = liberty["pins"]
     clock_ports = {port: name for name, clock in sdc["clocks"].items() for port in clock["ports"]}
     declared = {name for name, pin in pins.items() if pin["clock"]}
@@ -729,7 +767,8 @@ def check_timing(results, corner, liberty, sdc, netlist):
         clock = budget["clock"]
         period = sdc["clocks"][clock]["period"]
         early, late = insertion.get(clock, (None, None)) if budget["from_registers"] else (0.0, 0.0)
-        if early is None:
+        reference = reference_arrivals.get(clock, (None, None))[0] if budget["from_registers"] else 0.0
+        if early is None or reference is None:
             misclocked.append(name)
             continue
         setup_margin = period - sdc["uncertainty"][(clock, "setup")]
@@ -747,7 +786,7 @@ def check_timing(results, corner, liberty, sdc, netlist):
                     note("input setup", setup_margin - (late + budget["max"] + value), where)
                 elif timing["type"] == "hold_rising" and pin["direction"] == "input":
                     value = table_value(table, liberty["templates"], 0, where)
-                    note("input hold", early + budget["min"] - (value + sdc["uncertainty"][(clock, "hold")]), where)
+                    note("input hold", reference + budget["min"] - (value + sdc["uncertainty"][(clock, "hold")]), where)
                 elif timing["type"] == "rising_edge" and pin["direction"] == "output":
                     load = sdc["loads"].get(name)
                     if load is None:
@@ -770,7 +809,7 @@ def check_timing(results, corner, liberty, sdc, netlist):
         margins[kind] = margin
         results.line(not failures[kind], f"{corner} {kind}: {counts[kind]} arcs, worst margin {margin:.1f} ps ({where})"
                      + (f"; over budget on {short(failures[kind])}" if failures[kind] else ""))
-    return {"margins": margins, "insertion": insertion}
+    return {"margins": margins, "insertion": insertion, "references": reference_arrivals}
 
 
 # The views read as a macro (item 4)
@@ -812,7 +851,7 @@ def write_top(work, netlist):
     return path
 
 
-def write_top_sdc(work, corner, sdc, insertion):
+def write_top_sdc(work, corner, sdc, insertion, reference_arrivals):
     # With an ideal clock, OpenSTA takes the top's clock edge as the edge at
     # the model's registers. It moves the clock pin's edge earlier by the
     # min_clock_tree_path for a setup check at an input, and by the
@@ -829,9 +868,10 @@ def write_top_sdc(work, corner, sdc, insertion):
     for port, budget in sdc["budgets"].items():
         tree_early, tree_late = insertion[budget["clock"]]
         early, late = (tree_early, tree_late) if budget["from_registers"] else (0.0, 0.0)
+        reference = reference_arrivals[budget["clock"]][0] if budget["from_registers"] else 0.0
         if budget["kind"] == "input":
             lines.append(f"set_input_delay -clock {budget['clock']} -max {budget['max'] + late - tree_early:.5f} [get_ports {{{port}}}]")
-            lines.append(f"set_input_delay -clock {budget['clock']} -min {budget['min'] + early - tree_late:.5f} [get_ports {{{port}}}]")
+            lines.append(f"set_input_delay -clock {budget['clock']} -min {budget['min'] + reference - tree_late:.5f} [get_ports {{{port}}}]")
         else:
             lines.append(f"set_output_delay -clock {budget['clock']} -max {budget['max'] - early + tree_late:.5f} [get_ports {{{port}}}]")
             lines.append(f"set_load {sdc['loads'].get(port, 0.0)} [get_ports {{{port}}}]")
@@ -844,7 +884,7 @@ def write_top_sdc(work, corner, sdc, insertion):
 def check_macro_read(results, corner, views, work, kit, netlist, lef, sdc, timing):
     top = write_top(work, netlist)
     block = netlist["module"]
-    top_sdc = write_top_sdc(work, corner, sdc, timing["insertion"])
+    top_sdc = write_top_sdc(work, corner, sdc, timing["insertion"], timing["references"])
     tag = KIT_CORNERS[corner]
     environment = dict(os.environ, STEP="macro", TECH_LEF=kit["TECH_LEF"][0],
                        CELL_LEFS=" ".join(kit["SC_LEF"] + kit["ADDITIONAL_LEFS"]),
@@ -900,6 +940,242 @@ def check_macro_read(results, corner, views, work, kit, netlist, lef, sdc, timin
                   or abs(slacks[kind] - timing["margins"][kind]) > STA_TOLERANCE_PS]
         results.line(len(slacks) == 3 and not differ, f"{corner} top-level STA against the rules: "
                      + ", ".join(f"{kind} {slacks[kind]:.2f} ps (rules {timing['margins'].get(kind, float('nan')):.2f})" for kind in slacks))
+    return {name: (use, direction, flag) for name, use, direction, flag
+            in re.findall(r"^VIEWS: supply (\S+) (\S+) (\S+) (\S+)$", output, re.M)}
+
+
+# Own timing with OCV
+
+def port_groups(sdc):
+    """Budgeted ports by interface (the name up to its first underscore), direction and clock."""
+    groups = {}
+    for port, budget in sdc["budgets"].items():
+        if port in sdc["cases"]:
+            continue
+        name = f"{port.split('_')[0]}:{'in' if budget['kind'] == 'input' else 'out'}/{budget['clock']}"
+        group = groups.setdefault(name, {"kind": budget["kind"], "clock": budget["clock"], "ports": []})
+        group["ports"].append(port)
+    return groups
+
+
+def start_own_timing(corner, views, odb, sdc_path, kit, sdc, groups, work):
+    """Starts the session of tests/check_views.tcl (STEP own) at one corner."""
+    ports = os.path.join(work, f"own_ports_{corner}.txt")
+    with open(ports, "w") as file:
+        for name, group in sorted(groups.items()):
+            for port in group["ports"]:
+                file.write(f"{name} {group['kind']} {group['clock']} {sdc['loads'].get(port, 0.0)} {{{port}}}\n")
+    references = os.path.join(work, f"own_references_{corner}.txt")
+    with open(references, "w") as file:
+        for clock, pin in sorted(sdc["references"].items()):
+            file.write(f"{clock} {{{pin}}}\n")
+    out = os.path.join(work, f"own_{corner}.txt")
+    log = os.path.join(work, f"own_{corner}.log")
+    if os.path.exists(out):
+        os.remove(out)
+    tag = KIT_CORNERS[corner]
+    environment = dict(os.environ, STEP="own", CELL_LIBS=" ".join(kit[f"{tag}_NLDM_LIB_FILES"] + kit["ADDITIONAL_LIBS"]),
+                       ODB=odb, SPEF=os.path.join(views, "wishram.spef"), FUNC_SDC=sdc_path, PORTS=ports,
+                       REFERENCES=references, OUT=out)
+    # The three corners run at once, on one thread each
+    command = OPENROAD[:-2] + ["-threads", "1", os.path.join(HERE, "check_views.tcl")]
+    file = open(log, "w")
+    process = subprocess.Popen(command, env=environment, stdout=file, stderr=subprocess.STDOUT)
+    return {"process": process, "log": log, "out": out, "file": file}
+
+
+def finish_own_timing(session, sdc, groups):
+    """Waits for a session; returns {label: {group: {side: (slack, arrival)}}}."""
+    try:
+        status = session["process"].wait(timeout=1800)
+    except subprocess.TimeoutExpired:
+        session["process"].kill()
+        raise ViewError(f"the own timing session timed out (log {session['log']})")
+    finally:
+        session["file"].close()
+    if status != 0 or not os.path.isfile(session["out"]):
+        raise ViewError(f"the own timing session failed (status {status}, log {session['log']})")
+    figures = {}
+    complete = False
+    for line in read_text(session["out"]).splitlines():
+        fields = line.split()
+        if fields == ["end"]:
+            complete = True
+        elif len(fields) == 4 and fields[0] == "reference":
+            figures.setdefault("reference", {})[fields[1]] = (float(fields[2]), float(fields[3]))
+        elif len(fields) == 5 and fields[4] == "none":
+            figures.setdefault(fields[0], {}).setdefault(fields[1], {})[fields[3]] = None
+        elif len(fields) == 7:
+            figures.setdefault(fields[0], {}).setdefault(fields[1], {})[fields[3]] = (float(fields[4]), float(fields[5]))
+        else:
+            raise ViewError(f"unexpected line in {session['out']}: {line}")
+    if not complete:
+        raise ViewError(f"{session['out']} is incomplete (log {session['log']})")
+    missing = set(sdc["references"]) - set(figures.get("reference", {}))
+    if missing:
+        raise ViewError(f"no reference register arrival for {', '.join(sorted(missing))} in {session['out']}")
+    return figures
+
+
+def own_figures(figures, label, name, group, sdc):
+    """The group's worst setup and hold arcs, or its latest and earliest clock-to-output, from the own timing."""
+    entry = figures.get(label, {}).get(name, {})
+    clock = group["clock"]
+    period = sdc["clocks"][clock]["period"]
+    result = {}
+    for side in ("max", "min"):
+        value = entry.get(side)
+        if value is None:
+            continue
+        slack, arrival = value
+        if group["kind"] == "input":
+            if side == "max":
+                result["setup"] = period - sdc["uncertainty"][(clock, "setup")] - slack
+            else:
+                result["hold"] = -slack - sdc["uncertainty"][(clock, "hold")]
+        else:
+            result["latest" if side == "max" else "earliest"] = arrival
+    return result
+
+
+def model_figures(liberty, group, clock_ports):
+    """The group's worst setup and hold arcs, or latest clock-to-output at the pin's own load, from a model."""
+    result = {}
+    for port in group["ports"]:
+        pin = liberty["pins"].get(port)
+        if pin is None:
+            continue
+        for timing in pin["timings"]:
+            if timing["related_pin"] not in clock_ports:
+                continue
+            kind = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "latest"}.get(timing["type"])
+            if kind is None:
+                continue
+            for table_name, table in timing["tables"].items():
+                if table_name.endswith("transition"):
+                    continue
+                value = table_value(table, liberty["templates"], pin["capacitance"], f"{port} {table_name}")
+                result[kind] = max(result.get(kind, value), value)
+    return result
+
+
+# Each figure of the model must agree with the own timing with derates, and
+# the derates must move the own figure by more than the tolerance, so the
+# comparison tells a model with OCV from one without. The latest
+# clock-to-output is compared at the pin's own load, which is where
+# write_timing_model anchors its load table; at the SDC load the table misses
+# the load's delay along the block's output wire.
+def check_ocv(results, corner, liberty, sdc, groups, figures):
+    compared = []
+    problems = []
+    shifts = []
+    for name, group in sorted(groups.items()):
+        clock_ports = sdc["clocks"][group["clock"]]["ports"]
+        model = model_figures(liberty, group, clock_ports)
+        own = own_figures(figures, "ocv", name, group, sdc)
+        loaded = own_figures(figures, "ocv_load", name, group, sdc)
+        nominal = own_figures(figures, "nominal_load", name, group, sdc)
+        kinds = ("setup", "hold") if group["kind"] == "input" else ("latest",)
+        for kind in kinds:
+            label = f"{name} {'clock-to-output' if kind == 'latest' else kind}"
+            if kind not in model or kind not in own:
+                problems.append(f"{label} {'not in the model' if kind not in model else 'not in the own timing'}")
+                continue
+            difference = model[kind] - own[kind]
+            compared.append((abs(difference), label))
+            if abs(difference) > OCV_TOLERANCE_PS:
+                problems.append(f"{label} model {model[kind]:.2f} ps, own {own[kind]:.2f} ps")
+            derated = loaded if kind == "latest" else own
+            if kind not in derated or kind not in nominal:
+                problems.append(f"{label} has no nominal figure")
+                continue
+            shift = abs(derated[kind] - nominal[kind])
+            shifts.append(shift)
+            if shift <= OCV_TOLERANCE_PS:
+                problems.append(f"{label} moves only {shift:.2f} ps with the derates")
+        nan = float("nan")
+        if group["kind"] == "input":
+            print(f"INFO: {corner} {name}: setup model {model.get('setup', nan):.2f}, own {own.get('setup', nan):.2f} "
+                  f"(nominal {nominal.get('setup', nan):.2f}); hold model {model.get('hold', nan):.2f}, own "
+                  f"{own.get('hold', nan):.2f} (nominal {nominal.get('hold', nan):.2f}) ps", flush=True)
+        else:
+            print(f"INFO: {corner} {name}: clock-to-output at the pin's own load model {model.get('latest', nan):.2f}, "
+                  f"own {own.get('latest', nan):.2f}; at the SDC load own {loaded.get('latest', nan):.2f} (nominal "
+                  f"{nominal.get('latest', nan):.2f}), earliest {loaded.get('earliest', nan):.2f} ps", flush=True)
+    worst = max(compared) if compared else (float("nan"), "none")
+    results.line(compared and not problems,
+                 f"{corner} OCV agreement: {len(compared)} figures of {len(groups)} port groups within {OCV_TOLERANCE_PS} ps "
+                 f"of the own timing with derates (largest difference {worst[0]:.3f} ps, {worst[1]}); the derates move them "
+                 + (f"{min(shifts):.1f} to {max(shifts):.1f} ps" if shifts else "by nothing")
+                 + ("" if not problems else f"; off ({len(problems)}): " + "; ".join(problems[:6])))
+    earliest = []
+    for name, group in sorted(groups.items()):
+        if group["kind"] == "output":
+            value = own_figures(figures, "ocv_load", name, group, sdc).get("earliest")
+            earliest.append(f"{name} {value:.1f}" if value is not None else f"{name} none")
+    print(f"INFO: {corner} earliest clock-to-output with OCV at the SDC load (not in the models), ps: {', '.join(earliest)}", flush=True)
+
+
+# Supplies
+
+def kit_voltages(paths):
+    voltages = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        found = {}
+        with opener(path, "rt") as file:
+            for line in file:
+                if re.match(r"\s*cell\s*\(", line):
+                    break
+                match = re.match(r"\s*voltage_map\s*\(\s*(\w+)\s*,\s*([-\d.eE+]+)\s*\)", line)
+                if match:
+                    found[match.group(1)] = float(match.group(2))
+        if voltages and found != voltages:
+            raise ViewError(f"the kit's libraries disagree on their voltage_map ({path})")
+        voltages = found
+    return voltages
+
+
+def check_supply(results, corner, liberty, lef, kit, read):
+    supplies = {name: pin["use"] for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    voltages = kit_voltages(kit[f"{KIT_CORNERS[corner]}_NLDM_LIB_FILES"])
+    problems = []
+    header = liberty["header"] or ""
+    if not re.search(r"\bgenerated\b.*liberty_supply\.py", header, re.I | re.S):
+        problems.append("no comment at the top naming the script that generated it")
+    if sorted(supplies.values()) != ["GROUND", "POWER"]:
+        problems.append(f"the LEF's supplies are {supplies}")
+    for name in set(liberty["supplies"]) - set(supplies):
+        problems.append(f"pg_pin {name} is no supply in the LEF")
+    described = []
+    for name, use in sorted(supplies.items()):
+        kind = "primary_power" if use == "POWER" else "primary_ground"
+        pg_pin = liberty["supplies"].get(name)
+        if name in liberty["pins"]:
+            problems.append(f"{name} is a signal pin")
+        if pg_pin is None:
+            problems.append(f"no pg_pin {name}")
+            continue
+        voltage_name = pg_pin["voltage_name"]
+        voltage = liberty["voltages"].get(voltage_name)
+        if pg_pin["pg_type"] != kind:
+            problems.append(f"{name} is {pg_pin['pg_type']}, not {kind}")
+        if voltage is None or voltage_name not in voltages or abs(voltage - voltages[voltage_name]) > 1e-6:
+            problems.append(f"{name} is at {voltage_name} {voltage} V in the model, {voltages.get(voltage_name)} V in the kit")
+        direction = "power" if use == "POWER" else "ground"
+        if read.get(name) != (use, direction, "1"):
+            problems.append(f"OpenROAD reads {name} as {' '.join(read.get(name, ('nothing',)))}")
+        described.append(f"{name} {kind} at {voltage} V")
+    power = [name for name, use in supplies.items() if use == "POWER"]
+    ground = [name for name, use in supplies.items() if use == "GROUND"]
+    unrelated = [name for name, pin in liberty["pins"].items()
+                 if name not in supplies and ([pin["power"]] != power or [pin["ground"]] != ground)]
+    if unrelated:
+        problems.append(f"no related_power_pin or related_ground_pin of the supplies on {short(unrelated)}")
+    signal = [name for name in liberty["pins"] if name not in supplies]
+    results.line(not problems, f"{corner} supply pins: {', '.join(described) or 'none'} as in the kit's {corner} libraries, "
+                 f"related to {len(signal) - len(unrelated)} of {len(signal)} signal pins, read by OpenROAD as supply pins of the macro"
+                 + ("" if not problems else "; " + "; ".join(problems[:6])))
 
 
 # GDS and SPEF
@@ -1006,6 +1282,39 @@ def damage_other_outline(folder):
     edit(folder, "wishram.lef", r"(PIN egr_credit\n(?:.*\n){4}\s+RECT\s+)204.48 0 204.504", r"\g<1>204.768 0 204.792", 1)
 
 
+def damage_no_supply(folder):
+    path = os.path.join(folder, "wishram_TT.lib")
+    with open(path) as file:
+        text = file.read()
+    text, header = re.subn(r"\A/\*.*?\*/\n", "", text, flags=re.S)
+    text, maps = re.subn(r"(?m)^\s*voltage_map \(.*\);\n", "", text)
+    text, pg_pins = re.subn(r'(?m)^(\s*)pg_pin\("(\w+)"\) \{\n(?:\s*(?:voltage_name|pg_type) : \w+;\n)+\s*\}\n',
+                            r'\1pin("\2") {\n\1  direction : input;\n\1  capacitance : 0.0000;\n\1}\n', text)
+    text, related = re.subn(r"(?m)^\s*related_(?:power|ground)_pin : \w+;\n", "", text)
+    if (header, maps, pg_pins) != (1, 2, 2) or related == 0:
+        raise ViewError(f"the supply pins of {path} were not removed ({header}, {maps}, {pg_pins}, {related})")
+    with open(path, "w") as file:
+        file.write(text)
+
+
+def damage_no_derate(folder, odb, sdc_path, work):
+    """The SS model as write_timing_model writes it from the SDC, with the supply pins added."""
+    kit = kit_files(work)
+    libraries = kit["WC_NLDM_LIB_FILES"]
+    path = os.path.join(folder, "wishram_SS.lib")
+    os.remove(path)
+    log = os.path.join(work, "underated_SS.log")
+    environment = dict(os.environ, STEP="underated", CELL_LIBS=" ".join(libraries + kit["ADDITIONAL_LIBS"]), ODB=odb,
+                       FUNC_SDC=sdc_path, SPEF=os.path.join(folder, "wishram.spef"), LIBRARY="wishram_SS", BLOCK="wishram",
+                       OUT=path)
+    with open(log, "w") as file:
+        status = subprocess.run(OPENROAD + [os.path.join(HERE, "check_views.tcl")], env=environment,
+                                stdout=file, stderr=subprocess.STDOUT, timeout=1800).returncode
+    if status != 0 or not os.path.isfile(path):
+        raise ViewError(f"the model without derates was not written (status {status}, log {log})")
+    subprocess.run(["python3", os.path.join(PROJECT, "flow", "liberty_supply.py"), path] + libraries, check=True)
+
+
 def edit(folder, name, pattern, replacement, expected, flags=0):
     path = os.path.join(folder, name)
     with open(path) as file:
@@ -1024,10 +1333,12 @@ DAMAGES = {
     "slow-output": damage_slow_output,
     "arc-type": damage_arc_type,
     "other-outline": damage_other_outline,
+    "no-supply": damage_no_supply,
+    "no-derate": damage_no_derate,
 }
 
 
-def damaged_copy(views, kind, work):
+def damaged_copy(views, kind, work, odb, sdc_path):
     folder = os.path.join(work, f"damaged_{kind}")
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -1037,7 +1348,10 @@ def damaged_copy(views, kind, work):
             os.symlink(os.path.abspath(source), os.path.join(folder, name))
         else:
             shutil.copy(source, folder)
-    DAMAGES[kind](folder)
+    if kind == "no-derate":
+        damage_no_derate(folder, odb, sdc_path, work)
+    else:
+        DAMAGES[kind](folder)
     print(f"damaged copy {folder} ({kind})", flush=True)
     return folder
 
@@ -1048,6 +1362,8 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("--other", help="views folder of the other revision")
     parser.add_argument("--limits", default=os.path.join(PROJECT, "signoff", "wishram.limits.toml"))
+    parser.add_argument("--sdc", default=os.path.join(PROJECT, "constraints", "func.sdc"),
+                        help="the functional SDC that the block was signed off with")
     parser.add_argument("--work", help="folder for session files (default: a temporary folder)")
     parser.add_argument("--damage", choices=sorted(DAMAGES), help="check a damaged copy, written under --work")
     arguments = parser.parse_args()
@@ -1058,9 +1374,9 @@ def main():
     other = arguments.other
     results = Results()
     if arguments.damage == "other-outline":
-        other = damaged_copy(views, arguments.damage, work)
+        other = damaged_copy(views, arguments.damage, work, arguments.odb, arguments.sdc)
     elif arguments.damage:
-        views = damaged_copy(views, arguments.damage, work)
+        views = damaged_copy(views, arguments.damage, work, arguments.odb, arguments.sdc)
 
     check_files(results, views)
     lef = results.item("LEF pins against the database", parse_lef, os.path.join(views, "wishram.lef"))
@@ -1084,21 +1400,48 @@ def main():
     sdc = results.item("SDC port budgets", parse_sdc, os.path.join(views, "wishram_func.sdc"))
     if sdc and netlist:
         results.item("SDC port budgets against the limits", check_budgets_against_limits, results, sdc, netlist, arguments.limits)
+    # The own timing sessions run beside the checks of the model
+    kit = results.item("macro read", kit_files, work)
+    sessions = {}
+    groups = port_groups(sdc) if sdc else {}
+    for corner in CORNERS:
+        if kit and sdc and corner in liberties:
+            sessions[corner] = results.item(f"{corner} OCV agreement", start_own_timing, corner, views, arguments.odb,
+                                            arguments.sdc, kit, sdc, groups, work)
+    own = {}
+    for corner in CORNERS:
+        if corner not in sessions:
+            results.line(False, f"{corner} OCV agreement: the model, SDC or kit was not read")
+        elif sessions[corner]:
+            own[corner] = results.item(f"{corner} OCV agreement", finish_own_timing, sessions[corner], sdc, groups)
+
     timings = {}
     for corner in CORNERS:
-        if corner in liberties and sdc and netlist:
-            timing = results.item(f"{corner} timing against the budgets", check_timing, results, corner, liberties[corner], sdc, netlist)
+        if corner in liberties and sdc and netlist and own.get(corner):
+            timing = results.item(f"{corner} timing against the budgets", check_timing, results, corner, liberties[corner], sdc,
+                                  netlist, own[corner]["reference"])
             if timing:
                 timings[corner] = timing
         else:
-            results.line(False, f"{corner} timing against the budgets: the Liberty, SDC or netlist was not read")
+            results.line(False, f"{corner} timing against the budgets: the Liberty, SDC, netlist or own timing was not read")
 
-    kit = results.item("macro read", kit_files, work)
+    supplies_read = {}
     for corner in CORNERS:
         if kit and netlist and lef and sdc and corner in timings:
-            results.item(f"{corner} macro read", check_macro_read, results, corner, views, work, kit, netlist, lef, sdc, timings[corner])
+            supplies_read[corner] = results.item(f"{corner} macro read", check_macro_read, results, corner, views, work, kit,
+                                                 netlist, lef, sdc, timings[corner])
         else:
             results.line(False, f"{corner} macro read: the views it needs were not read")
+
+    for corner in CORNERS:
+        if own.get(corner):
+            results.item(f"{corner} OCV agreement", check_ocv, results, corner, liberties[corner], sdc, groups, own[corner])
+
+    for corner in CORNERS:
+        if corner in liberties and lef and kit and supplies_read.get(corner) is not None:
+            results.item(f"{corner} supply pins", check_supply, results, corner, liberties[corner], lef, kit, supplies_read[corner])
+        else:
+            results.line(False, f"{corner} supply pins: the model, the abstract or the macro read is missing")
 
     if lef:
         results.item("GDS", check_gds, results, views, lef)

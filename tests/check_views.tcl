@@ -1,4 +1,4 @@
-# OpenROAD sessions of tests/check_views.py (STEP pins or macro)
+# OpenROAD sessions of tests/check_views.py (STEP pins, own, underated or macro)
 
 set step $::env(STEP)
 
@@ -26,6 +26,117 @@ if {$step eq "pins"} {
   }
   puts $out "end"
   close $out
+  exit 0
+}
+
+# The functional SDC with the named commands left out
+proc source_without {file commands} {
+  foreach command $commands {
+    rename ::$command ::kept_$command
+    proc ::$command {args} {}
+  }
+  source $file
+  foreach command $commands {
+    rename ::$command {}
+    rename ::kept_$command ::$command
+  }
+}
+
+# The block's own timing at one corner, with the sign-off's derates
+# Every budgeted port gets a delay of 0 from its clock's ideal edge, so a
+# slack reads directly as the model's arc. Outputs are timed without their
+# load first, as the model's arcs are written, and with the SDC's load after
+# the SPEF is read again, since the reduced nets keep the load of the read.
+if {$step eq "own"} {
+  suppress_message STA 1212
+  foreach lib $::env(CELL_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(ODB)
+  source_without $::env(FUNC_SDC) {set_driving_cell set_load set_input_delay set_output_delay}
+  set_propagated_clock [all_clocks]
+
+  set groups [dict create]
+  set loads {}
+  set file [open $::env(PORTS)]
+  while {[gets $file line] >= 0} {
+    lassign $line group kind clock load port
+    dict set groups $group [list kind $kind clock $clock]
+    lappend members($group) $port
+    if {$kind eq "input"} {
+      set_input_delay 0 -clock $clock [get_ports $port]
+    } else {
+      set_output_delay 0 -clock $clock [get_ports $port]
+      lappend loads $port $load
+    }
+  }
+  close $file
+  read_spef $::env(SPEF)
+
+  set out [open $::env(OUT) w]
+  proc measure {label kinds} {
+    dict for {group entry} $::groups {
+      set kind [dict get $entry kind]
+      if {$kind ni $kinds} {
+        continue
+      }
+      set ports [get_ports $::members($group)]
+      foreach side {max min} {
+        if {$kind eq "input"} {
+          set ends [find_timing_paths -from $ports -path_delay $side -group_path_count 1]
+        } else {
+          set ends [find_timing_paths -to $ports -path_delay $side -group_path_count 1]
+        }
+        set found 0
+        foreach end $ends {
+          if {[get_name [get_property $end endpoint_clock]] ne [dict get $entry clock]} {
+            continue
+          }
+          set point [lindex [get_property $end points] end]
+          puts $::out "$label $group $kind $side [format %.4f [get_property $end slack]] [format %.4f [get_property $point arrival]] [get_full_name [get_property $end endpoint]]"
+          set found 1
+        }
+        if {!$found} {
+          puts $::out "$label $group $kind $side none"
+        }
+      }
+    }
+  }
+  measure ocv {input output}
+
+  # reference registers of the port budgets, with the derates
+  set file [open $::env(REFERENCES)]
+  while {[gets $file line] >= 0} {
+    lassign $line clock name
+    set pin [get_pins $name]
+    puts $out "reference $clock [format %.4f [get_property $pin arrival_min_rise]] [format %.4f [get_property $pin arrival_max_rise]]"
+  }
+  close $file
+  foreach {port load} $loads {
+    set_load $load [get_ports $port]
+  }
+  read_spef $::env(SPEF)
+  measure ocv_load {output}
+  unset_timing_derate
+  measure nominal_load {input output}
+  puts $out "end"
+  close $out
+  exit 0
+}
+
+# A model written as write_timing_model writes it from the SDC, which sets
+# the derates aside
+if {$step eq "underated"} {
+  suppress_message STA 1212
+  foreach lib $::env(CELL_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(ODB)
+  set ::clock_tree_built 1
+  source_without $::env(FUNC_SDC) {set_driving_cell set_load}
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+  write_timing_model -library_name $::env(LIBRARY) -cell_name $::env(BLOCK) $::env(OUT)
   exit 0
 }
 
@@ -81,6 +192,21 @@ if {$inst eq "NULL"} {
 set box [$inst getBBox]
 puts "VIEWS: placed [[$inst getMaster] getName] [$inst getPlacementStatus] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
 puts "VIEWS: cell [get_full_name [get_lib_cells -of_objects [get_cells u_slice]]]"
+
+# Supplies as the top reads them
+set lib_cell [get_lib_cells -of_objects [get_cells u_slice]]
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set port [$lib_cell find_liberty_port $name]
+  if {$port eq "NULL"} {
+    puts "VIEWS: supply $name [$mterm getSigType] none none"
+  } else {
+    puts "VIEWS: supply $name [$mterm getSigType] [sta::liberty_port_direction $port] [$port is_pwr_gnd]"
+  }
+}
 
 # Port budgets as the top sees them
 read_sdc $::env(TOP_SDC)
