@@ -355,17 +355,21 @@ model:
 
 # Everything that CI runs, with a closing count. The function checks run
 # beside synthesis and the floorplan, which take one thread each, and
-# placement (eight threads) waits until they end (CI_PLACE_AFTER). The
-# checks of the placed database then run side by side, one session each.
-# With these defaults make ci took 26 minutes on the 15-thread build machine
-# under other load, against about 40 one step after another. A machine with
-# more cores may set CI_PLACE_AFTER empty and raise the job counts.
+# placement waits until they end (CI_PLACE_AFTER). The checks of the placed
+# database then run side by side, one session each. A machine with more
+# cores may set CI_PLACE_AFTER empty and raise the job counts.
 # Each step is a sub-make with -j1, because the ORFS synth recipe names
 # three goals that must run in order. Only a failed flow step stops the
 # steps after it; the others leave their verdict in build/ci.
-CI_JOBS ?= 3
+# The flow steps run in a flow variant of their own, without the metric
+# reports, which no CI check reads and which took six of CI's minutes. In
+# the base's results a later make base would skip those stages by their
+# keys and leave their reports missing.
+CI_JOBS ?= 5
 CI_FUNCTION_JOBS ?= 3
 CI_PLACE_AFTER ?= ci-step-function
+CI_VARIANT := ci
+CI_FLOW_SETTINGS := FLOW_VARIANT=$(CI_VARIANT) SKIP_REPORT_METRICS=1
 CI_CHECKS := check-floorplan $(DAMAGE_CHECKS) early
 CI_STEPS := function synth floorplan place $(CI_CHECKS)
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
@@ -383,7 +387,7 @@ ci-step-function:
 
 ci-step-synth ci-step-floorplan ci-step-place $(addprefix ci-step-,$(CI_CHECKS)):
 	@echo "== $(@:ci-step-%=%)"
-	@if $(MAKE) --no-print-directory -j1 $(@:ci-step-%=%); then touch build/ci/$(@:ci-step-%=%).passed; \
+	@if $(MAKE) --no-print-directory -j1 $(@:ci-step-%=%) $(CI_FLOW_SETTINGS); then touch build/ci/$(@:ci-step-%=%).passed; \
 	else touch build/ci/$(@:ci-step-%=%).failed; echo "== $(@:ci-step-%=%) failed"; exit 1; fi
 
 ci-step-floorplan: ci-step-synth
