@@ -361,10 +361,10 @@ model:
 # Each step is a sub-make with -j1, because the ORFS synth recipe names
 # three goals that must run in order. Only a failed flow step stops the
 # steps after it; the others leave their verdict in build/ci.
-# The flow steps run in a flow variant of their own, without the metric
-# reports, which no CI check reads and which took six of CI's minutes. In
-# the base's results a later make base would skip those stages by their
-# keys and leave their reports missing.
+# The flow steps build into a flow variant of their own, so that they never
+# write into the base's results, whose stages make base skips by their keys.
+# They leave out the metric reports, which no CI check reads and which took
+# six of CI's minutes.
 CI_JOBS ?= 5
 CI_FUNCTION_JOBS ?= 3
 CI_PLACE_AFTER ?= ci-step-function

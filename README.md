@@ -160,14 +160,31 @@ Closed:
   at fbe89ff). The abstracts and
   pins of the two revisions are identical.
 - CI (`.ci/run`, `make ci`): function checks beside synthesis and the
-  floorplan, the placed checks side by side. A fresh clone of commit
-  0acae84 ran `.ci/run` with an empty HOME: "9 passed, 0 failed, 0 not
-  run" in 25 minutes on seven threads beside other runs (synthesis 4
-  minutes, floorplan 3, placement 15, the placed checks 3; the function
-  checks ended beside the floorplan). A fresh clone of commit 96c6665
-  passed it again ("9 passed, 0 failed, 0 not run") in 29 minutes on
-  seven cores beside the damaged-input tests. Later commits change only
-  records.
+  floorplan, then placement, then the five placed checks at once. The flow
+  steps build into a variant of their own (`build/flow/results/asap7/wishram/ci`)
+  and leave out the ORFS metric reports, which no CI check reads. The
+  placed database is the base flow's: `3_place.odb` was byte-identical in
+  the two runs below, and the floorplan check printed the same 90 lines.
+  Both runs started from an empty `build/` on seven pinned cores on
+  2026-12-25, with other jobs on the remaining cores. Those jobs were
+  heavier in the second run, in which the same Yosys step took 4:29
+  against 3:10 and the global placement 510 s against 404 s.
+
+  | Step (min:s) | 13f0196 | 0249439 (this CI setup on 13f0196) |
+  |---|---|---|
+  | Function checks, beside synthesis and floorplan | 5:12 | 7:56 |
+  | Synthesis | 3:45 | 5:19 |
+  | Floorplan | 2:38 | 2:54 |
+  | Placement | 17:55 | 15:06 |
+  | of which global placement (`3_3`) | 8:56 | 9:18 |
+  | of which resizing (`3_4`) | 3:41 | 1:15 |
+  | of which detailed placement and scan stitch (`3_5`) | 3:29 | 2:10 |
+  | Placed checks | 3:36 | 2:17 |
+  | `make ci`, "9 passed, 0 failed, 0 not run" | 27:54 | 25:36 |
+
+  The metric reports took 6:06 of the first run (54 s in the floorplan,
+  93, 128 and 91 s in placement). Earlier, fresh clones of 0acae84 and
+  96c6665 passed in 25 and 29 minutes.
 
 Open:
 - The ECO revision's setup margin at SS is only +1.2 ps (ECO record). The
@@ -178,10 +195,19 @@ Open:
   cell left to swap (`runs/eco_02.rst`). A new chip-level extraction or a
   different tool version could tip it. A real fix needs a restructured
   gate (or a pipelined urgent term in the RTL), and a new routing run.
-- CI's 20-minute aim is not met (25 and 29 minutes above). Placement takes 15 of
-  them, and the floorplan check needs the legalized placement: on the
-  global placement alone it failed 14 items (keep-outs, supply and
-  legality), so CI cannot stop at global placement as it is written.
+- CI's 20-minute aim is not met: 25:36 in the last run above, and an
+  estimated 20:30 at the first run's load (its 27:54 less 6:06 of reports
+  and 1:19 of checks). The timing-driven global placement
+  limits it, at 404 s and 510 s. It cannot be left out, because the
+  floorplan check's density windows depend on where its repair puts the
+  buffers: a trial run without it (and without the improvement pass after
+  legalization) failed `density arbiter 6 60.0% (< 60%)`,
+  against 51.0% on the base's placement. After it come synthesis (ABC
+  alone 157 s and 227 s, one thread), the scan stitch (51 s), and the
+  liberty files of both corners, which each of the ten OpenROAD sessions
+  reads again (20 to 35 s each). The floorplan check itself needs the
+  legalized placement: on the global placement alone it failed 14 items
+  (keep-outs, supply and legality).
 - The ECO bench does not check where a bank's round-robin pointer starts
   after a core reset, since the interface does not say. A pointer bit of
   engine 0 held at 0 acts only before a bank's first walk grant and passes
@@ -232,7 +258,7 @@ Murphi models need the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command CI runs: `make ci` |
-| `make ci` | `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan; placement; then the floorplan check, its three damaged-copy tests and `signoff --early` on the placed database side by side |
+| `make ci` | `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan; placement; then the floorplan check, its three damaged-copy tests and `signoff --early` on the placed database side by side; the flow steps build into the variant `ci` |
 | `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the routed repair (`make route-repair`); `make base` runs them all and skips a stage whose inputs are unchanged |
 | `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (measured on eight pinned threads: 4 h 11 min from an empty `build/` at 169fe77, of which 2 h 13 min to the base's GDS; 2 h 04 min and 2 h 05 min with the base stages skipped by their keys, at 13f0196 and 92bb00c; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the physical patch on the base's final database), `eco-fix` (setup swaps within the budget), `eco-final`, `eco-gds` |
