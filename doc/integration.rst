@@ -167,16 +167,20 @@ SDC's port delays aside.
 The models carry the slice's OCV as its sign-off applies it: early and
 late derates of 5% on cell and net delays, and of 10% on the memory macros.
 OpenSTA's ``write_timing_model`` cannot carry them by itself, because it
-sets the SDC's derates aside while it times the arcs. A TT model written
-with the derates in force was identical, byte for byte, to one written
-after ``unset_timing_derate`` (run views_ocv). Each session therefore
+sets the SDC's derates aside while it times the arcs. In a trial session
+on the release 1.0 base database, a TT model written with the derates in
+force was identical, byte for byte, to one written after
+``unset_timing_derate``. Each session therefore
 writes the slice's delays to an SDF, scales the early (min) delays by the
 early derates and the late (max) delays by the late ones, and reads the SDF
 back with the derates removed. The SDF's timing checks are left out,
 because OpenSTA's reader would give every hold check its late value. With
 the annotated delays, each session's worst setup and hold slack equal
-those with the SDC's derates (14.51 and 15.49 ps for the base at SS), and
-the log shows both.
+those with the SDC's derates (14.51 and 15.49 ps for the base at SS, run
+record release_1_0_1), and the log shows both. OpenROAD's ``read_sdf``
+rejects ``-cond_use min_max`` in its own argument check, so the script
+calls the reader behind it (``sta::read_sdf_file``) directly, which a
+later OpenROAD version may change.
 
 A setup arc is thus the late data arrival against the early clock, and a
 hold arc the early data against the late clock. The clock-to-output arcs
@@ -203,7 +207,7 @@ Liberty ``rising_edge`` arc has one delay table for both checks. The
 slice's own sign-off holds every output against a minimum output delay of
 0. The table gives the earliest clock-to-output of each output group at FF
 with OCV and the SDC's 4 fF load, from the slice's own timing of the final
-database (``make check-views``, run views_ocv). A top can turn them into
+database (``make check-views``, run record release_1_0_1). A top can turn them into
 minimum delays for its hold checks on paths from the slice.
 
 .. list-table::
@@ -246,7 +250,7 @@ The latest clock-to-output is exact at the pin's own load, where
 ``write_timing_model`` anchors its load table. At the SDC's 4 fF the table
 misses the load's delay along the slice's output wire. On the base views
 it reads 5.3 to 6.3 ps short on the egress outputs and at most 1.6 ps
-short on the others (run views_ocv), so a top should keep that much setup
+short on the others (run record release_1_0_1), so a top should keep that much setup
 margin on the egress outputs.
 
 OpenSTA writes no ``pg_pin``, so ``flow/liberty_supply.py`` rewrites each
@@ -351,13 +355,18 @@ mismatch, and on any file, section or session that it cannot read.
 
 The rules take ``T`` as the period, ``U`` as the clock uncertainty, and
 ``Le`` and ``Ll`` as the model's earliest and latest register arrival.
-The mean arrival lies between the two, so each rule takes the end that is
-worse for it. Any other arc type fails the check.
+The budgets count from one reference register, whose arrival lies between
+the two, so the setup rules take the end that is worse for them. The hold
+rule takes ``Re``, the reference register's own early arrival with the
+derates, from the slice's own timing at that corner. With OCV, ``Le`` lies
+about 16 ps before ``Re`` at SS, and a rule on ``Le`` fell 0.6 ps short on
+``scan_in[14]`` at SS although the slice meets that budget. Any other arc
+type fails the check.
 
 .. code-block:: text
 
    input setup    Ll + input max + setup arc                 <= T - U(setup)
-   input hold     Le + input min                             >= hold arc + U(hold)
+   input hold     Re + input min                             >= hold arc + U(hold)
    output setup   clock-to-output + output max               <= T + Le - U(setup)
 
 The clock-to-output is read at the SDC's 4 fF plus the pin's own
@@ -375,10 +384,10 @@ and must move by more than that when the derates are removed, so a model
 written without them fails. The item also prints each group's earliest
 clock-to-output at the SDC's load.
 
-On the views of both revisions written from the release build (run
-views_ocv), 46 of 47 items passed on each. The own timing agreed with the
-models within 0.01 ps at every corner, and the derates moved its figures
-by 3.9 to 34.3 ps. The worst margins of the rules were:
+In the release 1.0.1 run (run record release_1_0_1), 47 of 47 items
+passed on each revision. The own timing agreed with the models within
+0.01 ps at every corner, and the derates moved its figures by 3.9 to
+34.3 ps. The worst margins of the rules on the base were:
 
 .. list-table::
    :header-rows: 1
@@ -389,25 +398,19 @@ by 3.9 to 34.3 ps. The worst margins of the rules were:
      - Output setup
    * - SS
      - 55.6 ps (``free_ready``)
-     - -0.6 ps (``scan_in[14]``)
+     - 15.6 ps (``scan_in[14]``)
      - 144.7 ps (``egr_data[70]``)
    * - TT
      - 185.7 ps (``free_ready``)
-     - 1.9 ps (``scan_in[14]``)
+     - 13.6 ps (``scan_in[14]``)
      - 291.2 ps (``egr_data[70]``)
    * - FF
      - 252.5 ps (``free_ready``)
-     - 0.4 ps (``scan_in[7]``)
+     - 9.8 ps (``scan_in[7]``)
      - 373.0 ps (``egr_data[70]``)
 
 These margins include the models' OCV. The ECO's were within 1.5 ps of
-the base's, on the same ports. The one miss, in both revisions, is the
-input hold rule at SS on ``scan_in[14]``. The rule takes the model's
-earliest register arrival, 207.1 ps at SS with OCV, while the budget
-counts from its reference register, whose early arrival is 246.3 ps. The
-slice's own timing of the same path, with the SDC's driving cell, holds
-with 17.0 ps at SS (run views_ocv). The models without OCV of release 1.0
-passed this rule with 24.6 ps.
+the base's, on the same ports.
 
 ``make check-views-bad`` checks eight damaged copies (a renamed pin and a
 renamed macro in the abstract, a pin dropped from the TT model, an

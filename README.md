@@ -170,7 +170,7 @@ Closed:
   heavier in the second run, in which the same Yosys step took 4:29
   against 3:10 and the global placement 510 s against 404 s.
 
-  | Step (min:s) | 13f0196 | 0249439 (this CI setup on 13f0196) |
+  | Step (min:s) | 13f0196 | 13f0196 with the CI setup of a54a9a5 |
   |---|---|---|
   | Function checks, beside synthesis and floorplan | 5:12 | 7:56 |
   | Synthesis | 3:45 | 5:19 |
