@@ -437,7 +437,8 @@ parasitics, 800 MHz on ``clk`` and 200 MHz on ``ring_clk``. The activity
 is the sign-off bench's sustained workload run on the final netlist
 (31,629 cycles at full enqueue and egress rate, with a 2,048-beat loss
 phase). The split by group is read from the per-instance table that the
-check writes (``power/instances.tsv``).
+check writes (``power/instances.tsv``). The release 1.0.1 run (run record
+release_1_0_1) gave the same totals on the same layouts.
 
 .. list-table:: Power of one slice at TT, mW
    :header-rows: 1
@@ -492,8 +493,21 @@ budget should use the memories' own figures once they are known. The
 sign-off's leakage figure (1.79 mW) is the sum of the
 macros' 1.68 mW and the standard cells' 0.12 mW.
 
-Release 1.0
------------
+Releases
+--------
+
+Release 1.0.1 keeps both layouts of release 1.0: the final netlists and
+DEF files of both revisions are byte-identical to release 1.0's. Its
+timing models carry the slice's OCV and supply pins (Hand-off views), the
+earliest clock-to-output of every output group is given above, and the
+power split is new. The interface now states where the arbiters' pointers
+stand after a core reset, and the benches check it and every read of a
+contended walk. It was judged in one ``make signoff`` in a fresh clone at
+commit deda312, with the base stages skipped by their content keys: each
+revision ends ``SIGNOFF PASS`` with the release bars, and our own checks,
+the ECO's grant and frozen-item checks and the views check pass (run
+record release_1_0_1). Views of release 1.0 should be replaced, and a top
+that derated the slice's instance for OCV must stop doing so.
 
 Release 1.0 holds both revisions, judged in one ``make signoff`` in a
 fresh clone with an empty build at commit 169fe77: each ends ``SIGNOFF

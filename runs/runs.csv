@@ -34,3 +34,5 @@ eco_02,2026-12-24,eco-patch,-118.9,,9.5,,0,,,0acae84 routed patch with the scan 
 release_1_0,2026-12-25,final,1.2,0.0,9.1,,0,,52605,fbe89ff clean build (ECO revision)
 release_1_0,2026-12-25,final,14.5,0.0,9.1,,0,,52505,169fe77 make signoff from an empty build (base)
 release_1_0,2026-12-25,final,1.2,0.0,9.1,,0,,52605,169fe77 make signoff from an empty build (ECO revision)
+release_1_0_1,2026-12-25,final,14.5,0.0,9.1,,0,,52505,deda312 make signoff with the base stages skipped by their keys (base)
+release_1_0_1,2026-12-25,final,1.2,0.0,9.1,,0,,52605,deda312 make signoff with the base stages skipped by their keys (ECO revision)

@@ -19,19 +19,22 @@ the free unit) so that no retransmission walk can be held off its bank for
 good. **The base is the revision that ships until the customer accepts the
 change.**
 
-**Release 1.0 holds both revisions.** One `make signoff` in a fresh
-clone at commit 169fe77, with an empty `build/`, built the base from the
-RTL, built the ECO revision on it, wrote the views of both, and ended
-`SIGNOFF PASS` on each with the release bars (`wishram`: 28 passed;
-`wishram_eco`: 29 passed; `lock` is not applicable in a clone). Our own
-checks, the ECO's grant and frozen-item checks and the views check passed
-on both (`runs/release_1_0.rst`). The later commits add an ECO bench test
-and a mutant proof; at commit 92bb00c a second `make signoff`, with the
-base stages skipped by their content keys, passed all of the same again.
-Both runs' final netlists and DEF files are byte-identical to those of
-the earlier release run at commit fbe89ff. The ECO revision's setup margin
-at SS is +1.2 ps, against +14.5 ps for the base. `signoff/pending` is
-empty. The figures below come from the runs named with them.
+**Release 1.0.1 holds both revisions.** It keeps both layouts of
+release 1.0 (commit 169fe77, the previous release) and adds timing models
+that carry the slice's own OCV and supply pins, the arbiters' reset state
+in the specification and the benches, a bench run that contends every read
+of a walk, a shorter CI (still above its 20-minute aim), and the slice's power split for the chip
+(integration notes, Power). One `make signoff` in a fresh clone at commit
+deda312, with the base stages skipped by their content keys, rebuilt the
+ECO revision, wrote the views of both, and ended `SIGNOFF PASS` on each
+with the release bars (`wishram`: 29 passed; `wishram_eco`: 30
+passed). Our own checks, the ECO's grant and frozen-item checks and the
+views check (47 of 47 items on each revision) passed, and the final
+netlists and DEF files of both revisions are byte-identical to release
+1.0's (`runs/release_1_0_1.rst`). The ECO revision's setup margin at SS
+is +1.2 ps, against +14.5 ps for the base. `signoff/pending` is empty.
+The commits after deda312 change only CI's targets in the Makefile, docs
+and records. The figures below come from the runs named with them.
 
 ## Targets and results
 
@@ -45,7 +48,11 @@ database with the same patch and repair logs, and whose release runs
 measured the same slack, cells and power as the record runs
 (`runs/release_1_0.rst`). The release runs of the `make signoff` from an
 empty `build/` at commit 169fe77 compared every recorded figure and found
-it unchanged (record 35 of 35 and 40 of 40).
+it unchanged (record 35 of 35 and 40 of 40). The `contended_walk` rows
+come from the function record runs at commit 5befd8f (`signoff run
+--only lock,design,bench,coverage,mutants,gatesim --record`), and the
+release 1.0.1 run at deda312 compared all of them (record 40 of 40 and
+45 of 45).
 
 | Target | Specification | Base (`wishram`) | ECO (`wishram_eco`) |
 |---|---|---|---|
@@ -66,6 +73,8 @@ it unchanged (record 35 of 35 and 40 of 40).
 | Enqueue, egress, retransmit rate | at least 0.99, 0.99, 0.95 a cycle | 1.000, 1.000, 1.000 | 1.000, 1.000, 1.000 |
 | Report to first retransmission | at most 11 cycles | 8 cycles | 8 cycles |
 | Walk under full-rate enqueue to its banks (`bank_contention`) | ECO: wait bound 5 denials, first retransmission within 16 cycles | longest wait 62 denials, first retransmission after 53 cycles (starvation, recorded without a bar) | 3 denials, 11 cycles |
+| Every read of such a walk (`contended_walk`) | ECO: the same bound on every read | longest wait 62 denials, first retransmission after 53 cycles (recorded without a bar) | 3 denials, 11 cycles |
+| Arbiters' pointers after a core reset (`reset_arbiters`) | engine 0 first at every bank and at the FIFO writer | pass | pass |
 | Enqueue share during a walk of misses (`enqueue_share`) | ECO: at least 3 in 4 | (not run) | 0.8125 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | 96.7% and 100% |
@@ -74,7 +83,7 @@ it unchanged (record 35 of 35 and 40 of 40).
 | DRC, LVS | no class of error beyond a stock block's | pass (see below) | pass (see below) |
 | Gate simulation, equivalence, RTL comparison | bench on both netlists; final equal to synthesized and to the RTL | pass | pass (against the patched RTL) |
 | Four-state reset, scan shift | no unknown control output after reset; every chain shifts | pass, 16 chains (own) | pass, 16 chains (own) |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC | 41 of 41 checks (`make check-views`) | 41 of 41 checks |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF with OCV and supply pins, netlist, SPEF, SDC | 47 of 47 checks (`make check-views`) | 47 of 47 checks |
 
 The block is one flat level, so sign-off's own timing is the flat timing.
 Timing of the macros rests on typical-only views with a 10% derate, so the
@@ -84,8 +93,9 @@ slack, power and IR figures that involve them are estimates.
 
 Both revisions' runs report these checks as not applicable, with the
 reason that signoff gave:
-- `lock`: the clean clone has no locked copy beside it to compare with; the
-  working tree's lock check passes (`signoff lock`).
+- `lock` (release 1.0 only): that clean clone had no locked copy beside it
+  to compare with. In the release 1.0.1 run the locked files stood beside
+  the clone, and `lock` passed.
 - `frozen` (base only): the base's configuration freezes nothing. The ECO's
   `[frozen]` table is judged.
 - `antenna`: the kit has no antenna rules.
@@ -116,16 +126,31 @@ Notes of the passing checks that limit what they show:
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`, each with its ECO
   revision section), integration notes, review table
-  (`doc/design_review.rst`, rows R1 to R30).
+  (`doc/design_review.rst`, rows R1 to R32). The interface now states
+  where every bank's and the FIFO writer's round-robin pointer stands
+  after a core reset (engine 0).
 - Protocol models of the messages and the context pipeline (`make model`),
   cut to one bearer as `doc/protocol_models.rst` states.
 - Full-size RTL with all 13 macros, `WALK_ENGINES` = 3, frozen at aac2505.
-- Bench and reference model: 16 runs pass, coverage 100% of lines and
-  branches, 29 of 30 mutants caught (control 20 of 20); the survivor,
-  mutant 21, is proved equal to the RTL (`make check-mutant-equiv`,
-  `runs/mutant_21.rst`). Free-unit latency, a lone walk's check rate, the
-  round-robin bounds and bank contention are specified and checked at the
-  ports.
+- Bench and reference model: 16 of 16 bench items pass, coverage 100% of
+  lines and branches, 29 of 30 mutants caught (control 20 of 20); the
+  survivor, mutant 21, is proved equal to the RTL (`make
+  check-mutant-equiv`, `runs/mutant_21.rst`). Free-unit latency, a lone
+  walk's check rate, the round-robin bounds and bank contention are
+  specified and checked at the ports.
+- The arbiters' state after reset (R31): the bench run `reset_arbiters`,
+  in both revisions, makes three walks meet at every bank and at the FIFO
+  writer after the power-on reset, after a core reset in mid-traffic with
+  the pointers at engine 1, and with the first requests 18 cycles after
+  the reset ends (the earliest that the ports allow). With the pointer bit
+  of engine 0 held at 0 it failed 24 cases in `bank_arbiter` and 3 in
+  `rtx_fifo`, in both revisions (hand mutations on scratch copies).
+- Every read of a contended walk (R32): the bench run `contended_walk`
+  steers full-rate enqueue to the bank of each read of eight 8-SN walks.
+  The ECO bench asserts the wait bound on every read (longest wait 3,
+  first retransmission after 11 cycles); the base records 62 and 53
+  without a bar. The function record runs at 5befd8f passed on both
+  revisions (bench, coverage, gate simulation and mutants).
 - The base revision: signed off with the release bars from a clean build
   (above), the outline goal (`die_area_um2` 26,595.09 in 26,590 to
   26,600) included.
@@ -154,11 +179,17 @@ Closed:
   check-mutant-equiv`. Mutant 24 (engine 1 missing from the pointer mask at
   bank 2) is caught by the new ECO bench test `urgent_pointer_turned`,
   which checks the urgent order from every pointer position at each bank.
-- Hand-off views of both revisions (`make views`, `make check-views`, 41 of
-  41 items each, in the `make signoff` runs at commits fbe89ff, 169fe77
-  and 92bb00c; `make check-views-bad` rejected each of six damaged views
-  at fbe89ff). The abstracts and
-  pins of the two revisions are identical.
+- Hand-off views of both revisions (`make views`, `make check-views`). The
+  Liberty models carry the slice's OCV: `write_timing_model` sets the
+  SDC's derates aside, so each corner's session derates the delays in an
+  SDF and reads it back first. They have `pg_pin` supply pins with a
+  `voltage_map` (`flow/liberty_supply.py`). `make check-views` compares
+  every port group's setup, hold and clock-to-output with the slice's own
+  timing with OCV (within 0.5 ps) and reads `VDD` and `VSS` as supply
+  pins: 47 of 47 items on each revision in the release 1.0.1 run, and
+  `make check-views-bad` rejected each of eight damaged views there,
+  including a model without the derates and one without supply pins.
+  The abstracts and pins of the two revisions are identical.
 - CI (`.ci/run`, `make ci`): function checks beside synthesis and the
   floorplan, then placement, then the five placed checks at once. The flow
   steps build into a variant of their own (`build/flow/results/asap7/wishram/ci`)
@@ -183,7 +214,12 @@ Closed:
   | `make ci`, "9 passed, 0 failed, 0 not run" | 27:54 | 25:36 |
 
   The metric reports took 6:06 of the first run (54 s in the floorplan,
-  93, 128 and 91 s in placement). Earlier, fresh clones of 0acae84 and
+  93, 128 and 91 s in placement). A fresh clone of commit 58a6c53, with
+  the new bench tests, then passed `.ci/run` with an empty HOME ("9
+  passed, 0 failed, 0 not run") in 23:49 on seven pinned cores beside the
+  release 1.0.1 run: synthesis 4:32, floorplan 2:46, the function checks
+  8:03 (placement waits for them), placement 13:36 (global placement
+  8:50), the placed checks 2:10. Earlier, fresh clones of 0acae84 and
   96c6665 passed in 25 and 29 minutes.
 
 Open:
@@ -195,7 +231,7 @@ Open:
   cell left to swap (`runs/eco_02.rst`). A new chip-level extraction or a
   different tool version could tip it. A real fix needs a restructured
   gate (or a pipelined urgent term in the RTL), and a new routing run.
-- CI's 20-minute aim is not met: 25:36 in the last run above, and an
+- CI's 20-minute aim is not met: 23:49 in the fresh-clone run above, 25:36 in the `make ci` run before it, and an
   estimated 20:30 at the first run's load (its 27:54 less 6:06 of reports
   and 1:19 of checks). The timing-driven global placement
   limits it, at 404 s and 510 s. It cannot be left out, because the
@@ -208,10 +244,6 @@ Open:
   reads again (20 to 35 s each). The floorplan check itself needs the
   legalized placement: on the global placement alone it failed 14 items
   (keep-outs, supply and legality).
-- The ECO bench does not check where a bank's round-robin pointer starts
-  after a core reset, since the interface does not say. A pointer bit of
-  engine 0 held at 0 acts only before a bank's first walk grant and passes
-  every test (`runs/review_seed_2.rst`).
 - R20: under payload reads outside the envelope of Wishram-RTX plan
   (Payload-read envelope), a bearer that keeps getting lost ranges holds
   its ring full and the in-order enqueue port stalls behind it; the rate
@@ -225,11 +257,21 @@ Open:
   copy by `make r20-probe`, which repeated one point (100 to 400 cycles,
   a fifth lossy, seeds 1 to 3) exactly; the other points were not
   repeated.
-- The ECO bench's `bank_contention` run contends only the walk's first
-  read; the `enqueue_share` run measures the share with a walk of misses.
+- In the ECO revision only about half of a walk's reads can be contended:
+  the enqueue write that an urgent grant holds goes to the bank just read,
+  so the next read is never denied. `contended_walk` checks that no two
+  reads in a row go undenied. Its walks are 8 SNs long, because with 32
+  the egress buffer fills and enqueue stops after about 8 reads. The
+  `enqueue_share` run measures the share with a walk of misses.
 - The protocol models leave out every interaction between bearers.
-- The timing models of the hand-off views carry no OCV, and `VDD`/`VSS`
-  are plain pins in the Liberty views (integration notes, Hand-off views).
+- The timing models give only the latest clock-to-output, which OpenSTA
+  also uses for hold; the integration notes give each output group's
+  earliest clock-to-output at FF for a top's minimum delays. At the SDC's
+  4 fF the models' egress clock-to-output reads 5.3 to 6.3 ps short of
+  the slice's own timing. The views' derating calls OpenSTA's SDF reader
+  directly (`sta::read_sdf_file`), since `read_sdf` rejects `-cond_use
+  min_max`; a later OpenROAD version may change that call (integration
+  notes, Hand-off views).
 - The base's routed slew repair reroutes its few nets over the whole die
   (16 minutes for five nets in run_13).
 
@@ -260,7 +302,7 @@ Murphi models need the Debian package `rumur`.
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan; placement; then the floorplan check, its three damaged-copy tests and `signoff --early` on the placed database side by side; the flow steps build into the variant `ci` |
 | `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the routed repair (`make route-repair`); `make base` runs them all and skips a stage whose inputs are unchanged |
-| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (measured on eight pinned threads: 4 h 11 min from an empty `build/` at 169fe77, of which 2 h 13 min to the base's GDS; 2 h 04 min and 2 h 05 min with the base stages skipped by their keys, at 13f0196 and 92bb00c; outside CI) |
+| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (measured on eight pinned threads: 4 h 11 min from an empty `build/` at 169fe77, of which 2 h 13 min to the base's GDS; 2 h 04 min, 2 h 05 min and 2 h 16 min with the base stages skipped by their keys, at 13f0196, 92bb00c and deda312; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the physical patch on the base's final database), `eco-fix` (setup swaps within the budget), `eco-final`, `eco-gds` |
 | `make check-own-eco`, `make check-frozen`, `make check-eco-grants` | Our own checks on the ECO database; its macros and power grid against the base; the ECO bench with the grant check in every arbiter (`check-frozen` and `check-eco-grants` each have a `-bad` target that must fail; `check-own-bad` tests our own checks on the base) |
 | `make check-own` | Our own sign-off scripts on the current build |
