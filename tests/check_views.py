@@ -26,9 +26,9 @@ KNOWN_ARCS = {"setup_rising", "hold_rising", "rising_edge", "min_clock_tree_path
 STA_TOLERANCE_PS = 0.05
 # The models' arcs and the block's own timing come from the same delay
 # calculation, and differ only by the rounding of the annotated delays and
-# of the Liberty numbers (at most 0.01 ps on both revisions in run
-# views_ocv). The derates moved every figure by 3.9 ps or more there, so a
-# model without them fails.
+# of the Liberty numbers (at most 0.001 ps on both revisions in run
+# release_1_0_1). The derates moved every figure by 3.9 ps or more there,
+# so a model without them fails.
 OCV_TOLERANCE_PS = 0.5
 
 
