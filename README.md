@@ -33,8 +33,8 @@ views check (47 of 47 items on each revision) passed, and the final
 netlists and DEF files of both revisions are byte-identical to release
 1.0's (`runs/release_1_0_1.rst`). The ECO revision's setup margin at SS
 is +1.2 ps, against +14.5 ps for the base. `signoff/pending` is empty.
-The commits after deda312 change only CI's targets in the Makefile, docs
-and records. The figures below come from the runs named with them.
+The commits after deda312 change only CI's targets in the Makefile, a
+comment in `tests/check_views.py`, docs and records. The figures below come from the runs named with them.
 
 ## Targets and results
 
