@@ -199,6 +199,12 @@ run: "9 passed, 0 failed, 0 not run" in 23:49.
    * - Placed checks, all five at once
      - 2:10
 
+After the records were committed, a fresh clone of commit 1ea4e1c ran
+``.ci/run`` with an empty HOME from 15:42 to 16:03, on seven pinned cores
+with no other run on the machine: "9 passed, 0 failed, 0 not run" in
+21:01 (synthesis 4:45, floorplan 2:19, function checks 8:08, placement
+11:15 with global placement 7:03, placed checks 1:38).
+
 Not run
 -------
 

@@ -219,8 +219,12 @@ Closed:
   passed, 0 failed, 0 not run") in 23:49 on seven pinned cores beside the
   release 1.0.1 run: synthesis 4:32, floorplan 2:46, the function checks
   8:03 (placement waits for them), placement 13:36 (global placement
-  8:50), the placed checks 2:10. Earlier, fresh clones of 0acae84 and
-  96c6665 passed in 25 and 29 minutes.
+  8:50), the placed checks 2:10. A fresh clone of commit 1ea4e1c passed
+  it again in 21:01 on seven pinned cores with no other run on the
+  machine: synthesis 4:45, floorplan 2:19, the function checks 8:08,
+  placement 11:15 (global placement 7:03), the placed checks 1:38.
+  Earlier, fresh clones of 0acae84 and 96c6665 passed in 25 and 29
+  minutes.
 
 Open:
 - The ECO revision's setup margin at SS is only +1.2 ps (ECO record). The
@@ -231,7 +235,9 @@ Open:
   cell left to swap (`runs/eco_02.rst`). A new chip-level extraction or a
   different tool version could tip it. A real fix needs a restructured
   gate (or a pipelined urgent term in the RTL), and a new routing run.
-- CI's 20-minute aim is not met: 23:49 in the fresh-clone run above, 25:36 in the `make ci` run before it, and an
+- CI's 20-minute aim is not met: 21:01 in the last fresh-clone run above
+  (idle machine), 23:49 beside the release run, 25:36 in the `make ci` run
+  before them, and an
   estimated 20:30 at the first run's load (its 27:54 less 6:06 of reports
   and 1:19 of checks). The timing-driven global placement
   limits it, at 404 s and 510 s. It cannot be left out, because the
