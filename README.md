@@ -236,20 +236,18 @@ Open:
   different tool version could tip it. A real fix needs a restructured
   gate (or a pipelined urgent term in the RTL), and a new routing run.
 - CI's 20-minute aim is not met: 21:01 in the last fresh-clone run above
-  (idle machine), 23:49 beside the release run, 25:36 in the `make ci` run
-  before them, and an
-  estimated 20:30 at the first run's load (its 27:54 less 6:06 of reports
-  and 1:19 of checks). The timing-driven global placement
-  limits it, at 404 s and 510 s. It cannot be left out, because the
-  floorplan check's density windows depend on where its repair puts the
-  buffers: a trial run without it (and without the improvement pass after
-  legalization) failed `density arbiter 6 60.0% (< 60%)`,
-  against 51.0% on the base's placement. After it come synthesis (ABC
-  alone 157 s and 227 s, one thread), the scan stitch (51 s), and the
-  liberty files of both corners, which each of the ten OpenROAD sessions
-  reads again (20 to 35 s each). The floorplan check itself needs the
-  legalized placement: on the global placement alone it failed 14 items
-  (keep-outs, supply and legality).
+  (idle machine), 23:49 beside the release run and 25:36 in the `make ci`
+  run before them. The timing-driven global placement limits it (7:03 to
+  8:50). It cannot be left out, because the floorplan check's density
+  windows depend on where its repair puts the buffers: a trial run without
+  it (and without the improvement pass after legalization) failed
+  `density arbiter 6 60.0% (< 60%)`, against 51.0% on the base's
+  placement. After it come the function checks (about 8 minutes, which
+  placement waits for), synthesis (ABC alone 157 to 227 s, one thread),
+  the scan stitch (51 s), and the liberty files of both corners, which
+  each of the ten OpenROAD sessions reads again (20 to 35 s each). The
+  floorplan check itself needs the legalized placement: on the global
+  placement alone it failed 14 items (keep-outs, supply and legality).
 - R20: under payload reads outside the envelope of Wishram-RTX plan
   (Payload-read envelope), a bearer that keeps getting lost ranges holds
   its ring full and the in-order enqueue port stalls behind it; the rate
