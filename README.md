@@ -242,8 +242,8 @@ Open:
   windows depend on where its repair puts the buffers: a trial run without
   it (and without the improvement pass after legalization) failed
   `density arbiter 6 60.0% (< 60%)`, against 51.0% on the base's
-  placement. After it come the function checks (about 8 minutes, which
-  placement waits for), synthesis (ABC alone 157 to 227 s, one thread),
+  placement. After it come the function checks (about 8 minutes beside
+  synthesis and the floorplan, holding placement for about a minute more), synthesis (ABC alone 157 to 227 s, one thread),
   the scan stitch (51 s), and the liberty files of both corners, which
   each of the ten OpenROAD sessions reads again (20 to 35 s each). The
   floorplan check itself needs the legalized placement: on the global
