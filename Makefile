@@ -176,6 +176,38 @@ eco-gds:
 	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-gds
 	test -f $(ECO_RESULTS)/6_final.gds
 
+# Trial of the patch on a copy of a routed base (TRIAL_BASE, a results
+# folder that holds 6_final.odb, 6_final.sdc and 5_1_grt.odb): the patch's
+# cells go into free sites at the centre of their loads, the changed nets are
+# routed within the base's guides, and eco/trial_report.tcl times the result
+# from extracted parasitics. It never feeds a release.
+TRIAL_BASE ?= $(RESULTS)
+TRIAL_RESULTS := $(WORK_HOME)/results/asap7/wishram/trial
+TRIAL_ORFS := $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=trial \
+	ECO_METAL_ONLY=0 \
+	WALK_ENGINES=$(WALK_ENGINES) \
+	NUM_CORES=8
+.PHONY: eco-trial
+eco-trial:
+	test -f $(ECO_RESULTS)/1_2_yosys.v
+	rm -rf $(TRIAL_RESULTS)
+	mkdir -p $(TRIAL_RESULTS)
+	cp $(TRIAL_BASE)/6_final.odb $(TRIAL_RESULTS)/6_0_base.odb
+	cp $(TRIAL_BASE)/6_final.sdc $(TRIAL_RESULTS)/6_0_base.sdc
+	cp $(TRIAL_BASE)/6_final.sdc $(TRIAL_RESULTS)/5_1_grt.sdc
+	cp $(TRIAL_BASE)/5_1_grt.odb $(TRIAL_RESULTS)/5_0_base_grt.odb
+	eco/map_patch.sh build/eco/trial_patch
+	$(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/eco/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_patch \
+		ECO_PATCH_CELLS=$(CURDIR)/build/eco/trial_patch/patch_cells.v ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v
+	test -f $(TRIAL_RESULTS)/5_4_eco_patch.odb
+	for odb in 6_0_base 5_4_eco_patch; do \
+		$(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/eco/trial_report.tcl RUN_LOG_NAME_STEM=trial_$$odb \
+			TRIAL_ODB=$(TRIAL_RESULTS)/$$odb.odb TRIAL_REPORT=$(WORK_HOME)/reports/asap7/wishram/trial/$$odb.rpt || exit 1; \
+	done
+
 # The ECO bench with the bank grant check (tb/bank_grant_check.sv of the
 # bench patch) bound into every arbiter, on the patched copy. The sign-off
 # bench may not reach inside the design, so this check runs on its own.
@@ -195,19 +227,23 @@ check-eco-grants-bad:
 		build/check/eco_grants_base_src/design.json
 	@$(call must_fail,tests/eco_grants.sh build/check/eco_grants_base_src build/check/eco_grants_base,$(OWN)/eco_grants_base.log,^FAIL .*bank grants [1-9])
 
-# Macros and power grid of the ECO revision against the base's final
-# database, and damaged copies that the check must reject
+# Macros, power grid and clock wires of the ECO revision against the base's
+# final database, and damaged copies that the check must reject
 .PHONY: check-frozen check-frozen-bad
 check-frozen:
 	START=$(RESULTS)/6_final.odb FINAL=$(ECO_RESULTS)/6_final.odb $(OWN_OPENROAD) tests/check_frozen.tcl
 
+# We damage the clock wires of the base's own copy, since the ECO revision
+# may already differ there and would fail without the damage.
 check-frozen-bad:
 	mkdir -p $(OWN)
 	for damage in macro strap; do \
 		IN=$(ECO_RESULTS)/6_final.odb OUT=$(OWN)/frozen_$$damage.odb DAMAGE=$$damage $(OWN_OPENROAD) tests/damage_frozen.tcl || exit 1; \
 	done
+	IN=$(RESULTS)/6_final.odb OUT=$(OWN)/frozen_clock.odb DAMAGE=clock $(OWN_OPENROAD) tests/damage_frozen.tcl
 	@$(call must_fail,env START=$(RESULTS)/6_final.odb FINAL=$(OWN)/frozen_macro.odb $(OWN_OPENROAD) tests/check_frozen.tcl,$(OWN)/frozen_macro.log,^FAIL: macros)
 	@$(call must_fail,env START=$(RESULTS)/6_final.odb FINAL=$(OWN)/frozen_strap.odb $(OWN_OPENROAD) tests/check_frozen.tcl,$(OWN)/frozen_strap.log,^FAIL: power grid)
+	@$(call must_fail,env START=$(RESULTS)/6_final.odb FINAL=$(OWN)/frozen_clock.odb $(OWN_OPENROAD) tests/check_frozen.tcl,$(OWN)/frozen_clock.log,^FAIL: clock wires)
 
 # Mutant 21 of the base and mutant 7 of the ECO revision proved equal to
 # the RTL, and for each a change that the proof must reject

@@ -58,6 +58,9 @@ foreach inst [$block getInsts] {
     incr spent
   }
 }
+if {[env_var_equals ECO_METAL_ONLY 1] && $spent > 0} {
+  utl::error FLW 1038 "The metal-only patch added, resized or moved $spent cells"
+}
 set budget [expr {$::env(ECO_CELL_BUDGET) - $spent}]
 utl::info FLW 1032 "The patch added, resized or moved $spent cells; $budget of $::env(ECO_CELL_BUDGET) are left for swaps"
 
@@ -78,7 +81,7 @@ if {[sta::worst_slack_cmd max] < 0} {
   utl::warn FLW 1034 "Setup still fails after [llength $swapped] swaps, the budget's end"
 }
 if {[sta::worst_slack_cmd min] < 0} {
-  utl::error FLW 1035 "Threshold swaps broke hold"
+  utl::error FLW 1035 "Hold fails after the repair"
 }
 report_check_types -max_slew -max_capacitance -violators
 set slew_left [sta::max_slew_violation_count]

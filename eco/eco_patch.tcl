@@ -1,16 +1,20 @@
 # Walk-urgency ECO on the routed base block
 # Reads the base's final database and the mapped patch logic (eco/patch.v
 # through eco/map_patch.sh), adds each engine's denial count and urgent
-# flag, gates every request flop of the bank arbiters and enqueue's write
-# flag, legalizes only the new cells and routes only the changed nets.
-# The new flops take the names that synthesis of the patched RTL gave them
-# (ECO_NETLIST), so that equivalence pairs them.
+# flag and each bank's urgent register, gates every request flop of the
+# bank arbiters and enqueue's write flag, and routes only the changed nets.
+# With ECO_METAL_ONLY=1 every cell of the patch is a spare of the base,
+# rewired in metal, and the clock nets are held while the router works.
+# Otherwise new cells are legalized beside their loads, and the new flops
+# take the names that synthesis of the patched RTL gave them (ECO_NETLIST),
+# so that equivalence pairs them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set metal_only [env_var_equals ECO_METAL_ONLY 1]
 set dbu [$block getDbUnitsPerMicron]
 set engines $::env(WALK_ENGINES)
 set banks 8
@@ -125,9 +129,80 @@ foreach chunk [lrange [split [string map {endmodule \x01} $text] \x01] 0 end-1] 
   }
   dict set modules $module [dict create cells $cells inputs $ports]
 }
-foreach module {eco_bank_patch eco_enq_patch eco_engine_patch} {
+foreach module {eco_bank_patch eco_bank_next eco_enq_patch eco_enq_next eco_engine_patch} {
   if {![dict exists $modules $module] || [llength [dict get $modules $module cells]] == 0} {
     utl::error FLW 1004 "No mapped cells for $module in $::env(ECO_PATCH_CELLS)"
+  }
+}
+
+# Spares of the base by master. A metal-only change takes the free spare of
+# the master nearest to the point where a new cell would go.
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getITerms] ne ""} {
+    dict lappend spares [[$inst getMaster] getName] $inst
+  }
+}
+set taken [dict create]
+proc take_spare {master location} {
+  lassign $location x y
+  set best ""
+  set best_distance 0
+  foreach inst [expr {[dict exists $::spares [$master getName]] ? [dict get $::spares [$master getName]] : {}}] {
+    if {[dict exists $::taken [$inst getName]] || [string match *_tie [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1040 "No free spare [$master getName] left"
+  }
+  dict set ::taken [$best getName] $best_distance
+  $best setDoNotTouch 0
+  return $best
+}
+
+# Output net of the spare tie cell nearest to a point
+proc nearest_tie {location} {
+  lassign $location x y
+  set best ""
+  set best_distance 0
+  foreach inst [$::block getInsts] {
+    if {![string match spare_*_tie [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1041 "No spare tie cell"
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+      return [$iterm getNet]
+    }
+  }
+  utl::error FLW 1042 "[$best getName] drives no net"
+}
+
+# A spare's input leaves its tie net, which is routed again. Spare gates
+# and tie nets are dont_touch, which odb's connect and disconnect refuse.
+proc free_pin {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+    $iterm disconnect
+    touch $net
   }
 }
 
@@ -151,9 +226,13 @@ proc instantiate {module prefix inputs location} {
     if {$master eq "NULL"} {
       utl::error FLW 1005 "No master $master_name"
     }
-    set inst [odb::dbInst_create $block $master ${prefix}_$name]
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
+    if {$::metal_only} {
+      set inst [take_spare $master $location]
+    } else {
+      set inst [odb::dbInst_create $block $master ${prefix}_$name]
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+    }
     lappend ::added $inst
     foreach {pin signal} $connections {
       if {![dict exists $nets $signal]} {
@@ -169,6 +248,7 @@ proc instantiate {module prefix inputs location} {
         dict set outputs $signal $net
       }
       set net [dict get $nets $signal]
+      free_pin [$inst findITerm $pin]
       [$inst findITerm $pin] connect $net
       touch $net
     }
@@ -194,7 +274,9 @@ proc new_register {name} {
   return [string map {"\[" "\\\[" "\]" "\\\]"} [lindex $found 1]]
 }
 
-remove_fillers
+if {!$metal_only} {
+  remove_fillers
+}
 global_route -start_incremental
 
 # Loads that the gated copies take over, before any patch pin joins them
@@ -208,59 +290,73 @@ for {set k 0} {$k < $banks} {incr k} {
 set write_net [pin_net [register u_enq.write] QN]
 set write_loads [functional_loads $write_net]
 
-# Denial count and urgent flag of each engine, on the clock leaf and beside
-# the scan position of the engine's request flop
-set urgent_n {}
-set engine_state {}
-for {set w 0} {$w < $engines} {incr w} {
-  set engine "u_walk\[$w\].u_engine"
-  set request [register $engine.request_valid]
-  set master [$request getMaster]
-  # The urgent flag drives the gates of all eight banks and the enqueue
-  # denial, on the one-cycle arbitration path: a strong SLVT flop
-  set urgent_master [$db findMaster $::env(ECO_URGENT_FLOP)]
-  if {$urgent_master eq "NULL"} {
-    utl::error FLW 1021 "No master $::env(ECO_URGENT_FLOP)"
-  }
-  set location [$request getLocation]
+# New flops beside an anchor flop, on its clock leaf and ahead of it in its
+# scan chain. Returns the flops.
+proc add_flops {anchor names masters location} {
   set flops {}
-  foreach name [list "$engine.denials\[0\]" "$engine.denials\[1\]" "$engine.urgent"] {
-    set flop_master [expr {[string match *urgent $name] ? $urgent_master : $master}]
-    set flop [odb::dbInst_create $block $flop_master [new_register $name]]
+  if {$::metal_only} {
+    # A spare flop already sits on an ungated clock leaf and in a chain, with
+    # D tied low, so only D and the loads of QN change
+    foreach name $names master $masters {
+      set flop [take_spare $master $location]
+      lappend ::added $flop
+      free_pin [$flop findITerm D]
+      touch [pin_net $flop QN]
+      lappend flops $flop
+    }
+    return $flops
+  }
+  foreach name $names master $masters {
+    set flop [odb::dbInst_create $::block $master [new_register $name]]
     $flop setLocation {*}$location
     $flop setPlacementStatus PLACED
-    lappend added $flop
-    [$flop findITerm CLK] connect [pin_net $request CLK]
-    [$flop findITerm SE] connect [pin_net $request SE]
-    set state [odb::dbNet_create $block eco_${w}_[llength $flops]_q]
+    lappend ::added $flop
+    [$flop findITerm CLK] connect [pin_net $anchor CLK]
+    [$flop findITerm SE] connect [pin_net $anchor SE]
+    set state [odb::dbNet_create $::block "eco_[string map {. _ \[ _ \] {}} $name]_q"]
     [$flop findITerm QN] connect $state
     touch $state
-    touch [pin_net $request CLK]
-    touch [pin_net $request SE]
+    touch [pin_net $anchor CLK]
+    touch [pin_net $anchor SE]
     lappend flops $flop
   }
 
-  # The three flops follow the request flop in its chain
-  set chain_net [pin_net $request QN]
-  set successors {}
-  foreach iterm [$chain_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend successors $iterm
-    }
+  set scan_in [$anchor findITerm SI]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    utl::error FLW 1010 "[$anchor getName] has no scan input"
   }
-  if {[llength $successors] != 1 || [llength [$chain_net getBTerms]] != 0} {
-    utl::error FLW 1010 "$engine.request_valid has [llength $successors] scan successors"
-  }
-  set successor [lindex $successors 0]
-  $successor disconnect
-  set previous $chain_net
+  $scan_in disconnect
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     touch $previous
     set previous [pin_net $flop QN]
   }
-  $successor connect $previous
+  $scan_in connect $previous
   touch $previous
+  return $flops
+}
+
+proc flop_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1021 "No master $name"
+  }
+  return $master
+}
+
+# Denial count and urgent flag of each engine, beside the engine's request
+# flop. The urgent flag drives the walk gates of all eight banks.
+set urgent_master [flop_master $::env(ECO_URGENT_FLOP)]
+set state_master [flop_master $::env(ECO_STATE_FLOP)]
+set urgent_n {}
+set engine_state {}
+for {set w 0} {$w < $engines} {incr w} {
+  set engine "u_walk\[$w\].u_engine"
+  set request [register $engine.request_valid]
+  set flops [add_flops $request \
+    [list "$engine.denials\[0\]" "$engine.denials\[1\]" "$engine.urgent"] \
+    [list $state_master $state_master $urgent_master] [$request getLocation]]
   dict set engine_state $w [list $request $flops]
   lappend urgent_n [pin_net [lindex $flops 2] QN]
 }
@@ -270,6 +366,7 @@ set reset [$block findNet core_rst]
 if {$reset eq "NULL"} {
   utl::error FLW 1011 "No core_rst net"
 }
+set urgent_next {}
 for {set w 0} {$w < $engines} {incr w} {
   lassign [dict get $engine_state $w] request flops
   set engine "u_walk\[$w\].u_engine"
@@ -281,14 +378,19 @@ for {set w 0} {$w < $engines} {incr w} {
   foreach flop $flops bit {{denials_next[0]} {denials_next[1]} urgent_next} {
     [$flop findITerm D] connect [output_of $outputs $bit]
   }
+  lappend urgent_next [output_of $outputs urgent_next]
 }
 
-# Urgent term and gated requests of each bank
+# Urgent register and gated requests of each bank. The register sits at the
+# centre of the request loads that its gates take over and goes ahead of the
+# arbiter's first pointer flop in the scan chain.
 set request_n [dict create]
 set ungated [dict create]
+set bank_urgent_next {}
 for {set k 0} {$k < $banks} {incr k} {
   set loads {}
   set inputs {}
+  set next_inputs {}
   foreach unit {u_enq u_free} port {enq_request_n free_request_n} {
     set net [pin_net [register "$unit.bank_request\[$k\]"] QN]
     dict set request_n "$unit $k" $net
@@ -297,12 +399,23 @@ for {set k 0} {$k < $banks} {incr k} {
   }
   for {set w 0} {$w < $engines} {incr w} {
     set unit "u_walk\[$w\].u_engine"
-    set net [pin_net [register "$unit.bank_request\[$k\]"] QN]
+    set flop [register "$unit.bank_request\[$k\]"]
+    set net [pin_net $flop QN]
     dict set request_n "$unit $k" $net
     lappend inputs "walk_request_n\[$w\]" $net "walk_urgent_n\[$w\]" [lindex $urgent_n $w]
+    lappend next_inputs "walk_request_next\[$w\]" [pin_net $flop D] "walk_urgent_next\[$w\]" [lindex $urgent_next $w]
     lappend loads {*}[dict get $moves "$unit $k"]
   }
-  set outputs [instantiate eco_bank_patch eco_bank${k} $inputs [centre $loads]]
+  set location [centre $loads]
+
+  set anchor [register "u_bank\[$k\].u_arbiter.turn\[0\]"]
+  set flop [add_flops $anchor [list "u_bank\[$k\].u_arbiter.urgent_n"] [list $urgent_master] $location]
+  set next [instantiate eco_bank_next eco_bank${k}_next $next_inputs $location]
+  [$flop findITerm D] connect [output_of $next urgent_n_next]
+  lappend bank_urgent_next [output_of $next urgent_next]
+
+  lappend inputs urgent [pin_net $flop QN]
+  set outputs [instantiate eco_bank_patch eco_bank${k} $inputs $location]
 
   # Every functional load of a request moves to its gated copy
   foreach unit [list u_enq u_free {*}[lmap w {0 1 2} {string cat "u_walk\[$w\].u_engine"}]] \
@@ -317,18 +430,21 @@ for {set k 0} {$k < $banks} {incr k} {
   }
 }
 
-# Enqueue's write, held by a denial
-set inputs [list write_n $write_net]
+# Enqueue's write, held while an urgent walk takes its bank. The bank_free
+# register sits at the centre of the write's loads and goes ahead of the
+# write flop in the scan chain.
+set write_flop [register u_enq.write]
+set location [centre [concat $write_loads [$write_flop findITerm QN]]]
+set flop [add_flops $write_flop [list u_enq.bank_free] [list $state_master] $location]
+set inputs {}
 for {set k 0} {$k < $banks} {incr k} {
-  lappend inputs "enq_request_n\[$k\]" [dict get $request_n "u_enq $k"]
-  for {set w 0} {$w < $engines} {incr w} {
-    lappend inputs "walk${w}_request_n\[$k\]" [dict get $request_n "u_walk\[$w\].u_engine $k"]
-  }
+  lappend inputs "enq_request_next\[$k\]" [pin_net [register "u_enq.bank_request\[$k\]"] D] \
+    "urgent_next\[$k\]" [lindex $bank_urgent_next $k]
 }
-for {set w 0} {$w < $engines} {incr w} {
-  lappend inputs "walk_urgent_n\[$w\]" [lindex $urgent_n $w]
-}
-set outputs [instantiate eco_enq_patch eco_enq $inputs [centre [concat $write_loads [[register u_enq.write] findITerm QN]]]]
+set next [instantiate eco_enq_next eco_enq_next $inputs $location]
+[$flop findITerm D] connect [output_of $next bank_free_next]
+
+set outputs [instantiate eco_enq_patch eco_enq [list write_n $write_net denied [pin_net $flop QN]] $location]
 set write_done_n [output_of $outputs write_done_n]
 dict set ungated [$write_done_n getName] $write_net
 foreach iterm $write_loads {
@@ -336,7 +452,7 @@ foreach iterm $write_loads {
   $iterm connect $write_done_n
 }
 touch $write_net
-utl::info FLW 1012 "Patch: [llength $added] cells added ([expr {3 * $engines}] flops), [llength $write_loads] loads of write and [llength [concat {*}[dict values $moves]]] request loads moved"
+utl::info FLW 1012 "Patch: [llength $added] cells added ([expr {3 * $engines + $banks + 1}] flops), [llength $write_loads] loads of write and [llength [concat {*}[dict values $moves]]] request loads moved"
 
 # Hold buffers that the base put behind a request or write flop now sit
 # behind a patch gate, which adds more delay on those short paths than the
@@ -376,12 +492,22 @@ foreach inst $added {
       }
       odb::dbNet_destroy $out
       lappend removed [$buffer getName]
-      odb::dbInst_destroy $buffer
+      if {$metal_only} {
+        set tie [nearest_tie [$buffer getLocation]]
+        [$buffer findITerm A] connect $tie
+        touch $tie
+      } else {
+        odb::dbInst_destroy $buffer
+      }
       touch $net
     }
   }
 }
-utl::info FLW 1022 "[llength $removed] hold buffers behind the patch gates removed: [join $removed {, }]"
+if {$metal_only} {
+  utl::info FLW 1022 "[llength $removed] hold buffers behind the patch gates taken out, inputs tied: [join $removed {, }]"
+} else {
+  utl::info FLW 1022 "[llength $removed] hold buffers behind the patch gates removed: [join $removed {, }]"
+}
 
 # A scan input that a moved or removed buffer left on a gated copy goes
 # back to the flop's own output, so that shifting never passes a gate
@@ -399,17 +525,19 @@ dict for {name original} $ungated {
 }
 utl::info FLW 1023 "$rescued scan inputs moved back from a gated copy to their flop"
 
-# Legalize the new cells only
-set unlock {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend unlock $inst
+# Legalize the new cells only. Spares stay where they are.
+if {!$metal_only} {
+  set unlock {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend unlock $inst
+    }
   }
-}
-detailed_placement
-foreach inst $unlock {
-  $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst $unlock {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 foreach inst $added {
@@ -433,11 +561,12 @@ if {[env_var_equals ECO_NETLIST_ONLY 1]} {
 # wires and are routed again within them. Only nets whose pins span a new
 # cell can cross it in a route that stays within its pins' box, so the
 # wires of those are read. A net that the base's routed repair changed
-# after the global route keeps its wires.
+# after the global route keeps its wires. Spares were in the base when it
+# was routed, so a metal-only change has no such nets.
 source [file join [file dirname [info script]] wire_cross.tcl]
 set margin [expr {$dbu / 2}]
 set boxes {}
-foreach inst $added {
+foreach inst [expr {$metal_only ? {} : $added}] {
   set box [$inst getBBox]
   lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
@@ -540,7 +669,14 @@ append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/5_4_eco_patch_drc.rpt
+if {$metal_only} {
+  source [file join [file dirname [info script]] hold_clocks.tcl]
+  hold_clocks $block
+}
 detailed_route -output_drc $drc_report -verbose 1 {*}$drt_args
+if {$metal_only} {
+  release_clocks
+}
 if {![design_is_routed]} {
   utl::error FLW 1015 "The ECO left nets unrouted"
 }
@@ -558,7 +694,9 @@ if {$antennas > 0} {
   utl::error FLW 1017 "The ECO's routing left $antennas antenna violations"
 }
 
-filler_placement $::env(FILL_CELLS)
+if {!$metal_only} {
+  filler_placement $::env(FILL_CELLS)
+}
 check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_patch.odb

@@ -3,47 +3,61 @@
 // the new state come in inverted (suffix _n), and the gated requests go out
 // inverted to the loads that they take over.
 
-// Urgent term and gated requests of one bank
+// Gated requests of one bank. urgent is the bank's urgent term, the output
+// of its register.
 module eco_bank_patch (
   input  logic       enq_request_n,
   input  logic       free_request_n,
   input  logic [2:0] walk_request_n,
   input  logic [2:0] walk_urgent_n,
+  input  logic       urgent,
   output logic       enq_active_n,
   output logic       free_active_n,
   output logic [2:0] walk_active_n
 );
 
-  logic urgent;
-
-  assign urgent = |(~walk_request_n & ~walk_urgent_n);
   assign enq_active_n = enq_request_n | urgent;
   assign free_active_n = free_request_n | urgent;
   assign walk_active_n = walk_request_n | (walk_urgent_n & {3{urgent}});
 
 endmodule
 
-// Enqueue's write, held when an urgent walk requests its bank. The denial
-// is formed beside the write stage from the request flops, which is the
-// same function as the banks' urgent terms without the trip to the banks.
-module eco_enq_patch (
-  input  logic       write_n,
-  input  logic [7:0] enq_request_n,
-  input  logic [7:0] walk0_request_n,
-  input  logic [7:0] walk1_request_n,
-  input  logic [7:0] walk2_request_n,
-  input  logic [2:0] walk_urgent_n,
-  output logic       write_done_n
+// Next value of one bank's urgent term, from the D inputs of the engines'
+// request flops for this bank and their next urgent flags. The register
+// takes it inverted.
+module eco_bank_next (
+  input  logic [2:0] walk_request_next,
+  input  logic [2:0] walk_urgent_next,
+  output logic       urgent_next,
+  output logic       urgent_n_next
 );
 
-  logic [2:0] meets;
-  logic       denied;
+  assign urgent_next = |(walk_request_next & walk_urgent_next);
+  assign urgent_n_next = ~urgent_next;
 
-  assign meets[0] = |(~enq_request_n & ~walk0_request_n);
-  assign meets[1] = |(~enq_request_n & ~walk1_request_n);
-  assign meets[2] = |(~enq_request_n & ~walk2_request_n);
-  assign denied = |(meets & ~walk_urgent_n);
+endmodule
+
+// Enqueue's write, held while its bank is taken by an urgent walk. denied
+// is the output of the bank_free register.
+module eco_enq_patch (
+  input  logic write_n,
+  input  logic denied,
+  output logic write_done_n
+);
+
   assign write_done_n = write_n | denied;
+
+endmodule
+
+// Next value of the bank_free register, from the D inputs of enqueue's
+// request flops and the banks' next urgent terms
+module eco_enq_next (
+  input  logic [7:0] enq_request_next,
+  input  logic [7:0] urgent_next,
+  output logic       bank_free_next
+);
+
+  assign bank_free_next = ~|(enq_request_next & urgent_next);
 
 endmodule
 

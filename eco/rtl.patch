@@ -1,6 +1,6 @@
 --- a/rtl/bank_arbiter.sv
 +++ b/rtl/bank_arbiter.sv
-@@ -1,5 +1,6 @@
+@@ -1,7 +1,11 @@
 -// One per descriptor bank, placed beside it. Enqueue writes first, then the
 -// free unit reads, then the walk engines in round-robin order. Requests come
 +// One per descriptor bank, placed beside it. A walk that is urgent (denied
@@ -8,14 +8,21 @@
 +// reads, then the walk engines in round-robin order. Requests come
  // straight from the requesters' flops and the grants go back in the same
  // cycle, so nothing but the choice and the row select sits in this path.
++// The bank's urgent term is a register, set a cycle ahead from the walk
++// engines' next requests and next urgent flags, so one gate stands between
++// it and each request.
  module bank_arbiter
-@@ -17,9 +18,13 @@
+   import wishram_pkg::*;
+ #(
+@@ -17,9 +21,15 @@
    input  logic [ROW_W-1:0]                    free_row,
    input  logic [WALK_ENGINES-1:0]             walk_request,
    input  logic [WALK_ENGINES-1:0][ROW_W-1:0]  walk_row,
 +  input  logic [WALK_ENGINES-1:0]             walk_urgent,
++  input  logic [WALK_ENGINES-1:0]             walk_request_next,
++  input  logic [WALK_ENGINES-1:0]             walk_urgent_next,
++  output logic                                urgent_next,
  
-+  output logic                                enq_grant,
    output logic                                free_grant,
    output logic [WALK_ENGINES-1:0]             walk_grant,
 +  output logic                                free_seen,
@@ -23,13 +30,13 @@
  
    output logic                                ram_ce,
    output logic                                ram_we,
-@@ -27,6 +32,13 @@
+@@ -27,6 +37,13 @@
    output logic [DESC_W-1:0]                   ram_wdata
  );
  
 +  // urgent walks
-+  logic [WALK_ENGINES-1:0] urgent_request;
 +  logic                    urgent;
++  logic                    urgent_n;
 +  logic                    enq_active;
 +  logic                    free_active;
 +  logic [WALK_ENGINES-1:0] walk_active;
@@ -37,7 +44,7 @@
    // walks at or after the round-robin pointer
    logic [WALK_ENGINES-1:0] turn;
    logic [WALK_ENGINES-1:0] later;
-@@ -34,11 +46,24 @@
+@@ -34,11 +51,33 @@
    logic                    walk_open;
    logic [ROW_W-1:0]        walk_addr;
  
@@ -46,14 +53,23 @@
 -  assign walk_open = !enq_request && !free_request;
 +  // An urgent walk at this bank hides enqueue, the free unit and the walks
 +  // that are not urgent, so the base choice below grants an urgent walk.
-+  assign urgent_request = walk_request & walk_urgent;
-+  assign urgent = |urgent_request;
++  // urgent equals |(walk_request & walk_urgent) in every cycle after the
++  // first, since both come from registers whose next values form it. The
++  // register holds the term inverted, because the kit's scan flops have only
++  // an inverted output, and that output then drives the request gates.
++  assign urgent_next = |(walk_request_next & walk_urgent_next);
++
++  always_ff @(posedge clk) begin
++    urgent_n <= !urgent_next;
++  end
++
++  assign urgent = !urgent_n;
++
 +  assign enq_active = enq_request && !urgent;
 +  assign free_active = free_request && !urgent;
 +  assign walk_active = walk_request & (walk_urgent | {WALK_ENGINES{!urgent}});
 +
 +  // requests as the choice saw them
-+  assign enq_grant = enq_active;
 +  assign free_seen = free_active;
 +  assign walk_seen = walk_active;
 +
@@ -66,7 +82,7 @@
    assign walk_grant = walk_open ? choice : '0;
  
    always_comb begin
-@@ -49,9 +74,9 @@
+@@ -49,9 +88,9 @@
    end
  
    // macro pins
@@ -81,36 +97,40 @@
    // pointer moves past the granted walk
 --- a/rtl/enq_unit.sv
 +++ b/rtl/enq_unit.sv
-@@ -2,7 +2,8 @@
+@@ -2,7 +2,10 @@
  // E0 checks its ring against occ plus a same-bearer write still in E1, and
  // holds on a full ring. E1 is the bank request flop: at the end of E1 the
  // descriptor is written to its bank, the tail SN to ctx_enq, occ rises and
 -// the descriptor enters the egress buffer, unless that buffer is full.
 +// the descriptor enters the egress buffer, unless that buffer is full or the
 +// bank is taken by an urgent walk. A write that is not done stays in E1.
++// The denial is a register, set a cycle ahead from the next bank request and
++// the banks' next urgent terms, so one gate stands between it and the write.
  module enq_unit
    import wishram_pkg::*;
  (
-@@ -19,8 +20,9 @@
+@@ -19,8 +22,9 @@
    output logic [BANKS-1:0]    bank_request,
    output logic [ROW_W-1:0]    bank_row,
    output logic [DESC_W-1:0]   bank_wdata,
-+  input  logic [BANKS-1:0]    bank_grant,
++  input  logic [BANKS-1:0]    bank_urgent_next,
  
 -  output logic                write,
 +  output logic                write_done,
    output logic [BEARER_W-1:0] write_bearer,
    output logic [SN_W-1:0]     write_sn,
  
-@@ -50,6 +52,7 @@
+@@ -50,6 +54,9 @@
    // E1 stage
    logic          stage_valid;
    tagged_t       stage_entry;
 +  logic          write;
++  logic          bank_free;
++  logic [BANKS-1:0] bank_request_next;
    logic          stage_free;
    logic          stage_valid_next;
    logic          write_next;
-@@ -64,7 +67,7 @@
+@@ -64,7 +71,7 @@
    assign head_occ = occ[head_bearer];
    assign same_bearer = stage_valid && stage_entry.bearer == head_bearer;
    assign room = same_bearer ? head_occ < COUNT_W'(RING_DEPTH - 1) : head_occ < COUNT_W'(RING_DEPTH);
@@ -119,16 +139,41 @@
    assign advance = head_valid && room && stage_free;
  
    // skid buffer
-@@ -105,7 +108,8 @@
+@@ -105,7 +112,11 @@
    end
  
    // E1 request flop
 -  assign stage_valid_next = advance || (stage_valid && !write);
-+  assign write_done = write && (bank_request & ~bank_grant) == '0;
++  // bank_free is low exactly when an urgent walk holds the requested bank,
++  // in every cycle after the first, since it is registered from the next
++  // request and the banks' next urgent terms
++  assign write_done = write && bank_free;
 +  assign stage_valid_next = advance || (stage_valid && !write_done);
    assign write_next = stage_valid_next && new_room;
    assign bank_next = advance ? head_entry.desc[2:0] : stage_entry.desc[2:0];
  
+@@ -113,14 +124,19 @@
+     if (rst) begin
+       stage_valid <= 1'b0;
+       write <= 1'b0;
+-      bank_request <= '0;
+     end else begin
+       stage_valid <= stage_valid_next;
+       write <= write_next;
+-      bank_request <= write_next ? BANKS'(1) << bank_next : '0;
+     end
+   end
+ 
++  assign bank_request_next = rst ? '0 : write_next ? BANKS'(1) << bank_next : '0;
++
++  always_ff @(posedge clk) begin
++    bank_request <= bank_request_next;
++    bank_free <= (bank_request_next & bank_urgent_next) == '0;
++  end
++
+   always_ff @(posedge clk) begin
+     if (advance) begin
+       stage_entry <= head_entry;
 --- a/rtl/free_unit.sv
 +++ b/rtl/free_unit.sv
 @@ -23,6 +23,7 @@
@@ -154,58 +199,91 @@
  
 --- a/rtl/walk_engine.sv
 +++ b/rtl/walk_engine.sv
-@@ -4,6 +4,8 @@
+@@ -4,6 +4,10 @@
  // FIFO writer when the hit queue is empty, else it waits in the queue. A
  // request is raised only while the queue and the reads in flight leave room
  // for every one of them to hit, so a full FIFO stops the engine without loss.
 +// After three denials in a row the engine raises urgent, which puts it ahead
-+// of enqueue and the free unit at its bank until it is granted.
++// of enqueue and the free unit at its bank until it is granted. The next
++// request and the next urgent flag also go out, so that each bank can
++// register its urgent term a cycle ahead.
  module walk_engine
    import wishram_pkg::*;
  (
-@@ -17,7 +19,9 @@
+@@ -17,7 +21,11 @@
    output logic [BANKS-1:0]              bank_request,
    output logic [ROW_W-1:0]              bank_row,
    input  logic [BANKS-1:0]              bank_grant,
 +  input  logic [BANKS-1:0]              bank_seen,
    input  logic [BANKS-1:0][DESC_W-1:0]  bank_rdata,
 +  output logic                          urgent,
++  output logic [BANKS-1:0]              bank_request_next,
++  output logic                          urgent_next,
  
    output logic                          offer_valid,
    output tagged_t                       offer,
-@@ -36,6 +40,9 @@
+@@ -36,6 +44,10 @@
    logic [SLOT_W-1:0]     remaining;
    logic                  request_valid;
  
 +  // denials in a row
 +  logic [1:0]            denials;
++  logic [1:0]            denials_next;
 +
    // read pipeline
    logic                  read_valid;
    logic [BANKS-1:0]      read_bank;
-@@ -102,6 +109,21 @@
+@@ -83,14 +95,18 @@
+     if (rst) begin
+       pending <= 1'b0;
+       request_valid <= 1'b0;
+-      bank_request <= '0;
+     end else begin
+       pending <= pending_next;
+       request_valid <= request_valid_next;
+-      bank_request <= request_valid_next ? BANKS'(1) << sn_next[2:0] : '0;
+     end
+   end
+ 
++  assign bank_request_next = rst ? '0 : request_valid_next ? BANKS'(1) << sn_next[2:0] : '0;
++
++  always_ff @(posedge clk) begin
++    bank_request <= bank_request_next;
++  end
++
+   always_ff @(posedge clk) begin
+     if (start) begin
+       bearer <= start_range.bearer;
+@@ -102,6 +118,28 @@
      bank_row <= {start ? start_range.bearer : bearer, sn_next[4:3]};
    end
  
 +  // denial count and urgent flag
-+  always_ff @(posedge clk) begin
++  always_comb begin
++    denials_next = denials;
++    urgent_next = urgent;
 +    if (rst || granted) begin
-+      denials <= '0;
-+      urgent <= 1'b0;
++      denials_next = '0;
++      urgent_next = 1'b0;
 +    end else if (request_valid) begin
 +      if (denials != 2'd3) begin
-+        denials <= denials + 2'd1;
++        denials_next = denials + 2'd1;
 +      end
 +      if (denials == 2'd2) begin
-+        urgent <= 1'b1;
++        urgent_next = 1'b1;
 +      end
 +    end
++  end
++
++  always_ff @(posedge clk) begin
++    denials <= denials_next;
++    urgent <= urgent_next;
 +  end
 +
    // read and check stages
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -121,8 +143,10 @@
+@@ -121,8 +159,10 @@
    end
  
    always_ff @(posedge clk) begin
@@ -223,20 +301,22 @@
    logic [BANKS-1:0]    enq_bank_request;
    logic [ROW_W-1:0]    enq_bank_row;
    logic [DESC_W-1:0]   enq_bank_wdata;
-+  logic [BANKS-1:0]    enq_bank_grant;
++  logic [BANKS-1:0]    enq_bank_urgent_next;
    logic                enq_write;
    logic [BEARER_W-1:0] enq_write_bearer;
    logic [SN_W-1:0]     enq_write_sn;
-@@ -136,6 +137,8 @@
+@@ -136,6 +137,10 @@
    logic [W-1:0][BANKS-1:0]           walk_bank_request;
    logic [W-1:0][ROW_W-1:0]           walk_bank_row;
    logic [W-1:0][BANKS-1:0]           walk_bank_grant;
 +  logic [W-1:0][BANKS-1:0]           walk_bank_seen;
 +  logic [W-1:0]                      walk_urgent;
++  logic [W-1:0][BANKS-1:0]           walk_bank_request_next;
++  logic [W-1:0]                      walk_urgent_next;
    logic [W-1:0]                      walk_offer_valid;
    tagged_t [W-1:0]                   walk_offer;
    logic [W-1:0]                      walk_offer_taken;
-@@ -148,7 +151,9 @@
+@@ -148,7 +153,9 @@
    logic [BANKS-1:0][DESC_W-1:0]      bank_rdata;
    logic [BANKS-1:0][PTR_W-1:0]       bank_pointer;
    logic [BANKS-1:0][W-1:0]           bank_walk_grant;
@@ -246,17 +326,17 @@
  
    // retransmit FIFO and egress
    logic                fifo_write;
-@@ -185,7 +190,8 @@
+@@ -185,7 +192,8 @@
      .bank_request(enq_bank_request),
      .bank_row    (enq_bank_row),
      .bank_wdata  (enq_bank_wdata),
 -    .write       (enq_write),
-+    .bank_grant  (enq_bank_grant),
++    .bank_urgent_next(enq_bank_urgent_next),
 +    .write_done  (enq_write),
      .write_bearer(enq_write_bearer),
      .write_sn    (enq_write_sn),
      .busy_banks  (enq_busy_banks),
-@@ -322,12 +328,15 @@
+@@ -322,12 +330,15 @@
    for (genvar w = 0; w < W; w++) begin : u_walk
  
      logic [BANKS-1:0] grant;
@@ -272,22 +352,42 @@
  
      walk_engine u_engine (
        .clk         (clk),
-@@ -338,7 +347,9 @@
+@@ -338,7 +349,11 @@
        .bank_request(walk_bank_request[w]),
        .bank_row    (walk_bank_row[w]),
        .bank_grant  (walk_bank_grant[w]),
 +      .bank_seen   (walk_bank_seen[w]),
        .bank_rdata  (bank_rdata),
 +      .urgent      (walk_urgent[w]),
++      .bank_request_next(walk_bank_request_next[w]),
++      .urgent_next (walk_urgent_next[w]),
        .offer_valid (walk_offer_valid[w]),
        .offer       (walk_offer[w]),
        .offer_taken (walk_offer_taken[w]),
-@@ -375,8 +386,12 @@
+@@ -354,6 +369,7 @@
+   for (genvar k = 0; k < BANKS; k++) begin : u_bank
+ 
+     logic [W-1:0]      walk_request;
++    logic [W-1:0]      walk_request_next;
+     logic              ram_ce;
+     logic              ram_we;
+     logic [ROW_W-1:0]  ram_addr;
+@@ -361,6 +377,7 @@
+ 
+     for (genvar w = 0; w < W; w++) begin : walk
+       assign walk_request[w] = walk_bank_request[w][k];
++      assign walk_request_next[w] = walk_bank_request_next[w][k];
+     end
+ 
+     bank_arbiter #(
+@@ -375,8 +392,14 @@
        .free_row    (free_bank_row),
        .walk_request(walk_request),
        .walk_row    (walk_bank_row),
 +      .walk_urgent (walk_urgent),
-+      .enq_grant   (enq_bank_grant[k]),
++      .walk_request_next(walk_request_next),
++      .walk_urgent_next(walk_urgent_next),
++      .urgent_next (enq_bank_urgent_next[k]),
        .free_grant  (free_bank_grant[k]),
        .walk_grant  (bank_walk_grant[k]),
 +      .free_seen   (free_bank_seen[k]),
@@ -295,7 +395,7 @@
        .ram_ce      (ram_ce),
        .ram_we      (ram_we),
        .ram_addr    (ram_addr),
-@@ -462,6 +477,7 @@
+@@ -462,6 +485,7 @@
      .bank_request(free_bank_request),
      .bank_row    (free_bank_row),
      .bank_grant  (free_bank_grant),

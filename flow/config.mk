@@ -45,7 +45,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 
-# Scan chains are stitched by location once the cells are legal.
+# Spares for metal-only changes go in after global placement, at the
+# walk-urgency change's loads and in clusters over the rows, and are fixed
+# once legal. Scan chains are then stitched by location, spare flops too.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_field.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Clock tree

@@ -1,5 +1,9 @@
 # Scan chains by location, after detailed placement
 
+# Spares legal and fixed first
+set ::spare_step fix
+source [file join [file dirname [info script]] spares.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -6,13 +6,13 @@ synth = "build/flow/results/asap7/wishram/eco/1_2_yosys.v"
 odb = "build/flow/results/asap7/wishram/eco/6_final.odb"
 gds = "build/flow/results/asap7/wishram/eco/6_final.gds"
 
-# The ECO starts from the base's final database. Macros and the power grid
-# are compared by tests/check_frozen.tcl, since [frozen] has no item for them.
+# The ECO is a metal-only change on the base's final database. It takes
+# spare cells that the base carries and rewires them, so no cell is added,
+# removed, resized or moved. Macros, the power grid and every clock net's
+# wires are compared by tests/check_frozen.tcl.
 [frozen]
 start = "build/flow/results/asap7/wishram/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_walk*.u_engine.denials*", "u_walk*.u_engine.urgent*", "hold13377", "hold10744", "hold13337", "hold13113", "hold11706", "hold10988", "hold11104", "hold12839", "hold13435"]
-reason = "each walk engine gains its denial count and urgent flag, three scan flops that join the clock leaf of the engine's request flop; the nine hold buffers that stood behind the gated request flops, on functional paths only, are removed, since each patch gate now adds more delay on those paths than its buffer did (eco/eco_patch.tcl)"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 [[mode]]
 name = "func"
@@ -81,14 +81,26 @@ to = ["u_ring_node.frame"]
 reason = "read data held by the bridge before its acknowledge toggles, sampled when the synchronized acknowledge arrives"
 
 # ECO targets
+# A metal-only change adds, removes, resizes and moves no cell.
 [[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_resized + cells_moved"
-max = 250
+figure = "eco_cells_added"
+value = "cells_added"
+max = 0
 
 [[goal]]
 figure = "eco_cells_removed"
 value = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "eco_cells_moved"
+value = "cells_moved"
+max = 0
 
 [[goal]]
 figure = "eco_nets_rerouted"
