@@ -122,10 +122,10 @@ check-own-eco:
 
 # ECO revision wishram_eco, built beside the base from its final database.
 # eco-source applies the RTL and bench patches to a copy, eco-synth
-# synthesizes that copy (files.synth of the revision), eco-patch adds the
-# urgency logic to the base's routed database and routes the changed nets,
-# eco-fix repairs setup by threshold swaps, and eco-final and eco-gds end
-# it as the base ends.
+# synthesizes that copy (files.synth of the revision), eco-patch maps the
+# urgency logic onto the base's spare cells and routes the changed nets in
+# metal, eco-fix extracts and times the result (a metal-only change leaves
+# it no cell to swap), and eco-final and eco-gds end it as the base ends.
 ECO_SOURCE := build/eco/src
 ECO_RESULTS := $(WORK_HOME)/results/asap7/wishram/eco
 ECO_ORFS := $(MAKE) -C $(FLOW_HOME) \
@@ -340,6 +340,15 @@ place-image:
 	ODB=$(RESULTS)/3_place.odb BOXES=build/check/place_boxes.tsv $(OPENROAD) flow/place_image.tcl
 	BOXES=build/check/place_boxes.tsv PNG=runs/wishram_place.png klayout -b -r flow/place_image.py
 
+# Spares of the placed base by master and region, with the densities of
+# the floorplan check's windows and the field's distance to its loads
+.PHONY: spare-report
+spare-report:
+	mkdir -p build/check
+	ODB=$(RESULTS)/3_place.odb FIELD=$(RESULTS)/3_3_spare_field.txt REPORT=build/check/spare_report_$(FLOW_VARIANT).txt \
+		$(OPENROAD) flow/spare_report.tcl
+	cat build/check/spare_report_$(FLOW_VARIANT).txt
+
 # Picture of the ECO around the bank arbiters for its run record: the
 # ECO's cells in red over the other cells, with M2 to M4
 .PHONY: eco-image
@@ -406,7 +415,7 @@ CI_FUNCTION_JOBS ?= 3
 CI_PLACE_AFTER ?= ci-step-function
 CI_VARIANT := ci
 CI_FLOW_SETTINGS := FLOW_VARIANT=$(CI_VARIANT) SKIP_REPORT_METRICS=1
-CI_CHECKS := check-floorplan $(DAMAGE_CHECKS) early
+CI_CHECKS := check-floorplan spare-report $(DAMAGE_CHECKS) early
 CI_STEPS := function synth floorplan place $(CI_CHECKS)
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
@@ -498,6 +507,7 @@ check-slvt-bad:
 
 check-utilization:
 	ODB=$(START_ODB) $(OWN_OPENROAD) tests/utilization.tcl
+	ODB=$(FINAL_ODB) FIGURE_ONLY=1 $(OWN_OPENROAD) tests/utilization.tcl
 
 check-utilization-bad:
 	mkdir -p $(OWN)

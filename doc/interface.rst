@@ -663,6 +663,34 @@ The first retransmission of a beat, with no other walk or retransmission
 queued and a credit held, leaves within 16 cycles of the beat: the 11 of
 the base, plus at most 5 denials of the range's first read.
 
+The revision adds these registers. Each bank's urgent term is registered a
+cycle ahead, so in every cycle after the first clock edge it equals the
+term as written above, and the grants are exactly those of the table.
+
+.. list-table:: Registers of the ECO revision
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Next value
+   * - ``u_walk[w].u_engine.denials``
+     - 2
+     - 0 on a core reset or a grant, else one more while the request is
+       pending, up to 3
+   * - ``u_walk[w].u_engine.urgent``
+     - 1
+     - 0 on a core reset or a grant, else set when a pending request meets
+       a count of 2, else held
+   * - ``u_bank[k].u_arbiter.urgent_n``
+     - 1
+     - Low when some engine requests bank ``k`` and its next urgent flag is
+       set (the bank's urgent term, inverted)
+
+An engine whose next urgent flag is set is not granted in that cycle, so
+it still requests the same bank in the next one. The term is kept inverted
+because the scan flops of the kit have only an inverted output, which then
+gives the term itself to the request gates.
+
 .. list-table:: Where requests meet, ECO revision
    :header-rows: 1
 

@@ -724,7 +724,8 @@ of content, never of a date, rebuilds it and everything after it.
    * - Floorplan
      - ``flow/scan_replace.tcl``, ``flow/floorplan.tcl``, ``flow/pdn.tcl``
    * - Placement
-     - ``flow/scan_stitch.tcl`` after detailed placement
+     - ``flow/spare_field.tcl`` and ``flow/spares.tcl`` after global
+       placement, ``flow/scan_stitch.tcl`` after detailed placement
    * - Clock tree
      - ``flow/cts_setup.tcl``, ``flow/cts_finish.tcl``
    * - Route
@@ -757,9 +758,12 @@ ECO revision
 ------------
 
 The ECO revision removes walk starvation at the banks (see the interface
-page, ECO revision). It is built beside the base from the base's routed
-database and never replaces it, so the base's RTL and scripts stay as they
-are and ``make base`` still rebuilds that database.
+page, ECO revision). It is built from the base's routed database and never
+replaces it, so the base's RTL and scripts stay as they are and ``make
+base`` still rebuilds that database. Since release 1.1 the change is
+metal-only: it rewires spare cells that the base carries, so it needs no
+new base layers. Release 1.0.1 made the same change with new cells and
+threshold swaps, and stays buildable at its commit.
 
 RTL change
 ~~~~~~~~~~
@@ -774,100 +778,117 @@ The change is a patch in ``eco/`` that make applies to a copy of the RTL.
    * - ``walk_engine``
      - A 2-bit denial counter and an urgent flag. A cycle with the request
        flop set and no grant counts, up to 3. The flag sets when the third
-       denial is counted. A grant or reset clears both. The flag is a port
-       of its own, so every arbiter reads a flop.
+       denial is counted. A grant or reset clears both. The flag and its
+       next value are ports of their own.
    * - ``bank_arbiter``
-     - The urgent flags of all engines come in. ``urgent = |(walk_request &
-       walk_urgent)``. When it is set the base logic sees enqueue and the
-       free unit as idle and only the urgent walks as requesting, so it
-       grants the first urgent walk from the round-robin pointer. An
-       enqueue grant goes back to enqueue.
+     - A register ``urgent_n`` holds the bank's urgent term, inverted. Its
+       next value is formed from the walk request flops of this bank and
+       the engines' next urgent flags, so in every later cycle ``urgent =
+       |(walk_request & walk_urgent)``. When it is set the base logic sees
+       enqueue and the free unit as idle and only the urgent walks as
+       requesting, so it grants the first urgent walk from the round-robin
+       pointer. An enqueue grant goes back to enqueue.
    * - ``enq_unit``
      - The write of E1 takes effect only when its bank grants it. A denied
        write keeps E1 full, which holds E0 and the input buffer exactly as
        a full egress buffer does.
 
-Physical patch
-~~~~~~~~~~~~~~
+The bank's term is registered because the path through it is the one
+that the all-layer patch of release 1.0.1 could not close without
+swapping base cells. There the urgent flags each drove 19 loads and three
+gates stood before the enqueue and free requests, so the routed patch
+started at -118.9 ps on a path with 30 ps in the base, and 69 threshold
+swaps reached +1.2 ps. A metal-only change can swap, resize or move
+nothing. With the register, each enqueue and free request has one
+``OR2`` after it and each walk request one ``AO21``.
 
-No tool computes a functional patch, so the ECO script changes the routed
-database by hand and the sign-off equivalence check proves the result
-against the resynthesized patched RTL. The changed registers of the new
-netlist are every register whose next state reads a grant (request and
-read SNs, banks, counts, the free unit's slot state and the
-``ctx_state`` registers that a grant updates). Copied whole, their fan-in
-cones would be far over the ECO's limit of 250 cells, since they hold
-every multiplexer that a grant selects.
+The register takes the walk request flops rather than their next values.
+An engine whose next urgent flag is set is not granted in the current
+cycle (a grant clears the flag), so its next request is the one that it
+holds. The trial below first used the request flops' D inputs, which end
+the engines' deepest cone, and missed setup by 53.3 ps at the banks.
+Enqueue's denial is formed beside E1 from enqueue's request flops and the
+banks' registers, since enqueue's next request changes every cycle and its
+cone had only 54 ps to spare in the base. The ECO bench with the bank grant
+check gives logs identical to release 1.0.1's patch in all 12 runs.
 
-The patch is cut where the function changes instead. Each request flop of
-enqueue, of the free unit and of the walk engines gets a gated copy, and
-every load of the flop moves to that copy. The other readers of a request
-(each requester's record of its granted bank) read it only in a granted
-cycle, in which the gated request equals the request, so moving them too
-changes nothing. Enqueue's ``write`` flop gets a gated copy in the same
-way, ``write`` and no denial at its bank, and all its loads move to it.
-The new flops are the counters and flags. The patch gates are mapped by
-Yosys and ABC with the flow's cells from a description over the
-database's own nets, which are the inverted outputs of the scan flops.
-
-.. list-table:: ECO cells, mapped by ``eco/map_patch.sh`` and added by the patch
+.. list-table:: Patch cells, mapped by ``eco/map_patch.sh``
    :header-rows: 1
 
    * - Part
      - Cells
-   * - Urgent term and gated requests, each of 8 banks
-     - 7
+   * - Gated requests, each of 8 banks
+     - 5 (three ``AO21``, two ``OR2``)
+   * - Next urgent term and its register, each of 8 banks
+     - 2 (``OA222``, ``SDFHx4``)
    * - Enqueue denial and gated ``write``
-     - 17
-   * - Next state of count and flag, each of 3 engines
-     - 9
+     - 13 (eight inverters and five gates)
+   * - Next count and flag, each of 3 engines
+     - 10
    * - Count and flag flops, each of 3 engines
      - 3
-   * - Total, before any timing repair
-     - 109, of 250
+   * - Total
+     - 108, of them 17 flops
 
-The enqueue denial is formed beside E1 from the request flops and the
-urgent flags, ``OR`` over engines of the flag and the engine's request
-meeting enqueue's bank. That is the banks' urgent term rearranged, so it
-needs no trip to the banks and back before E1's hold. Each engine takes at
-most one enqueue cycle in four, so the wait bound and enqueue's progress
-hold only while there are fewer than four walk engines.
+Spare cells
+~~~~~~~~~~~
 
-The patch gates of bank ``k`` are placed at the centre of the loads that
-they take over, and the new flops beside their engine's request flop.
-Only the new cells are legalized, with every other cell locked. The three
-new flops of an engine join the clock net of the engine's
-``request_valid`` flop, which is never gated, and follow that flop in its
-scan chain, so the chain grows by three. The nets whose pins changed are
-rerouted, and so are the unchanged nets whose wires on M1 to M3 cross a
-new cell, within the guides of the base's own global route, since the
-router cannot move a net that has wires and no guide (run record
-eco_02).
+The base carries spare cells for metal-only changes (``flow/spare_field.tcl``
+and ``flow/spares.tcl``, after global placement). A field of twice the
+patch's cells by master sits at the centre of the loads that each group of
+patch gates takes over, on the base's own placement: one group for each
+bank, one for enqueue's write and one for each engine. Over the rest of the
+rows, 37 clusters hold two scan flops, two each of ``NAND2``, ``NOR2`` and
+inverters, and one each of ``AOI22``, ``OAI22``, a buffer and ``XOR2``
+(the kit has no ``MUX2``), about 1% of the placed instances.
 
-Timing
-~~~~~~
+Every spare is SLVT, since a metal-only change cannot swap it later. Each
+input is tied to a tie-low cell in its cluster and every output stays
+open. Spare gates and tie cells are dont_touch, so that repair leaves them
+alone. Spare flops are not, because the tree builder stops at a dont_touch
+flop. They sit on the ungated ``clk`` net and the scan chains run through
+them with D tied low, so a change rewires only D and Q.
 
-The change sits on the one-cycle arbitration path. In run_13 the worst
-setup slack at SS through the request flops was 30 ps from enqueue's
-requests (to ``occ``), 32 ps from the free unit's (to ``head_slot``),
-176 ps from the walks' and 207 ps through enqueue's ``write``. The urgent
-term is formed from the walk request flops and the urgent flags, which
-start at the same edge as the enqueue and free requests but travel no
-farther, so the gate on those requests adds about one gate delay (20 to
-30 ps at SS) to the two tight groups. That is recovered on the same cones:
-the gated copies are placed at their loads and sized, and the first gates
-after them (an X1 inverter drives seven loads at 120 ps slew in the free
-path) are sized up. A broad repair pass is not used, because every cell
-that it touches counts against the limit.
+The spares land on a finished global placement, and the field alone
+would lift the arbiter windows of the floorplan check past 60%. So the
+script legalizes everything once, fixes the spares and runs global
+placement again from the current positions. The other cells then spread
+around the spares. Detailed placement legalizes the rest, and the spares
+are fixed again before the scan stitch.
 
-As built, that estimate was far too low (run record eco_02). The urgent
-flags each drive 19 loads, the gates in front of the enqueue and free
-requests are three deep (an ``OA222`` for the urgent term, its inverter
-and an ``OR2``), and the routed patch missed setup by 300 ps with the
-mapped flavours. The revision therefore makes the urgent flags
-``SDFHx4`` SLVT and every patch gate SLVT (added cells either way),
-removes the 12 hold buffers that stood behind the gated request flops
-(each gate adds more delay on those short paths than the buffer did), and
-repairs setup by threshold swaps on the failing cone within what is left
-of the 250 cells (``eco/eco_fix.tcl``): -128.6 ps before the swaps, 0.0 ps
-after 79 of them. The revision keeps no setup margin on this path.
+Metal-only patch
+~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``eco/eco_patch.tcl`` changes the
+routed database by hand and the sign-off equivalence check proves the
+result against the resynthesized patched RTL. Each request flop of
+enqueue, of the free unit and of the walk engines gets a gated copy, and
+every load of the flop moves to it. The other readers of a request (each
+requester's record of its granted bank) read it only in a granted cycle,
+in which the gated request equals the request. Enqueue's ``write`` flop
+gets a gated copy in the same way.
+
+With ``ECO_METAL_ONLY=1`` every patch cell is the free spare of its master
+nearest to the centre of its loads. Its inputs leave the tie net for the
+patch's nets, and a spare flop keeps its clock, scan enable and chain, so
+only D and the loads of its output change. The nine hold buffers behind
+the gated request flops are taken out of function in place, with their
+inputs tied to the nearest tie net, since each patch gate adds more delay
+on those paths than its buffer did. No cell is added, removed, resized or
+moved, and the fill stays.
+
+The router moves unchanged wires near the nets that it routes, clock
+trunks too. So every clock net is held as a special net, with its routed
+shapes as special wires, while the changed nets are routed
+(``eco/hold_clocks.tcl``), and its own wire is put back afterwards. The
+project's frozen check then compares every clock net's wires and vias with
+the base.
+
+Trial
+~~~~~
+
+``make eco-trial`` runs the patch with new cells in free sites at the
+centre of their loads on a copy of a routed base, routes the changed nets
+within the base's guides and times the result from extracted parasitics
+(``eco/trial_report.tcl``). It ran on release 1.0.1's base (run record
+eco_03) and set the spare mix above.

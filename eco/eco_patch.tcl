@@ -129,7 +129,7 @@ foreach chunk [lrange [split [string map {endmodule \x01} $text] \x01] 0 end-1] 
   }
   dict set modules $module [dict create cells $cells inputs $ports]
 }
-foreach module {eco_bank_patch eco_bank_next eco_enq_patch eco_enq_next eco_engine_patch} {
+foreach module {eco_bank_patch eco_request_gate eco_bank_next eco_enq_patch eco_engine_patch} {
   if {![dict exists $modules $module] || [llength [dict get $modules $module cells]] == 0} {
     utl::error FLW 1004 "No mapped cells for $module in $::env(ECO_PATCH_CELLS)"
   }
@@ -280,11 +280,37 @@ if {!$metal_only} {
 global_route -start_incremental
 
 # Loads that the gated copies take over, before any patch pin joins them
+# Hook gates of the base: an OR2 behind each enqueue and free request flop,
+# its second input tied low, which the change ties to the bank's urgent
+# term instead. Their loads stay where they are.
+proc hook_of {unit k} {
+  set inst [$::block findInst "hook_[string map {u_ {}} $unit]_request_$k"]
+  return [expr {$inst eq "NULL" ? "" : $inst}]
+}
+
+proc tied_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match TIELO* [[$driver getInst] getMaster] getName]]} {
+        return $iterm
+      }
+    }
+  }
+  utl::error FLW 1043 "[$inst getName] has no input tied low"
+}
+
 set moves {}
 for {set k 0} {$k < $banks} {incr k} {
   foreach unit [list u_enq u_free {*}[lmap w {0 1 2} {string cat "u_walk\[$w\].u_engine"}]] {
     set net [pin_net [register "$unit.bank_request\[$k\]"] QN]
-    dict set moves "$unit $k" [functional_loads $net]
+    if {$unit in {u_enq u_free} && [hook_of $unit $k] ne ""} {
+      dict set moves "$unit $k" {}
+    } else {
+      dict set moves "$unit $k" [functional_loads $net]
+    }
   }
 }
 set write_net [pin_net [register u_enq.write] QN]
@@ -367,6 +393,7 @@ if {$reset eq "NULL"} {
   utl::error FLW 1011 "No core_rst net"
 }
 set urgent_next {}
+set urgent_next_n {}
 for {set w 0} {$w < $engines} {incr w} {
   lassign [dict get $engine_state $w] request flops
   set engine "u_walk\[$w\].u_engine"
@@ -379,6 +406,7 @@ for {set w 0} {$w < $engines} {incr w} {
     [$flop findITerm D] connect [output_of $outputs $bit]
   }
   lappend urgent_next [output_of $outputs urgent_next]
+  lappend urgent_next_n [output_of $outputs urgent_next_n]
 }
 
 # Urgent register and gated requests of each bank. The register sits at the
@@ -386,7 +414,8 @@ for {set w 0} {$w < $engines} {incr w} {
 # arbiter's first pointer flop in the scan chain.
 set request_n [dict create]
 set ungated [dict create]
-set bank_urgent_next {}
+set bank_urgent {}
+set hooked {}
 for {set k 0} {$k < $banks} {incr k} {
   set loads {}
   set inputs {}
@@ -403,7 +432,7 @@ for {set k 0} {$k < $banks} {incr k} {
     set net [pin_net $flop QN]
     dict set request_n "$unit $k" $net
     lappend inputs "walk_request_n\[$w\]" $net "walk_urgent_n\[$w\]" [lindex $urgent_n $w]
-    lappend next_inputs "walk_request_next\[$w\]" [pin_net $flop D] "walk_urgent_next\[$w\]" [lindex $urgent_next $w]
+    lappend next_inputs "walk_request_n\[$w\]" $net "walk_urgent_next_n\[$w\]" [lindex $urgent_next_n $w]
     lappend loads {*}[dict get $moves "$unit $k"]
   }
   set location [centre $loads]
@@ -412,15 +441,36 @@ for {set k 0} {$k < $banks} {incr k} {
   set flop [add_flops $anchor [list "u_bank\[$k\].u_arbiter.urgent_n"] [list $urgent_master] $location]
   set next [instantiate eco_bank_next eco_bank${k}_next $next_inputs $location]
   [$flop findITerm D] connect [output_of $next urgent_n_next]
-  lappend bank_urgent_next [output_of $next urgent_next]
+  lappend bank_urgent [pin_net $flop QN]
 
-  lappend inputs urgent [pin_net $flop QN]
+  set urgent [pin_net $flop QN]
+  lappend inputs urgent $urgent
   set outputs [instantiate eco_bank_patch eco_bank${k} $inputs $location]
 
+  # Enqueue and free requests: the hook gate's tied input takes the urgent
+  # term, or a new gate takes the request's loads
+  set gates {}
+  foreach unit {u_enq u_free} {
+    set hook [hook_of $unit $k]
+    if {$hook ne ""} {
+      $hook setDoNotTouch 0
+      set pin [tied_pin $hook]
+      free_pin $pin
+      $pin connect $urgent
+      touch $urgent
+      lappend hooked [$hook getName]
+      continue
+    }
+    set gate [instantiate eco_request_gate eco_bank${k}_[string map {u_ {}} $unit] \
+      [list request_n [dict get $request_n "$unit $k"] urgent $urgent] $location]
+    lappend gates $unit [output_of $gate active_n]
+  }
+  foreach w {0 1 2} {
+    lappend gates "u_walk\[$w\].u_engine" [output_of $outputs "walk_active_n\[$w\]"]
+  }
+
   # Every functional load of a request moves to its gated copy
-  foreach unit [list u_enq u_free {*}[lmap w {0 1 2} {string cat "u_walk\[$w\].u_engine"}]] \
-      bit {enq_active_n free_active_n {walk_active_n[0]} {walk_active_n[1]} {walk_active_n[2]}} {
-    set gated [output_of $outputs $bit]
+  foreach {unit gated} $gates {
     dict set ungated [$gated getName] [dict get $request_n "$unit $k"]
     foreach iterm [dict get $moves "$unit $k"] {
       $iterm disconnect
@@ -430,21 +480,14 @@ for {set k 0} {$k < $banks} {incr k} {
   }
 }
 
-# Enqueue's write, held while an urgent walk takes its bank. The bank_free
-# register sits at the centre of the write's loads and goes ahead of the
-# write flop in the scan chain.
-set write_flop [register u_enq.write]
-set location [centre [concat $write_loads [$write_flop findITerm QN]]]
-set flop [add_flops $write_flop [list u_enq.bank_free] [list $state_master] $location]
-set inputs {}
+# Enqueue's write, held while an urgent walk takes its bank, beside the
+# write stage
+set inputs [list write_n $write_net]
 for {set k 0} {$k < $banks} {incr k} {
-  lappend inputs "enq_request_next\[$k\]" [pin_net [register "u_enq.bank_request\[$k\]"] D] \
-    "urgent_next\[$k\]" [lindex $bank_urgent_next $k]
+  lappend inputs "enq_request_n\[$k\]" [dict get $request_n "u_enq $k"] "urgent\[$k\]" [lindex $bank_urgent $k]
 }
-set next [instantiate eco_enq_next eco_enq_next $inputs $location]
-[$flop findITerm D] connect [output_of $next bank_free_next]
-
-set outputs [instantiate eco_enq_patch eco_enq [list write_n $write_net denied [pin_net $flop QN]] $location]
+set location [centre [concat $write_loads [[register u_enq.write] findITerm QN]]]
+set outputs [instantiate eco_enq_patch eco_enq $inputs $location]
 set write_done_n [output_of $outputs write_done_n]
 dict set ungated [$write_done_n getName] $write_net
 foreach iterm $write_loads {
@@ -452,7 +495,8 @@ foreach iterm $write_loads {
   $iterm connect $write_done_n
 }
 touch $write_net
-utl::info FLW 1012 "Patch: [llength $added] cells added ([expr {3 * $engines + $banks + 1}] flops), [llength $write_loads] loads of write and [llength [concat {*}[dict values $moves]]] request loads moved"
+utl::info FLW 1044 "[llength $hooked] hook gates of the base take the urgent term"
+utl::info FLW 1012 "Patch: [llength $added] cells added ([expr {3 * $engines + $banks}] flops), [llength $write_loads] loads of write and [llength [concat {*}[dict values $moves]]] request loads moved"
 
 # Hold buffers that the base put behind a request or write flop now sit
 # behind a patch gate, which adds more delay on those short paths than the
@@ -542,8 +586,12 @@ if {!$metal_only} {
 check_placement -verbose
 foreach inst $added {
   set box [$inst getBBox]
-  utl::info FLW 1013 [format "%s %s at (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] \
-    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set away ""
+  if {$metal_only} {
+    set away [format ", %.1f um from its point" [expr {[dict get $taken [$inst getName]] / double($dbu)}]]
+  }
+  utl::info FLW 1013 [format "%s %s at (%.2f, %.2f)%s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $away]
 }
 
 # ECO_NETLIST_ONLY=1 stops here with the patched, legalized and unrouted

@@ -20,14 +20,14 @@ for pattern in '*x1p*' '*xp*' 'ICG*' 'DFF*' 'SDF*'; do
   dont_use="$dont_use -dont_use $pattern"
 done
 
-# The request gates and the engine terms are shallow and map for area. The
-# next value of bank_free is the deepest, so it maps for delay.
+# The request gates and the engine and bank terms are shallow and map for
+# area. The enqueue denial is the deepest, so it maps for delay.
 yosys -q -l "$out/map_patch.log" -p "
   read_verilog -sv eco/patch.v
   proc; opt -full; wreduce; alumacc; opt -full; techmap; opt -fast
-  select eco_bank_patch eco_bank_next eco_enq_patch eco_engine_patch
+  select eco_bank_patch eco_request_gate eco_bank_next eco_engine_patch
   abc $libs $dont_use -script +strash;dch,-f;amap;topo
-  select eco_enq_next
+  select eco_enq_patch
   abc $libs $dont_use -D 1250
   select -clear
   opt_clean -purge

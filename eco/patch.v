@@ -3,61 +3,53 @@
 // the new state come in inverted (suffix _n), and the gated requests go out
 // inverted to the loads that they take over.
 
-// Gated requests of one bank. urgent is the bank's urgent term, the output
-// of its register.
+// Gated walk requests of one bank. urgent is the bank's urgent term, the
+// output of its register.
 module eco_bank_patch (
-  input  logic       enq_request_n,
-  input  logic       free_request_n,
   input  logic [2:0] walk_request_n,
   input  logic [2:0] walk_urgent_n,
   input  logic       urgent,
-  output logic       enq_active_n,
-  output logic       free_active_n,
   output logic [2:0] walk_active_n
 );
 
-  assign enq_active_n = enq_request_n | urgent;
-  assign free_active_n = free_request_n | urgent;
   assign walk_active_n = walk_request_n | (walk_urgent_n & {3{urgent}});
 
 endmodule
 
-// Next value of one bank's urgent term, from the D inputs of the engines'
-// request flops for this bank and their next urgent flags. The register
-// takes it inverted.
+// Gated enqueue or free request of one bank, unless the base has a hook
+// gate there
+module eco_request_gate (
+  input  logic request_n,
+  input  logic urgent,
+  output logic active_n
+);
+
+  assign active_n = request_n | urgent;
+
+endmodule
+
+// Next value of one bank's urgent term, inverted as its register takes it,
+// from the engines' request flops for this bank and their next urgent flags
 module eco_bank_next (
-  input  logic [2:0] walk_request_next,
-  input  logic [2:0] walk_urgent_next,
-  output logic       urgent_next,
+  input  logic [2:0] walk_request_n,
+  input  logic [2:0] walk_urgent_next_n,
   output logic       urgent_n_next
 );
 
-  assign urgent_next = |(walk_request_next & walk_urgent_next);
-  assign urgent_n_next = ~urgent_next;
+  assign urgent_n_next = &(walk_request_n | walk_urgent_next_n);
 
 endmodule
 
-// Enqueue's write, held while its bank is taken by an urgent walk. denied
-// is the output of the bank_free register.
+// Enqueue's write, held while an urgent walk takes its bank. urgent holds
+// the banks' urgent registers.
 module eco_enq_patch (
-  input  logic write_n,
-  input  logic denied,
-  output logic write_done_n
+  input  logic       write_n,
+  input  logic [7:0] enq_request_n,
+  input  logic [7:0] urgent,
+  output logic       write_done_n
 );
 
-  assign write_done_n = write_n | denied;
-
-endmodule
-
-// Next value of the bank_free register, from the D inputs of enqueue's
-// request flops and the banks' next urgent terms
-module eco_enq_next (
-  input  logic [7:0] enq_request_next,
-  input  logic [7:0] urgent_next,
-  output logic       bank_free_next
-);
-
-  assign bank_free_next = ~|(enq_request_next & urgent_next);
+  assign write_done_n = write_n | |(~enq_request_n & urgent);
 
 endmodule
 
@@ -71,7 +63,8 @@ module eco_engine_patch (
   input  logic [1:0] denials_n,
   input  logic       urgent_n,
   output logic [1:0] denials_next,
-  output logic       urgent_next
+  output logic       urgent_next,
+  output logic       urgent_next_n
 );
 
   logic       clear;
@@ -93,5 +86,7 @@ module eco_engine_patch (
       if (denials == 2'd2) urgent_next = 1'b1;
     end
   end
+
+  assign urgent_next_n = !urgent_next;
 
 endmodule

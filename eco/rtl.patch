@@ -9,20 +9,19 @@
  // straight from the requesters' flops and the grants go back in the same
  // cycle, so nothing but the choice and the row select sits in this path.
 +// The bank's urgent term is a register, set a cycle ahead from the walk
-+// engines' next requests and next urgent flags, so one gate stands between
++// requests and the engines' next urgent flags, so one gate stands between
 +// it and each request.
  module bank_arbiter
    import wishram_pkg::*;
  #(
-@@ -17,9 +21,15 @@
+@@ -17,9 +21,14 @@
    input  logic [ROW_W-1:0]                    free_row,
    input  logic [WALK_ENGINES-1:0]             walk_request,
    input  logic [WALK_ENGINES-1:0][ROW_W-1:0]  walk_row,
 +  input  logic [WALK_ENGINES-1:0]             walk_urgent,
-+  input  logic [WALK_ENGINES-1:0]             walk_request_next,
 +  input  logic [WALK_ENGINES-1:0]             walk_urgent_next,
-+  output logic                                urgent_next,
  
++  output logic                                enq_grant,
    output logic                                free_grant,
    output logic [WALK_ENGINES-1:0]             walk_grant,
 +  output logic                                free_seen,
@@ -30,13 +29,14 @@
  
    output logic                                ram_ce,
    output logic                                ram_we,
-@@ -27,6 +37,13 @@
+@@ -27,6 +36,14 @@
    output logic [DESC_W-1:0]                   ram_wdata
  );
  
 +  // urgent walks
 +  logic                    urgent;
 +  logic                    urgent_n;
++  logic                    urgent_next;
 +  logic                    enq_active;
 +  logic                    free_active;
 +  logic [WALK_ENGINES-1:0] walk_active;
@@ -44,7 +44,7 @@
    // walks at or after the round-robin pointer
    logic [WALK_ENGINES-1:0] turn;
    logic [WALK_ENGINES-1:0] later;
-@@ -34,11 +51,33 @@
+@@ -34,11 +51,36 @@
    logic                    walk_open;
    logic [ROW_W-1:0]        walk_addr;
  
@@ -54,10 +54,12 @@
 +  // An urgent walk at this bank hides enqueue, the free unit and the walks
 +  // that are not urgent, so the base choice below grants an urgent walk.
 +  // urgent equals |(walk_request & walk_urgent) in every cycle after the
-+  // first, since both come from registers whose next values form it. The
-+  // register holds the term inverted, because the kit's scan flops have only
-+  // an inverted output, and that output then drives the request gates.
-+  assign urgent_next = |(walk_request_next & walk_urgent_next);
++  // first. An engine whose next urgent flag is set is not granted in this
++  // cycle, so its next request is the one it holds now, and the request
++  // flops stand in for their next values. The register holds the term
++  // inverted, because the kit's scan flops have only an inverted output,
++  // and that output then drives the request gates.
++  assign urgent_next = |(walk_request & walk_urgent_next);
 +
 +  always_ff @(posedge clk) begin
 +    urgent_n <= !urgent_next;
@@ -70,6 +72,7 @@
 +  assign walk_active = walk_request & (walk_urgent | {WALK_ENGINES{!urgent}});
 +
 +  // requests as the choice saw them
++  assign enq_grant = enq_active;
 +  assign free_seen = free_active;
 +  assign walk_seen = walk_active;
 +
@@ -82,7 +85,7 @@
    assign walk_grant = walk_open ? choice : '0;
  
    always_comb begin
-@@ -49,9 +88,9 @@
+@@ -49,9 +91,9 @@
    end
  
    // macro pins
@@ -97,40 +100,36 @@
    // pointer moves past the granted walk
 --- a/rtl/enq_unit.sv
 +++ b/rtl/enq_unit.sv
-@@ -2,7 +2,10 @@
+@@ -2,7 +2,8 @@
  // E0 checks its ring against occ plus a same-bearer write still in E1, and
  // holds on a full ring. E1 is the bank request flop: at the end of E1 the
  // descriptor is written to its bank, the tail SN to ctx_enq, occ rises and
 -// the descriptor enters the egress buffer, unless that buffer is full.
 +// the descriptor enters the egress buffer, unless that buffer is full or the
 +// bank is taken by an urgent walk. A write that is not done stays in E1.
-+// The denial is a register, set a cycle ahead from the next bank request and
-+// the banks' next urgent terms, so one gate stands between it and the write.
  module enq_unit
    import wishram_pkg::*;
  (
-@@ -19,8 +22,9 @@
+@@ -19,8 +20,9 @@
    output logic [BANKS-1:0]    bank_request,
    output logic [ROW_W-1:0]    bank_row,
    output logic [DESC_W-1:0]   bank_wdata,
-+  input  logic [BANKS-1:0]    bank_urgent_next,
++  input  logic [BANKS-1:0]    bank_grant,
  
 -  output logic                write,
 +  output logic                write_done,
    output logic [BEARER_W-1:0] write_bearer,
    output logic [SN_W-1:0]     write_sn,
  
-@@ -50,6 +54,9 @@
+@@ -50,6 +52,7 @@
    // E1 stage
    logic          stage_valid;
    tagged_t       stage_entry;
 +  logic          write;
-+  logic          bank_free;
-+  logic [BANKS-1:0] bank_request_next;
    logic          stage_free;
    logic          stage_valid_next;
    logic          write_next;
-@@ -64,7 +71,7 @@
+@@ -64,7 +67,7 @@
    assign head_occ = occ[head_bearer];
    assign same_bearer = stage_valid && stage_entry.bearer == head_bearer;
    assign room = same_bearer ? head_occ < COUNT_W'(RING_DEPTH - 1) : head_occ < COUNT_W'(RING_DEPTH);
@@ -139,41 +138,16 @@
    assign advance = head_valid && room && stage_free;
  
    // skid buffer
-@@ -105,7 +112,11 @@
+@@ -105,7 +108,8 @@
    end
  
    // E1 request flop
 -  assign stage_valid_next = advance || (stage_valid && !write);
-+  // bank_free is low exactly when an urgent walk holds the requested bank,
-+  // in every cycle after the first, since it is registered from the next
-+  // request and the banks' next urgent terms
-+  assign write_done = write && bank_free;
++  assign write_done = write && (bank_request & ~bank_grant) == '0;
 +  assign stage_valid_next = advance || (stage_valid && !write_done);
    assign write_next = stage_valid_next && new_room;
    assign bank_next = advance ? head_entry.desc[2:0] : stage_entry.desc[2:0];
  
-@@ -113,14 +124,19 @@
-     if (rst) begin
-       stage_valid <= 1'b0;
-       write <= 1'b0;
--      bank_request <= '0;
-     end else begin
-       stage_valid <= stage_valid_next;
-       write <= write_next;
--      bank_request <= write_next ? BANKS'(1) << bank_next : '0;
-     end
-   end
- 
-+  assign bank_request_next = rst ? '0 : write_next ? BANKS'(1) << bank_next : '0;
-+
-+  always_ff @(posedge clk) begin
-+    bank_request <= bank_request_next;
-+    bank_free <= (bank_request_next & bank_urgent_next) == '0;
-+  end
-+
-   always_ff @(posedge clk) begin
-     if (advance) begin
-       stage_entry <= head_entry;
 --- a/rtl/free_unit.sv
 +++ b/rtl/free_unit.sv
 @@ -23,6 +23,7 @@
@@ -205,24 +179,23 @@
  // for every one of them to hit, so a full FIFO stops the engine without loss.
 +// After three denials in a row the engine raises urgent, which puts it ahead
 +// of enqueue and the free unit at its bank until it is granted. The next
-+// request and the next urgent flag also go out, so that each bank can
-+// register its urgent term a cycle ahead.
++// urgent flag also goes out, so that each bank can register its urgent term
++// a cycle ahead.
  module walk_engine
    import wishram_pkg::*;
  (
-@@ -17,7 +21,11 @@
+@@ -17,7 +21,10 @@
    output logic [BANKS-1:0]              bank_request,
    output logic [ROW_W-1:0]              bank_row,
    input  logic [BANKS-1:0]              bank_grant,
 +  input  logic [BANKS-1:0]              bank_seen,
    input  logic [BANKS-1:0][DESC_W-1:0]  bank_rdata,
 +  output logic                          urgent,
-+  output logic [BANKS-1:0]              bank_request_next,
 +  output logic                          urgent_next,
  
    output logic                          offer_valid,
    output tagged_t                       offer,
-@@ -36,6 +44,10 @@
+@@ -36,6 +43,10 @@
    logic [SLOT_W-1:0]     remaining;
    logic                  request_valid;
  
@@ -233,28 +206,7 @@
    // read pipeline
    logic                  read_valid;
    logic [BANKS-1:0]      read_bank;
-@@ -83,14 +95,18 @@
-     if (rst) begin
-       pending <= 1'b0;
-       request_valid <= 1'b0;
--      bank_request <= '0;
-     end else begin
-       pending <= pending_next;
-       request_valid <= request_valid_next;
--      bank_request <= request_valid_next ? BANKS'(1) << sn_next[2:0] : '0;
-     end
-   end
- 
-+  assign bank_request_next = rst ? '0 : request_valid_next ? BANKS'(1) << sn_next[2:0] : '0;
-+
-+  always_ff @(posedge clk) begin
-+    bank_request <= bank_request_next;
-+  end
-+
-   always_ff @(posedge clk) begin
-     if (start) begin
-       bearer <= start_range.bearer;
-@@ -102,6 +118,28 @@
+@@ -102,6 +113,28 @@
      bank_row <= {start ? start_range.bearer : bearer, sn_next[4:3]};
    end
  
@@ -283,7 +235,7 @@
    // read and check stages
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -121,8 +159,10 @@
+@@ -121,8 +154,10 @@
    end
  
    always_ff @(posedge clk) begin
@@ -301,22 +253,21 @@
    logic [BANKS-1:0]    enq_bank_request;
    logic [ROW_W-1:0]    enq_bank_row;
    logic [DESC_W-1:0]   enq_bank_wdata;
-+  logic [BANKS-1:0]    enq_bank_urgent_next;
++  logic [BANKS-1:0]    enq_bank_grant;
    logic                enq_write;
    logic [BEARER_W-1:0] enq_write_bearer;
    logic [SN_W-1:0]     enq_write_sn;
-@@ -136,6 +137,10 @@
+@@ -136,6 +137,9 @@
    logic [W-1:0][BANKS-1:0]           walk_bank_request;
    logic [W-1:0][ROW_W-1:0]           walk_bank_row;
    logic [W-1:0][BANKS-1:0]           walk_bank_grant;
 +  logic [W-1:0][BANKS-1:0]           walk_bank_seen;
 +  logic [W-1:0]                      walk_urgent;
-+  logic [W-1:0][BANKS-1:0]           walk_bank_request_next;
 +  logic [W-1:0]                      walk_urgent_next;
    logic [W-1:0]                      walk_offer_valid;
    tagged_t [W-1:0]                   walk_offer;
    logic [W-1:0]                      walk_offer_taken;
-@@ -148,7 +153,9 @@
+@@ -148,7 +152,9 @@
    logic [BANKS-1:0][DESC_W-1:0]      bank_rdata;
    logic [BANKS-1:0][PTR_W-1:0]       bank_pointer;
    logic [BANKS-1:0][W-1:0]           bank_walk_grant;
@@ -326,17 +277,17 @@
  
    // retransmit FIFO and egress
    logic                fifo_write;
-@@ -185,7 +192,8 @@
+@@ -185,7 +191,8 @@
      .bank_request(enq_bank_request),
      .bank_row    (enq_bank_row),
      .bank_wdata  (enq_bank_wdata),
 -    .write       (enq_write),
-+    .bank_urgent_next(enq_bank_urgent_next),
++    .bank_grant  (enq_bank_grant),
 +    .write_done  (enq_write),
      .write_bearer(enq_write_bearer),
      .write_sn    (enq_write_sn),
      .busy_banks  (enq_busy_banks),
-@@ -322,12 +330,15 @@
+@@ -322,12 +329,15 @@
    for (genvar w = 0; w < W; w++) begin : u_walk
  
      logic [BANKS-1:0] grant;
@@ -352,42 +303,24 @@
  
      walk_engine u_engine (
        .clk         (clk),
-@@ -338,7 +349,11 @@
+@@ -338,7 +348,10 @@
        .bank_request(walk_bank_request[w]),
        .bank_row    (walk_bank_row[w]),
        .bank_grant  (walk_bank_grant[w]),
 +      .bank_seen   (walk_bank_seen[w]),
        .bank_rdata  (bank_rdata),
 +      .urgent      (walk_urgent[w]),
-+      .bank_request_next(walk_bank_request_next[w]),
 +      .urgent_next (walk_urgent_next[w]),
        .offer_valid (walk_offer_valid[w]),
        .offer       (walk_offer[w]),
        .offer_taken (walk_offer_taken[w]),
-@@ -354,6 +369,7 @@
-   for (genvar k = 0; k < BANKS; k++) begin : u_bank
- 
-     logic [W-1:0]      walk_request;
-+    logic [W-1:0]      walk_request_next;
-     logic              ram_ce;
-     logic              ram_we;
-     logic [ROW_W-1:0]  ram_addr;
-@@ -361,6 +377,7 @@
- 
-     for (genvar w = 0; w < W; w++) begin : walk
-       assign walk_request[w] = walk_bank_request[w][k];
-+      assign walk_request_next[w] = walk_bank_request_next[w][k];
-     end
- 
-     bank_arbiter #(
-@@ -375,8 +392,14 @@
+@@ -375,8 +388,13 @@
        .free_row    (free_bank_row),
        .walk_request(walk_request),
        .walk_row    (walk_bank_row),
 +      .walk_urgent (walk_urgent),
-+      .walk_request_next(walk_request_next),
 +      .walk_urgent_next(walk_urgent_next),
-+      .urgent_next (enq_bank_urgent_next[k]),
++      .enq_grant   (enq_bank_grant[k]),
        .free_grant  (free_bank_grant[k]),
        .walk_grant  (bank_walk_grant[k]),
 +      .free_seen   (free_bank_seen[k]),
@@ -395,7 +328,7 @@
        .ram_ce      (ram_ce),
        .ram_we      (ram_we),
        .ram_addr    (ram_addr),
-@@ -462,6 +485,7 @@
+@@ -462,6 +480,7 @@
      .bank_request(free_bank_request),
      .bank_row    (free_bank_row),
      .bank_grant  (free_bank_grant),

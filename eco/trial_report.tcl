@@ -1,7 +1,7 @@
 # Extracted timing of the trial patch on a copy of the released base
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TRIAL_ODB) 5_1_grt.sdc
+load_design [file tail $::env(TRIAL_ODB)] 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,21 +33,21 @@ proc d_slack {inst delay corner} {
   if {[llength $paths] == 0} {
     return "untimed"
   }
-  return [format "%.1f" [expr {[get_property [lindex $paths 0] slack] * 1e12}]]
+  return [format "%.1f" [get_property [lindex $paths 0] slack]]
 }
 
 # Request flops of the walk engines, whose D cones feed the banks' urgent
 # registers, and the patch's own flops
 puts $report "\nendpoint setup_SS hold_FF"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  set name [$inst getName]
+  set name [string map {"\\" ""} [$inst getName]]
   if {![[$inst getMaster] isSequential]} {
     continue
   }
   if {[regexp {^u_walk\[\d\]\.u_engine\.bank_request\[\d\]} $name] ||
       [regexp {^u_enq\.bank_request\[\d\]} $name] ||
       [regexp {(\.urgent|\.urgent_n|\.denials\[\d\]|\.bank_free)\$} $name]} {
-    puts $report "[string map {"\\" ""} $name] [d_slack $inst max slow] [d_slack $inst min fast]"
+    puts $report "$name [d_slack $inst max slow] [d_slack $inst min fast]"
   }
 }
 
@@ -55,7 +55,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 set masters [dict create]
 puts $report "\npatch cell master loads farthest_load_um"
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [string map {"\\" ""} [$inst getName]]
   if {![string match eco_* $name] && !([[$inst getMaster] isSequential] &&
       [regexp {(\.urgent|\.urgent_n|\.denials\[\d\]|\.bank_free)\$} $name])} {
     continue
@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
       incr loads
     }
   }
-  puts $report [format "%s %s %d %.1f" [string map {"\\" ""} $name] $master $loads [expr {double($far) / $dbu}]]
+  puts $report [format "%s %s %d %.1f" $name $master $loads [expr {double($far) / $dbu}]]
 }
 puts $report "\ncells by master"
 dict for {master count} $masters {

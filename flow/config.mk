@@ -45,9 +45,11 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 
-# Spares for metal-only changes go in after global placement, at the
-# walk-urgency change's loads and in clusters over the rows, and are fixed
-# once legal. Scan chains are then stitched by location, spare flops too.
+# Hook gates for the walk-urgency change go in before global placement.
+# Spares for metal-only changes go in after it, at the change's loads and
+# in clusters over the rows, and are fixed once legal. Scan chains are then
+# stitched by location, spare flops too.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hook_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_field.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 

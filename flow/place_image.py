@@ -23,6 +23,12 @@ with open(os.environ["BOXES"]) as boxes:
             if group not in groups and group != "top":
                 groups.append(group)
             key = ("cell", group)
+        elif kind == "spare":
+            # Spare cells are a pixel or two wide at this scale, so we mark
+            # each with a 1.5 um square about its centre.
+            x_mid, y_mid = (x0 + x1) // 2, (y0 + y1) // 2
+            x0, y0, x1, y1 = x_mid - 750, y_mid - 750, x_mid + 750, y_mid + 750
+            key = ("spare", "")
         else:
             key = (kind, "")
         if key not in layers:
@@ -35,7 +41,7 @@ view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
 view.set_config("grid-visible", "false")
-for (kind, group), index in layers.items():
+for (kind, group), index in sorted(layers.items(), key=lambda item: item[0][0] == "spare"):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{index + 1}/0"
     properties.source_layer_index = index
@@ -49,6 +55,10 @@ for (kind, group), index in layers.items():
     elif kind == "pin":
         properties.frame_color = 0x000000
         properties.fill_color = 0x000000
+        properties.dither_pattern = 0
+    elif kind == "spare":
+        properties.frame_color = 0x000000
+        properties.fill_color = 0xffff00
         properties.dither_pattern = 0
     elif group == "top":
         properties.frame_color = 0xb4b4b4
@@ -66,3 +76,5 @@ view.save_image(os.environ["PNG"], 1600, 420)
 # Cells of the top level (ABC's combinational cells among them) are grey.
 for index, group in enumerate(groups):
     print(f"#{palette[index % len(palette)]:06x} {group}")
+if ("spare", "") in layers:
+    print("#ffff00 spare cells, 1.5 um squares")

@@ -13,6 +13,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     write_box $out macro [$master getName] [$inst getBBox]
+  } elseif {[regexp {^spare_(spread|field)} [$inst getName] -> cluster_kind]} {
+    write_box $out spare $cluster_kind [$inst getBBox]
   } elseif {![string match *TAPCELL* [$master getName]]} {
     # Cells are grouped by their top-level instance, as in u_walk[2].
     set group [lindex [split [$inst getName] .] 0]

@@ -50,10 +50,11 @@ proc load_centre {flops} {
 }
 set ::field_dbu $dbu
 
-# Cells of each group of the change, as mapped in the trial
-set bank_cells {AO21x1 AO21x1 AO21x1 OR2x2 OR2x2 AO222x2 INVx1 SDFHx4}
-set enqueue_cells {OR2x2 AO221x1 AO221x1 AO22x1 AO22x1 NOR2x1 SDFHx2}
-set engine_cells {AO221x1 AOI21x1 AOI21x1 INVx1 INVx1 INVx1 OR2x2 OR2x2 OR3x1 SDFHx2 SDFHx2 SDFHx4}
+# Cells of each group of the change, as mapped in the trial. The enqueue
+# and free requests have hook gates of their own (flow/hook_gates.tcl).
+set bank_cells {AO21x1 AO21x1 AO21x1 OA222x2 SDFHx4}
+set enqueue_cells {AO21x1 AO221x1 AO222x2 AO22x1 OR3x1 INVx1 INVx1 INVx1 INVx1 INVx1 INVx1 INVx1 INVx1}
+set engine_cells {AO21x1 AO221x1 AOI21x1 INVx1 INVx1 INVx1 INVx1 OR2x2 OR2x2 OR3x1 SDFHx2 SDFHx2 SDFHx4}
 
 set groups {}
 for {set k 0} {$k < 8} {incr k} {
@@ -70,15 +71,23 @@ for {set w 0} {$w < 3} {incr w} {
   lappend groups [list engine$w [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] $engine_cells]
 }
 
-# Field file, two of each cell
+# Field file
+# One of each cell goes at the group's point. The second goes 22 um to the
+# south, outside the 20 um windows that the floorplan check holds under 60%
+# around the arbiters and the write stage: with both at the point those
+# windows reached 62 to 64%, and placing the other cells again around a
+# fixed field moved the arbitration cone 25 um away from it.
 set field_file $::env(RESULTS_DIR)/3_3_spare_field.txt
 set stream [open $field_file w]
 puts $stream "# group master x_um y_um, written by flow/spare_field.tcl"
 foreach group $groups {
   lassign $group name point cells
   lassign $point x y
-  foreach cell [concat $cells $cells] {
+  foreach cell $cells {
     puts $stream [format "%s_ASAP7_75t_SL %.3f %.3f # %s" $cell $x $y $name]
+  }
+  foreach cell $cells {
+    puts $stream [format "%s_ASAP7_75t_SL %.3f %.3f # %s_reserve" $cell $x [expr {$y - 22}] $name]
   }
 }
 close $stream

@@ -346,7 +346,7 @@ proc fix_spares {} {
   check_placement
   set fixed 0
   foreach inst [spare_instances] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
+    if {[$inst getPlacementStatus] ni {PLACED FIRM}} {
       utl::error FLW 1108 "[$inst getName] is [$inst getPlacementStatus], not PLACED"
     }
     $inst setPlacementStatus FIRM

@@ -22,7 +22,7 @@ files_of() {
   case $1 in
     synth) echo rtl/*.sv constraints/func.sdc flow/config.mk ;;
     floorplan) echo flow/scan_replace.tcl flow/floorplan.tcl flow/pdn.tcl ;;
-    place) echo flow/spare_field.tcl flow/spares.tcl flow/scan_stitch.tcl ;;
+    place) echo flow/hook_gates.tcl flow/spare_field.tcl flow/spares.tcl flow/scan_stitch.tcl ;;
     cts) echo flow/cts_setup.tcl flow/cts_finish.tcl ;;
     grt) echo ;;
     route) echo flow/repair_extract.tcl flow/repair_buffer.tcl flow/repair_fix.tcl ;;
