@@ -13,7 +13,9 @@ to R28 come from a review of the ECO revision's plan by a reviewer who had
 no part in it and read only the requirements and the plan. R29 was found
 by our own scan-shift check on the ECO revision's database, and R30 by the
 sign-off's mutation check. R31 came from a mutant of a review draw, and
-R32 from a second reading of the ECO's claim against its bench.
+R32 from a second reading of the ECO's claim against its bench. Rows R33
+to R37 come from a review of the plan for release 1.1 (spare cells and a
+metal-only ECO) by a reviewer who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +385,64 @@ R32 from a second reading of the ECO's claim against its bench.
        to the bank just read, so about half of the reads can be
        contended. The bench checks that no two reads in a row go
        undenied.
+   * - R33
+     - A base margin or hook gates cannot close a metal-only patch of the
+       released structure. Release 1.0.1's patch began at -118.9 ps on a
+       path with 30 ps in the base and needed 69 threshold swaps to reach
+       +1.2 ps; the urgent flags' 19-load output and the ``OA222`` stay in
+       the cycle whatever the base carries.
+     - high
+     - Each bank's urgent term is a register set a cycle ahead, with one
+       gate left before each request. The trial took the walk request
+       flops, not their D inputs, and forms enqueue's denial beside E1
+       (run record eco_03). The enqueue and free requests get hook gates
+       in the base, since the added ``OR2`` cost 46 ps on paths to ``occ``.
+     - Run record eco_03: first trial -111.5 ps, second trial -33.3 ps
+       with the banks' registers at +213 ps or more. ECO bench with the
+       grant check on the reworked patch: 12 of 12 runs, logs identical to
+       release 1.0.1's. Equivalence of the metal-only revision against the
+       reworked RTL: not yet run.
+   * - R34
+     - Placement estimates are too coarse for the trial. run_12 read a
+       53-load net at 172 ps against 331 ps extracted, and release 1.0.1's
+       patch was estimated at 20 to 30 ps and missed by 300 ps.
+     - high
+     - The trial patch is routed within the base's guides and timed from
+       extracted parasitics at SS and FF.
+     - Run record eco_03: both trials routed with no violation and timed
+       from extraction (setup at SS, hold at FF).
+   * - R35
+     - Releasing the new base with the ECO revision left at 1.0.1 pairs a
+       change with a base that no longer ships, and its ``[frozen]`` names
+       hold buffers of the old base, which match nothing there.
+     - medium
+     - Both revisions of release 1.1 stand on the new base. After three
+       missed metal-only attempts the ECO is built on the new base by the
+       all-layer method and the metal-only figure stays listed.
+     - Release 1.1 ``make signoff`` from an empty build: not yet run.
+   * - R36
+     - A field fixed before global placement at release 1.0.1's positions
+       can miss where timing-driven placement puts the arbitration cone,
+       and the arbiter windows are density-sensitive.
+     - medium
+     - Spares are created after global placement at the centre of each
+       group's loads there, legalized with the rest and fixed before the
+       scan stitch. Spare gates are dont_touch, spare flops are not. With
+       the whole field at the loads the windows reached 62 to 64%, and
+       placing the other cells again around it moved the cone 25 um away,
+       so one copy sits at the loads and one 22 um south.
+     - ``make spare-report`` on the placed base (spares by master and
+       region, window densities, field distances), and the floorplan
+       check on the placed database in CI.
+   * - R37
+     - The ECO router moves clock wires near the change, and neither
+       ``[frozen]`` ``clock_tree`` nor the macro and grid check compares
+       wires.
+     - medium
+     - Clock nets are held as special nets with their own shapes while the
+       changed nets are routed (``eco/hold_clocks.tcl``), and the frozen
+       check compares every clock net's wires and vias with the base.
+     - ``make check-frozen``: on release 1.0.1's all-layer ECO it reports
+       463 of 45,465 clock shapes changed on 9 of 552 nets. ``make
+       check-frozen-bad`` rejects a copy with one clock segment moved.
+       On the metal-only revision: not yet run.

@@ -818,7 +818,8 @@ check gives logs identical to release 1.0.1's patch in all 12 runs.
    * - Part
      - Cells
    * - Gated requests, each of 8 banks
-     - 5 (three ``AO21``, two ``OR2``)
+     - 5 (three ``AO21``, and two ``OR2`` that are hook gates of the base
+       in the metal-only change)
    * - Next urgent term and its register, each of 8 banks
      - 2 (``OA222``, ``SDFHx4``)
    * - Enqueue denial and gated ``write``
@@ -849,12 +850,24 @@ alone. Spare flops are not, because the tree builder stops at a dont_touch
 flop. They sit on the ungated ``clk`` net and the scan chains run through
 them with D tied low, so a change rewires only D and Q.
 
-The spares land on a finished global placement, and the field alone
-would lift the arbiter windows of the floorplan check past 60%. So the
-script legalizes everything once, fixes the spares and runs global
-placement again from the current positions. The other cells then spread
-around the spares. Detailed placement legalizes the rest, and the spares
-are fixed again before the scan stitch.
+The field is split. One copy of each group sits at the centre of its
+loads, and the second copy 22 um to the south. With both copies at the
+loads the 20 um windows of the floorplan check around the arbiters reached
+62 to 64%, over their 60%. Placing the other cells again around a fixed
+field kept the windows under 60% but moved the arbitration cone 25 um
+away from the field (median distance from a patch gate's point to its
+spare in a netlist-only run of the change). Detailed placement legalizes
+the spares with the rest, and they are fixed before the scan stitch.
+
+The enqueue and free requests get hook gates instead of spares
+(``flow/hook_gates.tcl``, before global placement). Each is an ``OR2``
+behind the request flop with its second input tied low, so it passes the
+request unchanged and the base is timed and repaired with it in place. The
+change ties that input to the bank's urgent term. In the trial, where the
+change added those ``OR2`` gates, the paths from enqueue's request flops
+to ``occ`` missed setup by 33.3 ps, so the base must carry them. The paths from
+the walk request flops had 176 ps in run_13's base, and their ``AO21``
+gates are spares.
 
 Metal-only patch
 ~~~~~~~~~~~~~~~~
