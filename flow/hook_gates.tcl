@@ -54,13 +54,11 @@ foreach unit {u_enq u_free} {
   }
 }
 
-# Repair leaves them as they are, like the spares
+# The tie nets are dont_touch, so that repair leaves the second inputs
+# tied. The gates are not: with a dont_touch gate on the request, hold
+# repair failed to buffer the flop's scan output (RSZ-3009). Repair may
+# size them or swap their inputs, and the change finds the tied input.
 global_connect
-foreach inst [$block getInsts] {
-  if {[string match hook_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 foreach net [$block getNets] {
   if {[string match hook_*_low [$net getName]]} {
     $net setDoNotTouch 1

@@ -19,6 +19,13 @@ the free unit) so that no retransmission walk can be held off its bank for
 good. **The base is the revision that ships until the customer accepts the
 change.**
 
+**Release 1.1 is in progress and not signed off.** Its base carries
+spare cells and hook gates, and its ECO revision becomes a metal-only
+change on that base (Status, Release 1.1). The flow at this commit builds
+release 1.1's databases, not release 1.0.1's. Release 1.0.1 rebuilds at
+its commit deda312, and every figure in the tables below is release
+1.0.1's unless a row names another run.
+
 **Release 1.0.1 holds both revisions.** It keeps both layouts of
 release 1.0 (commit 169fe77, the previous release) and adds timing models
 that carry the slice's own OCV and supply pins, the arbiters' reset state
@@ -122,6 +129,64 @@ Notes of the passing checks that limit what they show:
   not searched.
 
 ## Status
+
+### Release 1.1, in progress
+
+Release 1.1 puts spare cells and hook gates into the base and makes the
+walk-urgency change a metal-only ECO on them (Wishram-RTX plan, ECO
+revision). Done at this commit:
+- The reworked RTL patch (review row R33): each bank's urgent term is a
+  register set a cycle ahead from the walk request flops and the engines'
+  next urgent flags, with one gate after it before each request. The ECO
+  bench with the grant check (`make check-eco-grants`) passed all 12 runs
+  with logs identical, line for line, to release 1.0.1's patch. The ECO's
+  function checks at commit 246c34f (`signoff run signoff/wishram_eco.toml
+  --only lock,design,bench,coverage,mutants`) passed: bench 16 of 16,
+  coverage, mutants 96.7% (29 of 30) and control 100%. The survivor is
+  mutant 21 in `rpt_unit`, which the patch leaves unchanged and which
+  `make check-mutant-equiv` proves equal to the RTL.
+- The trial (R33, R34, `runs/eco_03.rst`, `make eco-trial`) on release
+  1.0.1's base: the first form missed setup by 111.5 ps, the second by
+  33.3 ps, on the paths from enqueue's request flops through the added
+  `OR2` to `occ`, with the banks' registers at +213 ps or more and hold
+  at +9.4 ps. It set the spare mix and the hook gates.
+- Hook gates (`flow/hook_gates.tcl`): an `OR2` with its second input tied
+  low behind each of the 16 enqueue and free request flops, in the base
+  before global placement. A base built with them (the scripts of the
+  commit that holds this README) reached +16.2 ps of setup after the
+  clock tree and +10.3 ps after global routing (estimates of the flow,
+  10 ps margin), against +14.2 and +10.4 ps without them.
+- Spare cells (R36, `flow/spare_field.tcl`, `flow/spares.tcl`): 723
+  spares with 63 tie cells, 110.9 um2, 1.47% of the placed instances, in
+  37 clusters over the rows and a field for the change's groups
+  (`make spare-report`; figures of a placed base built from 8903aa3's
+  scripts without its hook gates, whose field then held two `OR2x2` more
+  in each bank group). The floorplan check passed on that placed base, with the
+  arbiter windows at 52.7 to 57.6% (limit 60%). The placement picture
+  marks the spares (`runs/wishram_place.png`, `make place-image`).
+- Metal-only mode of `eco/eco_patch.tcl` (`ECO_METAL_ONLY=1` in
+  `eco/config.mk`), the clock nets held as special nets while it routes
+  (`eco/hold_clocks.tcl`), and `signoff/wishram_eco.toml` with
+  `base_layers` frozen and cells added, removed, resized and moved held
+  at 0.
+- The frozen check compares every clock net's wires and vias (R37). On
+  release 1.0.1's all-layer ECO it reports 463 of 45,465 clock shapes
+  changed on 9 of 552 nets, and `make check-frozen-bad` rejects a copy of
+  the base with one clock segment moved. Holding the clock nets and
+  putting their wires back left all 45,465 shapes unchanged.
+
+Open for release 1.1:
+- Neither revision of release 1.1 is signed off, and its `make signoff`
+  from an empty build has not run.
+- METAL_ONLY_RESULT
+- The views of release 1.1, `make check-views`, the integration notes'
+  spare inventory and the CI run on this commit are not done.
+- Hook gates first failed in the clock tree's hold repair (RSZ-3009,
+  `insert_buffer` on a request flop whose only load was a dont_touch
+  gate), so they are no longer dont_touch; repair may size them or swap
+  their inputs, and the change looks for the tied input.
+
+### Release 1.0.1
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`, each with its ECO
