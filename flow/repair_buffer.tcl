@@ -87,7 +87,7 @@ utl::info FLW 957 "[dict size $hot] nets within the slew margin"
 if {[dict size $hot] == 0} {
   utl::info FLW 956 "No net within the slew margin: the database is written unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_4_repair_buffer.odb
-  return
+  exit
 }
 
 # Fill cells out, and the router told which nets change
