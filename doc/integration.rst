@@ -493,6 +493,54 @@ budget should use the memories' own figures once they are known. The
 sign-off's leakage figure (1.79 mW) is the sum of the
 macros' 1.68 mW and the standard cells' 0.12 mW.
 
+Spare cells
+-----------
+
+From release 1.1 the base carries spare cells for changes after its masks
+are made. Every spare is SLVT and named ``spare_<cluster>_<type>_<n>``,
+with one tie-low cell ``spare_<cluster>_tie`` in each cluster that drives
+every input of its cluster. Outputs are open. Spare flops are ``SDFH``
+scan flops on the ungated ``clk`` net and in the scan chains, with D tied
+low, so a change rewires only D and the loads of QN, and the chains stay
+as they are. ``make spare-report`` lists them by master and region.
+
+In the placed base built from commit d2a5801's scripts there were 691
+spares with 63 tie cells (108.1 um2, 1.41% of the placed instances):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Cells
+   * - 37 clusters over the rows (4 in each band quarter, 5 in the south
+       band west, 16 in the central column, 2 in each of channels 0-1 and
+       6-7)
+     - each two ``SDFHx2``, two each of ``NAND2x2``, ``NOR2x2`` and
+       ``INVx4``, one each of ``AOI22x1``, ``OAI22x1``, ``BUFx4f`` and
+       ``XOR2x2``
+   * - Field at the bank arbiters (x 233 to 241 um, y 53 to 59 um), for
+       each bank
+     - three ``AO21x1``, ``OA222x2``, ``SDFHx4``
+   * - The same again 22 um south (y 31 to 37 um)
+     - the same
+   * - Field at the enqueue write stage and at each walk engine, twice
+     - the cells of the walk-urgency change there (enqueue: 13, engine:
+       13 with three flops)
+
+Sixteen hook gates (``hook_enq_request_<k>``, ``hook_free_request_<k>``)
+stand behind the enqueue and free request flops, each an ``OR2`` with its
+second input on a tie-low net. They are part of the base's function and
+timing and pass the request unchanged.
+
+The walk-urgency change (``wishram_eco``) takes the free spare of each
+master nearest to the centre of its loads, which is mostly the first field
+copy of each group, and ties the hook gates' second inputs to the banks'
+urgent terms (run record eco_04 lists the spares taken). A later change is made the same way: map its logic onto
+the spare masters, take the nearest free spare of each, move its inputs
+from the tie net to the change's nets, and route the changed nets with the
+clock nets held (``eco/eco_patch.tcl`` with ``ECO_METAL_ONLY=1`` shows
+each step).
+
 Releases
 --------
 

@@ -895,7 +895,10 @@ trunks too. So every clock net is held as a special net, with its routed
 shapes as special wires, while the changed nets are routed
 (``eco/hold_clocks.tcl``), and its own wire is put back afterwards. The
 project's frozen check then compares every clock net's wires and vias with
-the base.
+the base. In the first run of the change the router crashed while it wrote
+pin access points back with the clock nets held in this way (run record
+eco_04), so the hold is to move to a scratch session from the DEF, whose
+routed nets are spliced back into the database.
 
 Trial
 ~~~~~

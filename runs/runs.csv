@@ -38,3 +38,5 @@ release_1_0_1,2026-12-25,final,14.5,0.0,9.1,,0,,52505,deda312 make signoff with 
 release_1_0_1,2026-12-25,final,1.2,0.0,9.1,,0,,52605,deda312 make signoff with the base stages skipped by their keys (ECO revision)
 eco_03_trial1,2026-12-25,eco_trial,-111.5,-321.7,7.3,,0,,,e75eaa7
 eco_03_trial2,2026-12-25,eco_trial,-33.3,-259.4,9.4,,0,,,8903aa3
+base_spares_04,2026-12-25,route,3.9,,1.1,,0,,,8903aa3 without hook gates; flow estimate after the routed repair
+eco_04,2026-12-25,eco_route,,,,,1,,,c314f2a metal-only; router crashed on write-back with clock nets held

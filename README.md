@@ -152,8 +152,8 @@ revision). Done at this commit:
   at +9.4 ps. It set the spare mix and the hook gates.
 - Hook gates (`flow/hook_gates.tcl`): an `OR2` with its second input tied
   low behind each of the 16 enqueue and free request flops, in the base
-  before global placement. A base built with them (the scripts of the
-  commit that holds this README) reached +16.2 ps of setup after the
+  before global placement. A base built with them from the scripts of
+  d2a5801 reached +16.2 ps of setup after the
   clock tree and +10.3 ps after global routing (estimates of the flow,
   10 ps margin), against +14.2 and +10.4 ps without them.
 - Spare cells (R36, `flow/spare_field.tcl`, `flow/spares.tcl`): 723
@@ -173,12 +173,24 @@ revision). Done at this commit:
   release 1.0.1's all-layer ECO it reports 463 of 45,465 clock shapes
   changed on 9 of 552 nets, and `make check-frozen-bad` rejects a copy of
   the base with one clock segment moved. Holding the clock nets and
-  putting their wires back left all 45,465 shapes unchanged.
+  putting their wires back, with no routing in between, left all 45,465
+  shapes unchanged.
 
 Open for release 1.1:
 - Neither revision of release 1.1 is signed off, and its `make signoff`
   from an empty build has not run.
-- METAL_ONLY_RESULT
+- The metal-only change has not produced a routed database yet
+  (`runs/eco_04.rst`). Its first attempt, on a base with spares and no
+  hook gates, took 108 spares from the field at a median of 1.4 um from
+  their points and routed 169 nets down to one short on M2 with 559 clock
+  nets held as special nets, and then the detailed router crashed while
+  writing access points back to the database (signal 11 in
+  `dbITerm::setAccessPoint`). Holding the clock nets in odb does not work
+  as written in `eco/hold_clocks.tcl`. The next attempt holds them in a
+  scratch session from the DEF. So the ECO revision at this commit does
+  not build, and its setup margin, hold and frozen checks are unknown.
+- The hook-gate base has not been routed to its end: its detailed route
+  reached no violation, and the run was stopped before the routed repair.
 - The views of release 1.1, `make check-views`, the integration notes'
   spare inventory and the CI run on this commit are not done.
 - Hook gates first failed in the clock tree's hold repair (RSZ-3009,
