@@ -439,6 +439,25 @@ ci-step-floorplan: ci-step-synth
 ci-step-place: ci-step-floorplan | $(CI_PLACE_AFTER)
 $(addprefix ci-step-,$(CI_CHECKS)): ci-step-place
 
+# Routing beside held clock nets, on the flow's own example design gcd
+# routed to its end: with the stored pin access cleared, as the metal-only
+# ECO does, the router must route and leave the clock wires alone; the
+# -bad target keeps the stored pin access, and the router must stop.
+HELD_WORK := $(CURDIR)/build/check/held_clock/flow
+HELD_ODB := $(HELD_WORK)/results/asap7/gcd/base/6_final.odb
+.PHONY: check-held-clock-route check-held-clock-route-bad held-clock-base
+held-clock-base:
+	test -f $(HELD_ODB) || $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+		WORK_HOME=$(HELD_WORK) NUM_CORES=3 > build/check/held_clock_base.log 2>&1 || \
+		{ tail -20 build/check/held_clock_base.log; exit 1; }
+	test -f $(HELD_ODB)
+
+check-held-clock-route: held-clock-base
+	ODB=$(HELD_ODB) OUT_DIR=build/check/held_clock RESET_PIN_ACCESS=1 $(OWN_OPENROAD) tests/held_clock_route.tcl
+
+check-held-clock-route-bad: held-clock-base
+	@$(call must_fail,env ODB=$(HELD_ODB) OUT_DIR=build/check/held_clock RESET_PIN_ACCESS=0 $(OWN_OPENROAD) tests/held_clock_route.tcl,build/check/held_clock/bad.log,DRT-0300\|Signal 11\|^FAIL)
+
 # Own sign-off scripts, for the targets that signoff does not measure
 OWN := build/check/own
 OWN_OPENROAD := openroad -exit -no_init -no_splash -threads 3

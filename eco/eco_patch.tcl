@@ -720,6 +720,7 @@ set drc_report $::env(REPORTS_DIR)/5_4_eco_patch_drc.rpt
 if {$metal_only} {
   source [file join [file dirname [info script]] hold_clocks.tcl]
   hold_clocks $block
+  reset_pin_access $block
 }
 detailed_route -output_drc $drc_report -verbose 1 {*}$drt_args
 if {$metal_only} {

@@ -71,6 +71,30 @@ wiring into the patched database, or gives the router its access points
 first. The remaining M2 short was not read, since the router wrote no
 DRC report before the crash.
 
+The cause, reproduced
+---------------------
+
+``make check-held-clock-route-bad`` routes the flow's own example design
+``gcd`` to its end, reconnects five two-pin signal nets inside an
+incremental global route, holds its six clock nets as special nets with
+``eco/hold_clocks.tcl`` and runs the detailed router: it crashes with the
+same trace (``dbITerm::setAccessPoint`` under
+``Writer::updateDbAccessPoints``; at ``-verbose 1`` it stopped once with
+DRT-0300, preferred access point not found, instead). The routed database
+keeps the router's pin access, an index on each instance and the access
+points of each master pin; in ``gcd`` 430 instances had a stored index
+and 264 had none, and in our base the spares and hook gates placed after
+its route sit beside instances with stored access in the same way. Run
+without the hold, the same nets route cleanly. ``reset_pin_access`` in
+``eco/hold_clocks.tcl`` clears the stored access of every instance and
+master pin, which leaves the database as a DEF would; the router then
+computes every pin's access itself. ``make check-held-clock-route`` runs
+the same case with it: the five nets route with no violation and every
+clock net's wires come back unchanged (about two minutes on three threads,
+most of it the build of ``gcd``). ``eco/eco_patch.tcl`` calls it after
+``hold_clocks`` in the metal-only mode, and each held clock net also loses
+its guides.
+
 A base with the hook gates (scripts of d2a5801) was built beside this run
 on eight threads: after the clock tree +16.2 ps, after global routing
 +10.3 ps and hold +15.0 ps (flow estimates), and its detailed route
