@@ -406,6 +406,8 @@ model:
 # Each step is a sub-make with -j1, because the ORFS synth recipe names
 # three goals that must run in order. Only a failed flow step stops the
 # steps after it; the others leave their verdict in build/ci.
+# The check of routing beside held clock nets builds its own small design
+# and runs beside the function checks.
 # The flow steps build into a flow variant of their own, so that they never
 # write into the base's results, whose stages make base skips by their keys.
 # They leave out the metric reports, which no CI check reads and which took
@@ -416,11 +418,11 @@ CI_PLACE_AFTER ?= ci-step-function
 CI_VARIANT := ci
 CI_FLOW_SETTINGS := FLOW_VARIANT=$(CI_VARIANT) SKIP_REPORT_METRICS=1
 CI_CHECKS := check-floorplan spare-report $(DAMAGE_CHECKS) early
-CI_STEPS := function synth floorplan place $(CI_CHECKS)
+CI_STEPS := function check-held-clock synth floorplan place $(CI_CHECKS)
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
 	@rm -rf build/ci; mkdir -p build/ci; \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(addprefix ci-step-,function $(CI_CHECKS)); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(addprefix ci-step-,function check-held-clock $(CI_CHECKS)); \
 	passed=$$(ls build/ci | grep -c '\.passed$$'); failed=$$(ls build/ci | grep -c '\.failed$$'); \
 	echo "$$passed passed, $$failed failed, $$(($(words $(CI_STEPS)) - passed - failed)) not run"; \
 	test $$passed -eq $(words $(CI_STEPS))
@@ -430,7 +432,7 @@ ci-step-function:
 	@if $(MAKE) --no-print-directory -j1 function FUNCTION_JOBS=$(CI_FUNCTION_JOBS); then touch build/ci/function.passed; \
 	else touch build/ci/function.failed; echo "== function failed"; fi
 
-ci-step-synth ci-step-floorplan ci-step-place $(addprefix ci-step-,$(CI_CHECKS)):
+ci-step-check-held-clock ci-step-synth ci-step-floorplan ci-step-place $(addprefix ci-step-,$(CI_CHECKS)):
 	@echo "== $(@:ci-step-%=%)"
 	@if $(MAKE) --no-print-directory -j1 $(@:ci-step-%=%) $(CI_FLOW_SETTINGS); then touch build/ci/$(@:ci-step-%=%).passed; \
 	else touch build/ci/$(@:ci-step-%=%).failed; echo "== $(@:ci-step-%=%) failed"; exit 1; fi
@@ -445,8 +447,13 @@ $(addprefix ci-step-,$(CI_CHECKS)): ci-step-place
 # -bad target keeps the stored pin access, and the router must stop.
 HELD_WORK := $(CURDIR)/build/check/held_clock/flow
 HELD_ODB := $(HELD_WORK)/results/asap7/gcd/base/6_final.odb
-.PHONY: check-held-clock-route check-held-clock-route-bad held-clock-base
+.PHONY: check-held-clock check-held-clock-route check-held-clock-route-bad held-clock-base
+check-held-clock:
+	$(MAKE) check-held-clock-route
+	$(MAKE) check-held-clock-route-bad
+
 held-clock-base:
+	mkdir -p build/check/held_clock
 	test -f $(HELD_ODB) || $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
 		WORK_HOME=$(HELD_WORK) NUM_CORES=3 > build/check/held_clock_base.log 2>&1 || \
 		{ tail -20 build/check/held_clock_base.log; exit 1; }
