@@ -455,7 +455,7 @@ check-held-clock:
 held-clock-base:
 	mkdir -p build/check/held_clock
 	test -f $(HELD_ODB) || $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
-		WORK_HOME=$(HELD_WORK) NUM_CORES=3 > build/check/held_clock_base.log 2>&1 || \
+		WORK_HOME=$(HELD_WORK) FLOW_VARIANT=base NUM_CORES=3 > build/check/held_clock_base.log 2>&1 || \
 		{ tail -20 build/check/held_clock_base.log; exit 1; }
 	test -f $(HELD_ODB)
 
