@@ -294,7 +294,7 @@ proc tied_pin {inst} {
       continue
     }
     foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal] && [string match TIELO* [[$driver getInst] getMaster] getName]]} {
+      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
         return $iterm
       }
     }
