@@ -24,19 +24,19 @@ wishram,bench_walk0_check_rate,0.3438
 wishram,bench_walk1_check_rate,0.3281
 wishram,bench_walk2_check_rate,0.3281
 wishram,bench_walk_alone_check_rate,1
-wishram,cell_area_um2,6783.58
+wishram,cell_area_um2,6923.08
 wishram,core_area_um2,25719.1
 wishram,die_area_um2,26595.1
 wishram,excepted_endpoints,308
 wishram,exceptions,16
-wishram,hold_slack_ns,0.009123
+wishram,hold_slack_ns,0.003235
 wishram,max_delays_ns,1.25
 wishram,period_ns,1.25
-wishram,power_mw,69.3347
-wishram,setup_slack_ns,0.014507
+wishram,power_mw,69.6734
+wishram,setup_slack_ns,0.005074
 wishram,synth_cells,49365
-wishram,timed_endpoints,25096
-wishram,wire_length_um,396043
+wishram,timed_endpoints,25312
+wishram,wire_length_um,404236
 wishram_eco,bench_contended_walk_check_rate,0.4211
 wishram_eco,bench_contended_walk_enqueue_rate,0.6923
 wishram_eco,bench_contended_walk_held_share,0.5
