@@ -107,6 +107,86 @@ proc centre {iterms} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# Copies of a net through the base's non-inverting buffers (the net itself
+# first), each with the box of its pins
+proc buffered_copies {net} {
+  set copies {}
+  set todo [list $net]
+  set seen [dict create]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend copies $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [$out getBTerms]] == 0} {
+        lappend todo $out
+      }
+    }
+  }
+  return $copies
+}
+
+proc pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# The copy of a buffered net that passes nearest to a point (the least
+# distance from the point to the box of its pins, then the smallest box), so
+# that a patch gate joins the net where it already runs. The reset of the
+# walk engines' patch is taken so: its root, at the reset synchroniser, is
+# 160 um from the engines, and a spare tied to it there loaded the root and
+# missed the slew limit.
+proc nearest_copy {net location} {
+  lassign $location x y
+  set best ""
+  foreach copy [buffered_copies $net] {
+    lassign [pin_box $copy] x0 y0 x1 y1
+    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    set size [expr {$x1 - $x0 + $y1 - $y0}]
+    if {$best eq "" || $distance < $best_distance ||
+        ($distance == $best_distance && $size < $best_size)} {
+      set best $copy
+      set best_distance $distance
+      set best_size $size
+    }
+  }
+  return $best
+}
+
+# A flop output that a patch gate far away needs, taken behind the buffer
+# that the base already hangs on it when there is one: the gate's wire then
+# loads that buffer, not the flop. The enqueue request flops are SDFHx1 with
+# 24 to 110 ps of setup slack in the base, and a 22 um wire from one of them
+# to the enqueue field cost 57 ps on the paths to occ.
+proc behind_buffer {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [$out getBTerms]] == 0} {
+        return $out
+      }
+    }
+  }
+  return $net
+}
+
 # Mapped patch modules
 set text [read [open $::env(ECO_PATCH_CELLS)]]
 regsub -all {/\*[^*]*\*/} $text {} text
@@ -398,7 +478,9 @@ for {set w 0} {$w < $engines} {incr w} {
   lassign [dict get $engine_state $w] request flops
   set engine "u_walk\[$w\].u_engine"
   set read_next [pin_net [register $engine.read_valid] D]
-  set inputs [list reset $reset read_next $read_next request_valid_n [pin_net $request QN] \
+  set engine_reset [expr {$metal_only ? [nearest_copy $reset [$request getLocation]] : $reset}]
+  utl::info FLW 1045 "$engine: reset taken from [$engine_reset getName]"
+  set inputs [list reset $engine_reset read_next $read_next request_valid_n [pin_net $request QN] \
     {denials_n[0]} [pin_net [lindex $flops 0] QN] {denials_n[1]} [pin_net [lindex $flops 1] QN] \
     urgent_n [pin_net [lindex $flops 2] QN]]
   set outputs [instantiate eco_engine_patch eco_engine${w} $inputs [$request getLocation]]
@@ -484,7 +566,12 @@ for {set k 0} {$k < $banks} {incr k} {
 # write stage
 set inputs [list write_n $write_net]
 for {set k 0} {$k < $banks} {incr k} {
-  lappend inputs "enq_request_n\[$k\]" [dict get $request_n "u_enq $k"] "urgent\[$k\]" [lindex $bank_urgent $k]
+  set tap [dict get $request_n "u_enq $k"]
+  if {$metal_only} {
+    set tap [behind_buffer $tap]
+    utl::info FLW 1046 "Enqueue request $k taken from [$tap getName]"
+  }
+  lappend inputs "enq_request_n\[$k\]" $tap "urgent\[$k\]" [lindex $bank_urgent $k]
 }
 set location [centre [concat $write_loads [[register u_enq.write] findITerm QN]]]
 set outputs [instantiate eco_enq_patch eco_enq $inputs $location]
