@@ -247,6 +247,92 @@ proc take_spare {master location} {
   return $best
 }
 
+# The free spare of a master nearest to a point, without taking it, as
+# {instance distance}, or an empty list; the instances in skip are passed
+proc peek_spare {master_name location {skip {}}} {
+  lassign $location x y
+  set best {}
+  foreach inst [expr {[dict exists $::spares $master_name] ? [dict get $::spares $master_name] : {}}] {
+    if {[dict exists $::taken [$inst getName]] || [string match *_tie [$inst getName]] ||
+        [lsearch -exact $skip $inst] >= 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $inst $distance]
+    }
+  }
+  return $best
+}
+
+# A spare stage on a net: its input leaves the tie net for the net, and its
+# output drives a new net, which is returned
+proc spare_stage {inst net name} {
+  set input [$inst findITerm A]
+  free_pin $input
+  $input connect $net
+  set output [$inst findITerm Y]
+  free_pin $output
+  set out [odb::dbNet_create $::block $name]
+  $output connect $out
+  touch $net
+  touch $out
+  lappend ::added $inst
+  return $out
+}
+
+# A repeater from spares within ECO_REPEATER_REACH_UM (default 10 um) of a
+# net's driver: a BUFx4f, or else two INVx4 in a row. Returns the repeated
+# net, or the net itself when no spare is that near. The far gate then
+# loads the repeater's short wire and input instead of the driver's net.
+proc repeater {net name} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return $net
+  }
+  set box [$driver getBBox]
+  set location [list [$box xMin] [$box yMin]]
+  set reach_um 10
+  if {[info exists ::env(ECO_REPEATER_REACH_UM)]} {
+    set reach_um $::env(ECO_REPEATER_REACH_UM)
+  }
+  set reach [expr {round($reach_um * $::dbu)}]
+  set vt $::env(ECO_PATCH_VT)
+  set buffer [peek_spare BUFx4f_ASAP7_75t_$vt $location]
+  if {$buffer ne {} && [lindex $buffer 1] <= $reach} {
+    set inst [lindex $buffer 0]
+    dict set ::taken [$inst getName] [lindex $buffer 1]
+    $inst setDoNotTouch 0
+    utl::info FLW 1047 "Repeater on [$net getName]: [$inst getName]"
+    return [spare_stage $inst $net $name]
+  }
+  set first [peek_spare INVx4_ASAP7_75t_$vt $location]
+  if {$first eq {} || [lindex $first 1] > $reach} {
+    utl::info FLW 1048 "No spare repeater within reach of [$net getName]"
+    return $net
+  }
+  set second [peek_spare INVx4_ASAP7_75t_$vt $location [list [lindex $first 0]]]
+  if {$second eq {} || [lindex $second 1] > $reach} {
+    utl::info FLW 1048 "No spare repeater within reach of [$net getName]"
+    return $net
+  }
+  set stage $net
+  foreach pick [list $first $second] suffix {_n {}} {
+    set inst [lindex $pick 0]
+    dict set ::taken [$inst getName] [lindex $pick 1]
+    $inst setDoNotTouch 0
+    set stage [spare_stage $inst $stage $name$suffix]
+  }
+  utl::info FLW 1047 "Repeater on [$net getName]: [[lindex $first 0] getName] and [[lindex $second 0] getName]"
+  return $stage
+}
+
 # Output net of the spare tie cell nearest to a point
 proc nearest_tie {location} {
   lassign $location x y
@@ -569,6 +655,15 @@ for {set k 0} {$k < $banks} {incr k} {
   set tap [dict get $request_n "u_enq $k"]
   if {$metal_only} {
     set tap [behind_buffer $tap]
+    # Where the buffer also drives the hook gate, the request path to occ
+    # passes it, and the wire to the enqueue field cost bank 4 26 ps there:
+    # a repeater beside it carries the request on
+    foreach iterm [$tap getITerms] {
+      if {[string match hook_enq_request_* [[$iterm getInst] getName]]} {
+        set tap [repeater $tap eco_enq_request_n_$k]
+        break
+      }
+    }
     utl::info FLW 1046 "Enqueue request $k taken from [$tap getName]"
   }
   lappend inputs "enq_request_n\[$k\]" $tap "urgent\[$k\]" [lindex $bank_urgent $k]
