@@ -40,3 +40,7 @@ eco_03_trial1,2026-12-25,eco_trial,-111.5,-321.7,7.3,,0,,,e75eaa7
 eco_03_trial2,2026-12-25,eco_trial,-33.3,-259.4,9.4,,0,,,8903aa3
 base_spares_04,2026-12-25,route,3.9,,1.1,,0,,,8903aa3 without hook gates; flow estimate after the routed repair
 eco_04,2026-12-25,eco_route,,,,,1,,,c314f2a metal-only; router crashed on write-back with clock nets held
+base_11,2026-12-26,final,5.1,0.0,3.2,0,0,6923.1,,2ffb46b make base from an empty build; signoff record at ecd1420 (hold from signoff)
+eco_05_attempt2,2026-12-26,eco_route,-34.5,-1898.8,9.7,,0,,,f3846a7 metal-only on base_11; flow estimate from extraction
+eco_05_attempt3,2026-12-26,eco_route,-2.3,-2.3,9.8,,0,,,1f05970 metal-only on base_11; flow estimate from extraction
+eco_05_attempt4,2026-12-26,final,4.8,0.0,3.2,,0,6923.1,,08e393a metal-only on base_11; signoff record (hold from signoff)

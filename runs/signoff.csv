@@ -64,19 +64,21 @@ wishram_eco,bench_walk0_check_rate,0.3438
 wishram_eco,bench_walk1_check_rate,0.3281
 wishram_eco,bench_walk2_check_rate,0.3281
 wishram_eco,bench_walk_alone_check_rate,1
-wishram_eco,cell_area_um2,6796.25
+wishram_eco,cell_area_um2,6923.08
 wishram_eco,core_area_um2,25719.1
 wishram_eco,die_area_um2,26595.1
-wishram_eco,eco_cells,178
-wishram_eco,eco_cells_removed,9
-wishram_eco,eco_nets_rerouted,435
+wishram_eco,eco_cells_added,0
+wishram_eco,eco_cells_moved,0
+wishram_eco,eco_cells_removed,0
+wishram_eco,eco_cells_resized,0
+wishram_eco,eco_nets_rerouted,189
 wishram_eco,excepted_endpoints,308
 wishram_eco,exceptions,16
-wishram_eco,hold_slack_ns,0.009141
+wishram_eco,hold_slack_ns,0.003247
 wishram_eco,max_delays_ns,1.25
 wishram_eco,period_ns,1.25
-wishram_eco,power_mw,69.3642
-wishram_eco,setup_slack_ns,0.001151
-wishram_eco,synth_cells,49214
-wishram_eco,timed_endpoints,25132
-wishram_eco,wire_length_um,398308
+wishram_eco,power_mw,69.6787
+wishram_eco,setup_slack_ns,0.004765
+wishram_eco,synth_cells,49085
+wishram_eco,timed_endpoints,25346
+wishram_eco,wire_length_um,405407
