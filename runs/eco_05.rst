@@ -45,7 +45,7 @@ Base 1.1
        hold +10.0 ps (flow, extracted)
 
 ``make spare-report`` on the placed base printed the spares by master,
-by field group and by region, with the window densities (arbiters 56.3 to
+by field group and by region, with the window densities (arbiters 52.5 to
 57.6%, limit 60%) and the field's distances to its points (at most
 2.6 um); ``runs/wishram_place.png`` (``make place-image``) marks them.
 
