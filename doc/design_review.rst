@@ -401,7 +401,10 @@ metal-only ECO) by a reviewer who had no part in it.
        with the banks' registers at +213 ps or more. ECO bench with the
        grant check on the reworked patch: 12 of 12 runs, logs identical to
        release 1.0.1's. Equivalence of the metal-only revision against the
-       reworked RTL: not yet run.
+       reworked RTL: 6 of 6 items in the ECO's record run at 08e393a
+       (run record eco_05), and again in release 1.1's ``make signoff``
+       (run record release_1_1). Metal-only setup at SS +4.8 ps on base
+       1.1, hold met (run record eco_05).
    * - R34
      - Placement estimates are too coarse for the trial. run_12 read a
        53-load net at 172 ps against 331 ps extracted, and release 1.0.1's
@@ -419,7 +422,9 @@ metal-only ECO) by a reviewer who had no part in it.
      - Both revisions of release 1.1 stand on the new base. After three
        missed metal-only attempts the ECO is built on the new base by the
        all-layer method and the metal-only figure stays listed.
-     - Release 1.1 ``make signoff`` from an empty build: not yet run.
+     - Both revisions of release 1.1 on base 1.1, the ECO metal-only
+       (run records eco_05 and release_1_1: one ``make signoff`` from an
+       empty build).
    * - R36
      - A field fixed before global placement at release 1.0.1's positions
        can miss where timing-driven placement puts the arbitration cone,
@@ -432,8 +437,9 @@ metal-only ECO) by a reviewer who had no part in it.
        placing the other cells again around it moved the cone 25 um away,
        so one copy sits at the loads and one 22 um south.
      - ``make spare-report`` on the placed base (spares by master and
-       region, window densities, field distances), and the floorplan
-       check on the placed database in CI.
+       region, window densities, field distances; run record place_11),
+       and the floorplan check on the placed database in CI (``make
+       ci``, 11 of 11 steps at 7a0851b).
    * - R37
      - The ECO router moves clock wires near the change, and neither
        ``[frozen]`` ``clock_tree`` nor the macro and grid check compares
@@ -445,4 +451,9 @@ metal-only ECO) by a reviewer who had no part in it.
      - ``make check-frozen``: on release 1.0.1's all-layer ECO it reports
        463 of 45,465 clock shapes changed on 9 of 552 nets. ``make
        check-frozen-bad`` rejects a copy with one clock segment moved.
-       On the metal-only revision: not yet run.
+       On the metal-only revision of release 1.1: 46,609 shapes on 562
+       clock nets unchanged (run record eco_05). Holding them needs the
+       stored pin access cleared first: ``make check-held-clock-route``
+       routes beside held clock nets with it, and ``make
+       check-held-clock-route-bad`` shows the router's crash without it
+       (run record eco_04).

@@ -504,8 +504,9 @@ scan flops on the ungated ``clk`` net and in the scan chains, with D tied
 low, so a change rewires only D and the loads of QN, and the chains stay
 as they are. ``make spare-report`` lists them by master and region.
 
-In the placed base built from commit d2a5801's scripts there were 691
-spares with 63 tie cells (108.1 um2, 1.41% of the placed instances):
+In the placed base of release 1.1 (run record place_11, the same as that
+of commit d2a5801's scripts) there are 691 spare cells, 63 of them tie
+cells (108.1 um2, 1.41% of the placed instances):
 
 .. list-table::
    :header-rows: 1
@@ -533,16 +534,45 @@ second input on a tie-low net. They are part of the base's function and
 timing and pass the request unchanged.
 
 The walk-urgency change (``wishram_eco``) takes the free spare of each
-master nearest to the centre of its loads, which is mostly the first field
-copy of each group, and ties the hook gates' second inputs to the banks'
-urgent terms (run record eco_04 lists the spares taken). A later change is made the same way: map its logic onto
-the spare masters, take the nearest free spare of each, move its inputs
-from the tie net to the change's nets, and route the changed nets with the
-clock nets held (``eco/eco_patch.tcl`` with ``ECO_METAL_ONLY=1`` shows
-each step).
+master nearest to the centre of its loads and ties the hook gates' second
+inputs to the banks' urgent terms. In the release 1.1 build (run record
+eco_05, fourth attempt) it took 95 spares: 92 from the field's first copy
+(28 ``AO21x1``, 20 ``INVx1``, 8 ``OA222x2``, 6 ``OR2x2``, 4 each of
+``AO221x1`` and ``OR3x1``, 3 ``AOI21x1``, one each of ``AO222x2`` and
+``AO22x1``, 11 ``SDFHx4`` and 6 ``SDFHx2``) at a median of 1.4 um and at
+most 7.5 um from their points, and three from spread cluster 27 (x 227 to
+230 um, y 70 to 71 um, beside the enqueue request flops): its ``BUFx4f``
+and both ``INVx4``, as repeaters on the requests of banks 4 and 5. It
+took 21 hold buffers behind the patch gates out of function with their
+inputs tied low; they keep their places. The field's second copy, 22 um
+south, and the other 36 spread clusters are untouched: 533 spares (with
+their 63 tie cells) remain
+for later changes.
+
+A later change is made the same way: map its logic onto the spare masters,
+take the nearest free spare of each, move its inputs from the tie net to
+the change's nets, and route the changed nets with the clock nets held
+(``eco/eco_patch.tcl`` with ``ECO_METAL_ONLY=1`` shows each step). Two
+lessons of release 1.1 apply to any such change. First, clear the
+routed database's stored pin access before the router works beside held
+clock nets (``reset_pin_access`` in ``eco/hold_clocks.tcl``), or its
+write-back crashes (``make check-held-clock-route-bad`` shows it). Second,
+tap a far signal where it already runs: a buffered copy near the new gate,
+or the buffer behind a weak flop, with a spare repeater when that buffer
+also drives timing-critical logic; a 22 um wire on an ``SDFHx1`` output
+cost 57 ps in the second attempt.
 
 Releases
 --------
+
+Release 1.1 replaces release 1.0.1 in full: its base carries 691 spare
+cells (63 of them tie cells) and 16 hook gates, so its placement, netlist, timing and views differ from
+release 1.0.1's, and a top that takes release 1.1 must replace both
+revisions' views of release 1.0.1 (LEF, Liberty at every corner,
+netlists, parasitics) rather than mix them. Ports, pin order, clocks,
+modes and the outline do not change. The ECO revision of release 1.1 is a
+metal-only change of its base: every cell, including the macros and the
+clock tree, and every clock wire and via sit where the base has them.
 
 Release 1.0.1 keeps both layouts of release 1.0: the final netlists and
 DEF files of both revisions are byte-identical to release 1.0's. Its

@@ -884,11 +884,22 @@ gets a gated copy in the same way.
 With ``ECO_METAL_ONLY=1`` every patch cell is the free spare of its master
 nearest to the centre of its loads. Its inputs leave the tie net for the
 patch's nets, and a spare flop keeps its clock, scan enable and chain, so
-only D and the loads of its output change. The nine hold buffers behind
-the gated request flops are taken out of function in place, with their
-inputs tied to the nearest tie net, since each patch gate adds more delay
-on those paths than its buffer did. No cell is added, removed, resized or
-moved, and the fill stays.
+only D and the loads of its output change. The hold buffers behind the
+patch gates (21 on base 1.1) are taken out of function in place, with
+their inputs tied to the nearest tie net, since each patch gate adds more
+delay on those paths than its buffer did. No cell is added, removed,
+resized or moved, and the fill stays.
+
+A patch input is taken where its net already runs. The engines' reset is
+the buffered copy of ``core_rst`` whose pins pass nearest to the engine,
+not the root at the reset synchroniser 160 um away. An enqueue request,
+which the enqueue field needs 22 um west of the request flops, is taken
+behind the buffer that the base hangs on the flop's output, so the weak
+``SDFHx1`` output keeps its base load; where that buffer also drives the
+hook gate, a spare repeater within 10 um (a ``BUFx4f``, or two ``INVx4``)
+carries the request on. Run record eco_05 gives the cost of each step:
+-34.5 ps with the flop output wired to the field, -2.3 ps behind the
+buffers, +4.8 ps with the repeaters.
 
 The router moves unchanged wires near the nets that it routes, clock
 trunks too. So every clock net is held as a special net, with its routed
@@ -897,8 +908,14 @@ shapes as special wires, while the changed nets are routed
 project's frozen check then compares every clock net's wires and vias with
 the base. In the first run of the change the router crashed while it wrote
 pin access points back with the clock nets held in this way (run record
-eco_04), so the hold is to move to a scratch session from the DEF, whose
-routed nets are spliced back into the database.
+eco_04). The cause is the pin access that the routed database keeps: the
+router's write-back meets pins whose stored access it did not compute.
+So the stored access of every instance and master pin is cleared before
+the route (``reset_pin_access``), which leaves the database as a DEF
+would, and the router computes it afresh; ``make check-held-clock-route``
+and its ``-bad`` case show both sides on a small routed design. With it
+the change routed with no violation and every clock wire in place (run
+record eco_05).
 
 Trial
 ~~~~~
