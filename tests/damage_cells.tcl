@@ -12,6 +12,14 @@ foreach inst [$block getInsts] {
   if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
+  # Spare gates and their tie nets are dont_touch, which odb's destroy and
+  # swap refuse
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
   if {[incr index] % 10 == 0} {
     odb::dbInst_destroy $inst
     incr removed

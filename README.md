@@ -381,12 +381,14 @@ Murphi models need the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command CI runs: `make ci` |
-| `make ci` | `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan; placement; then the floorplan check, its three damaged-copy tests and `signoff --early` on the placed database side by side; the flow steps build into the variant `ci` |
+| `make ci` | `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan, and the held-clock routing check with its damaged case; placement (with the spares and hook gates); then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database side by side; the flow steps build into the variant `ci` |
 | `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the routed repair (`make route-repair`); `make base` runs them all and skips a stage whose inputs are unchanged |
 | `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (measured on eight pinned threads: 4 h 11 min from an empty `build/` at 169fe77, of which 2 h 13 min to the base's GDS; 2 h 04 min, 2 h 05 min and 2 h 16 min with the base stages skipped by their keys, at 13f0196, 92bb00c and deda312; outside CI) |
-| `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the physical patch on the base's final database), `eco-fix` (setup swaps within the budget), `eco-final`, `eco-gds` |
+| `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the patch mapped onto the base's spares and hook gates and routed in metal with the clock nets held), `eco-fix` (extracted timing; a metal-only change has no cell to swap), `eco-final`, `eco-gds` |
 | `make check-own-eco`, `make check-frozen`, `make check-eco-grants` | Our own checks on the ECO database; its macros and power grid against the base; the ECO bench with the grant check in every arbiter (`check-frozen` and `check-eco-grants` each have a `-bad` target that must fail; `check-own-bad` tests our own checks on the base) |
 | `make check-own` | Our own sign-off scripts on the current build |
+| `make spare-report`, `make place-image` | The placed base's spares by master, field group and region, with the window densities and field distances; the placement picture with the spares marked (`runs/wishram_place.png`) |
+| `make check-held-clock-route` | Builds the flow's example design `gcd` to its end and routes five reconnected nets beside its clock nets held as special nets, with the stored pin access cleared as the metal-only ECO does: it must route clean and leave every clock wire in place; `-bad` keeps the stored pin access, and the router must stop (`make check-held-clock` runs both) |
 | `make views`, `make check-views` | Hand-off views of each revision's final block in `build/views/REVISION`: Liberty at SS, TT and FF (a session each), LEF abstract, netlist, SDC of both modes, GDS and SPEF; and their check |
 | `signoff run signoff/wishram.toml` | The whole sign-off run (after `make final`) |
 | `make model` | Both protocol models (outside CI) |
