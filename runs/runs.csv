@@ -44,3 +44,5 @@ base_11,2026-12-26,final,5.1,0.0,3.2,0,0,6923.1,,2ffb46b make base from an empty
 eco_05_attempt2,2026-12-26,eco_route,-34.5,-1898.8,9.7,,0,,,f3846a7 metal-only on base_11; flow estimate from extraction
 eco_05_attempt3,2026-12-26,eco_route,-2.3,-2.3,9.8,,0,,,1f05970 metal-only on base_11; flow estimate from extraction
 eco_05_attempt4,2026-12-26,final,4.8,0.0,3.2,,0,6923.1,,08e393a metal-only on base_11; signoff record (hold from signoff)
+release_1_1,2026-12-26,final,5.1,0.0,3.2,,0,6923.1,53520,fdf9e31 make signoff from an empty build (base)
+release_1_1,2026-12-26,final,4.8,0.0,3.2,,0,6923.1,53520,fdf9e31 make signoff from an empty build (ECO revision; metal-only)

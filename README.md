@@ -19,12 +19,25 @@ the free unit) so that no retransmission walk can be held off its bank for
 good. **The base is the revision that ships until the customer accepts the
 change.**
 
-**Release 1.1 is in progress and not signed off.** Its base carries
-spare cells and hook gates, and its ECO revision becomes a metal-only
-change on that base (Status, Release 1.1). The flow at this commit builds
-release 1.1's databases, not release 1.0.1's. Release 1.0.1 rebuilds at
-its commit deda312, and every figure in the tables below is release
-1.0.1's unless a row names another run.
+**Release 1.1 holds both revisions on a base with spare cells.** Its
+base carries 691 spare cells (63 of them tie cells) and 16 hook gates, and
+its ECO revision is a metal-only change on them: 95 spares and the hook
+gates rewired, no cell added, removed, resized or moved, every clock wire
+in place. One `make signoff` in a fresh clone at commit fdf9e31, from an
+empty `build/`, built both revisions, wrote their views and ended `SIGNOFF
+PASS` on each with the release bars (`wishram`: 29 passed; `wishram_eco`:
+30 passed) in 2 h 06 min on eight pinned threads; our own checks (6 of 6
+on each), the ECO grant check, the frozen check and the views check (47 of
+47 on each) passed, and every damaged-input test rejected its input
+(`runs/release_1_1.rst`). Setup at SS is +5.1 ps on the base and +4.8 ps
+on the ECO revision (aim +5 ps, Status). `signoff/pending` is empty. The
+commits after fdf9e31 change a damaged-input generator of the tests, the
+ECO picture's script, docs and records.
+
+**Release 1.0.1 is the previous release**, at commit deda312, where it
+rebuilds; the paragraph below and the Release 1.0.1 sections keep its
+figures. A top that takes release 1.1 replaces both revisions' views of
+release 1.0.1 (integration notes, Releases).
 
 **Release 1.0.1 holds both revisions.** It keeps both layouts of
 release 1.0 (commit 169fe77, the previous release) and adds timing models
@@ -44,6 +57,36 @@ The commits after deda312 change only CI's targets in the Makefile, a
 comment in `tests/check_views.py`, docs and records. The figures below come from the runs named with them.
 
 ## Targets and results
+
+### Release 1.1
+
+From the sign-off runs with the release bars in release 1.1's `make
+signoff` at commit fdf9e31 (`runs/release_1_1.rst`); "own" is `make
+check-own` and `make check-own-eco` in that run. The record runs (base at
+ecd1420, ECO at 08e393a, figures in `runs/signoff.csv`) gave the same
+figures.
+
+| Target | Specification | Base (`wishram`) | ECO (`wishram_eco`, metal-only) |
+|---|---|---|---|
+| Core clock, setup | 1.25 ns at SS with 5% OCV and 38 ps uncertainty | +5.1 ps | +4.8 ps |
+| Hold | at SS and FF with 10 ps uncertainty | +3.2 ps (FF), +5.3 ps (SS) | +3.2 ps (FF), +4.4 ps (SS) |
+| Outline | `die_area_um2` 26,590 to 26,600 | 26,595.09 (326.16 x 81.54 um) | 26,595.09, unchanged |
+| Placed instances | about 48,000 | 53,520 placed (taps and fill aside), of them 691 spare cells and 16 hook gates; 49,365 synthesized | 53,520, the same cells in the same places; 49,085 synthesized |
+| Starting utilization | 50% | 49.87% at the floorplan (own); 52.0% routed, of which the spares 108.1 um2 (0.42% of the core) | the base's floorplan |
+| SLVT share | at most 28% of cells | 14.83% (own) | 14.83% (own) |
+| Signal routing | M1 to M7 | M2 to M7, 0 router violations, 404,236 um | 0 router violations, 405,407 um |
+| Static IR drop | 3% per rail with the macro powers | 2.42% (16.9 mV) | 2.42% (16.9 mV) |
+| Clock-pin slew | 60 ps at TT | 22.3 ps | 22.3 ps |
+| Skew at port registers | 5% or 30 ps of the mean | 14.4 ps; 16.3 ps at SS in our check | 14.3 ps; 16.1 ps at SS in our check |
+| Clock insertion, macro clock pins | our plan: 350 ps, macros within 60 ps of the register mean | 282.2 ps, worst macro 32.0 ps (own) | 282.2 ps, worst macro 31.9 ps (own) |
+| Power | | 69.7 mW on the workload | 69.7 mW |
+| ECO change | metal-only: cells added, removed, resized and moved 0 | | 0, 0, 0, 0; 95 spares and 16 hook gates rewired, 21 hold buffers tied off in place; 189 nets differ from the base |
+| Frozen items | ports, pins, pin order, outline, placement, clock tree, base layers; macros, grid and clock wires | | pass; 13 macros, 136,172 grid shapes and 46,609 clock shapes on 562 nets unchanged (`make check-frozen`) |
+| Bench, coverage, mutants | as release 1.0.1 | 16 of 16; 100% and 100%; 96.7% and 100% | 16 of 16; 100% and 100%; 96.7% and 100% |
+| Scan shift | every chain shifts | pass, 16 chains, 5,904 flops with the 108 spare flops (own) | pass, 16 chains, 5,904 flops, the 17 spare flops in use still on theirs (own) |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF with OCV and supply pins, netlist, SPEF, SDC | 47 of 47 checks (`make check-views`) | 47 of 47 checks |
+
+### Release 1.0.1
 
 The base column comes from the base's record run (`signoff run
 signoff/wishram.toml --record -j 8` at commit 76f4f79, the figures in
@@ -130,73 +173,89 @@ Notes of the passing checks that limit what they show:
 
 ## Status
 
-### Release 1.1, in progress
+### Release 1.1
 
 Release 1.1 puts spare cells and hook gates into the base and makes the
 walk-urgency change a metal-only ECO on them (Wishram-RTX plan, ECO
-revision). Done at this commit:
+revision, spare cells). Figures name their run; the run records are
+`runs/place_11.rst` (the placed base), `runs/eco_05.rst` (base 1.1 and
+the metal-only attempts), `runs/eco_04.rst` (the first attempt and the
+router crash) and `runs/release_1_1.rst` (the release run).
+
+Closed:
 - The reworked RTL patch (review row R33): each bank's urgent term is a
   register set a cycle ahead from the walk request flops and the engines'
   next urgent flags, with one gate after it before each request. The ECO
   bench with the grant check (`make check-eco-grants`) passed all 12 runs
-  with logs identical, line for line, to release 1.0.1's patch. The ECO's
-  function checks at commit 246c34f (`signoff run signoff/wishram_eco.toml
-  --only lock,design,bench,coverage,mutants`) passed: bench 16 of 16,
-  coverage, mutants 96.7% (29 of 30) and control 100%. The survivor is
-  mutant 21 in `rpt_unit`, which the patch leaves unchanged and which
-  `make check-mutant-equiv` proves equal to the RTL.
-- The trial (R33, R34, `runs/eco_03.rst`, `make eco-trial`) on release
-  1.0.1's base: the first form missed setup by 111.5 ps, the second by
-  33.3 ps, on the paths from enqueue's request flops through the added
-  `OR2` to `occ`, with the banks' registers at +213 ps or more and hold
-  at +9.4 ps. It set the spare mix and the hook gates.
-- Hook gates (`flow/hook_gates.tcl`): an `OR2` with its second input tied
-  low behind each of the 16 enqueue and free request flops, in the base
-  before global placement. A base built with them from the scripts of
-  d2a5801 reached +16.2 ps of setup after the
-  clock tree and +10.3 ps after global routing (estimates of the flow,
-  10 ps margin), against +14.2 and +10.4 ps without them.
-- Spare cells (R36, `flow/spare_field.tcl`, `flow/spares.tcl`): 723
-  spares with 63 tie cells, 110.9 um2, 1.47% of the placed instances, in
-  37 clusters over the rows and a field for the change's groups
-  (`make spare-report`; figures of a placed base built from 8903aa3's
-  scripts without its hook gates, whose field then held two `OR2x2` more
-  in each bank group). The floorplan check passed on that placed base, with the
-  arbiter windows at 52.7 to 57.6% (limit 60%). The placement picture
-  marks the spares (`runs/wishram_place.png`, `make place-image`).
-- Metal-only mode of `eco/eco_patch.tcl` (`ECO_METAL_ONLY=1` in
-  `eco/config.mk`), the clock nets held as special nets while it routes
-  (`eco/hold_clocks.tcl`), and `signoff/wishram_eco.toml` with
-  `base_layers` frozen and cells added, removed, resized and moved held
-  at 0.
-- The frozen check compares every clock net's wires and vias (R37). On
-  release 1.0.1's all-layer ECO it reports 463 of 45,465 clock shapes
-  changed on 9 of 552 nets, and `make check-frozen-bad` rejects a copy of
-  the base with one clock segment moved. Holding the clock nets and
-  putting their wires back, with no routing in between, left all 45,465
-  shapes unchanged.
+  with logs identical to release 1.0.1's patch; `make
+  check-eco-grants-bad` fails the same bench on the base RTL.
+- The trial on release 1.0.1's base (R33, R34, `runs/eco_03.rst`, `make
+  eco-trial`): -111.5 ps, then -33.3 ps, on the paths from enqueue's
+  request flops through the added `OR2` to `occ`; hold +9.4 ps. It set the
+  spare mix and the hook gates.
+- Base 1.1 (R36): 16 hook gates (`flow/hook_gates.tcl`) and 691 spare
+  cells, 63 of them tie cells (108.1 um2, 1.41% of the placed instances),
+  in a field of two copies of the change's cells per group and 37 spread
+  clusters (`flow/spare_field.tcl`, `flow/spares.tcl`; `make
+  spare-report`, `runs/place_11.rst`; picture `runs/wishram_place.png`).
+  The floorplan check passed on the placed base with the arbiter windows
+  at 52.5 to 57.6% (limit 60%). Built by `make base` from an empty build
+  at 2ffb46b in 63 min on eight threads; its record run (`signoff run
+  signoff/wishram.toml --record`, figures at ecd1420) ended `SIGNOFF
+  PASS` with setup +5.1 ps at SS and hold +3.2 ps at FF.
+- The metal-only ECO revision (R37): `make eco-revision` maps the patch
+  onto 95 spares and the 16 hook gates, takes 21 hold buffers out of
+  function in place, and routes 165 nets again with the 562 clock nets
+  held as special nets (sign-off counts 189 nets rerouted against the
+  base). Its
+  record run (`signoff run signoff/wishram_eco.toml --record` at
+  08e393a, figures at fdf9e31) ended `SIGNOFF PASS`, with `[frozen]`
+  holding ports, pins, pin order, outline, placement, clock tree and base
+  layers, cells added, removed, resized and moved all 0, equivalence
+  against the reworked RTL 6 of 6, setup +4.8 ps at SS and hold +3.2 ps at
+  FF. `make check-frozen` found all 46,609 clock shapes on 562 nets, the
+  13 macros and 136,172 grid shapes unchanged; `make check-frozen-bad`
+  rejects a copy with one clock segment moved.
+- The router crash of the first metal-only attempt: the routed database's
+  stored pin access; `reset_pin_access` in `eco/hold_clocks.tcl` clears it
+  (`make check-held-clock-route` and `-bad`, in CI).
+- CI: `.ci/run` in a fresh clone of 9197c1d with an empty HOME, "11
+  passed, 0 failed, 0 not run" in 12:37 on seven pinned cores beside the
+  release run, covering the spares and hook gates through the floorplan
+  check and the spare report on the placed database.
+- Release run (`runs/release_1_1.rst`): `make signoff` in a fresh clone
+  of fdf9e31 beside the locked files, from an empty `build/`, on eight
+  pinned threads, 02:08 to 04:14 on 2026-12-26 (2 h 06 min: base 67 min,
+  ECO revision 21 min, views 7 min, sign-off and checks 31 min), exit 0.
+  `SIGNOFF PASS wishram: 29 passed` and `SIGNOFF PASS wishram_eco: 30
+  passed`, with lock and record (40 of 40 and 47 of 47) judged; own
+  checks 6 of 6 on each revision; the grant check 12 of 12 runs; the
+  frozen check as above; the views check 47 of 47 on each. The base's
+  databases are identical, stage by stage, to those of run record eco_05.
+  On that build, at 1098626: `make check-own-bad` (six checks),
+  `check-frozen-bad` (three damages), `check-views-bad` (eight damages),
+  `check-eco-grants-bad` and `check-held-clock` each rejected every bad
+  input.
 
-Open for release 1.1:
-- Neither revision of release 1.1 is signed off, and its `make signoff`
-  from an empty build has not run.
-- The metal-only change has not produced a routed database yet
-  (`runs/eco_04.rst`). Its first attempt, on a base with spares and no
-  hook gates, took 108 spares from the field at a median of 1.4 um from
-  their points and routed 169 nets down to one short on M2 with 559 clock
-  nets held as special nets, and then the detailed router crashed while
-  writing access points back to the database (signal 11 in
-  `dbITerm::setAccessPoint`). Holding the clock nets in odb does not work
-  as written in `eco/hold_clocks.tcl`. The next attempt holds them in a
-  scratch session from the DEF. So the ECO revision at this commit does
-  not build, and its setup margin, hold and frozen checks are unknown.
-- The hook-gate base has not been routed to its end: its detailed route
-  reached no violation, and the run was stopped before the routed repair.
-- The views of release 1.1, `make check-views`, the integration notes'
-  spare inventory and the CI run on this commit are not done.
-- Hook gates first failed in the clock tree's hold repair (RSZ-3009,
-  `insert_buffer` on a request flop whose only load was a dont_touch
-  gate), so they are no longer dont_touch; repair may size them or swap
-  their inputs, and the change looks for the tied input.
+Open:
+- The ECO's setup margin at SS is +4.8 ps, short of the +5 ps aim by
+  0.2 ps (release 1.0.1: +1.2 ps). Its worst path is the base's own, from
+  `u_free.next[2]` through the free unit's bank decode to
+  `u_free.bank_request[7]` (+5.1 ps in the base), which the change does
+  not touch and which lost 0.3 ps to the rerouted nets beside it. A metal-
+  only change cannot raise it; a base with more slack there can.
+- Hold at FF is +3.2 ps on both revisions in sign-off (10 ps uncertainty
+  included), thinner than release 1.0.1's +9.1 ps; the flow's own
+  extracted estimate after the routed repair was +10.0 ps. It is met at
+  the block as specified; a top's flat hold check decides whether it
+  holds there.
+- The pictures and the placement record come from the base of run
+  record eco_05, whose databases the release run reproduced stage by
+  stage; they were not drawn again from the release run's build.
+- Carried over from release 1.0.1 (lists below): R20's payload-read
+  envelope, and the limits under "What the sign-off run did not judge".
+  CI took 12:37 on this machine, within its 20-minute aim; on release
+  1.0.1's slower machine it took 21:01.
 
 ### Release 1.0.1
 
@@ -383,7 +442,7 @@ Murphi models need the Debian package `rumur`.
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan, and the held-clock routing check with its damaged case; placement (with the spares and hook gates); then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database side by side; the flow steps build into the variant `ci` |
 | `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the routed repair (`make route-repair`); `make base` runs them all and skips a stage whose inputs are unchanged |
-| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (measured on eight pinned threads: 4 h 11 min from an empty `build/` at 169fe77, of which 2 h 13 min to the base's GDS; 2 h 04 min, 2 h 05 min and 2 h 16 min with the base stages skipped by their keys, at 13f0196, 92bb00c and deda312; outside CI) |
+| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (measured on eight pinned threads: 2 h 06 min from an empty `build/` at fdf9e31 for release 1.1, on a machine about twice as fast as before; 4 h 11 min from an empty `build/` at 169fe77, of which 2 h 13 min to the base's GDS; 2 h 04 min, 2 h 05 min and 2 h 16 min with the base stages skipped by their keys, at 13f0196, 92bb00c and deda312; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the patch mapped onto the base's spares and hook gates and routed in metal with the clock nets held), `eco-fix` (extracted timing; a metal-only change has no cell to swap), `eco-final`, `eco-gds` |
 | `make check-own-eco`, `make check-frozen`, `make check-eco-grants` | Our own checks on the ECO database; its macros and power grid against the base; the ECO bench with the grant check in every arbiter (`check-frozen` and `check-eco-grants` each have a `-bad` target that must fail; `check-own-bad` tests our own checks on the base) |
 | `make check-own` | Our own sign-off scripts on the current build |
