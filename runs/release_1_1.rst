@@ -116,7 +116,9 @@ CI
 
 A fresh clone of commit 9197c1d ran ``.ci/run`` with an empty HOME from
 02:11 to 02:24 on seven pinned cores beside the release run: "11 passed,
-0 failed, 0 not run" in 12:37. An earlier clone of 7a0851b passed in 12:50
+0 failed, 0 not run" in 12:37. A fresh clone of 8d06a81, the commit that
+records the release, passed it again in 14:17 (04:17 to 04:31) on eight
+pinned cores with no other run. An earlier clone of 7a0851b passed in 12:50
 beside the base build of run record eco_05; the first try of this
 session's CI, at bde1aa1, failed its held-clock step, whose example
 design then built into the caller's flow variant (fixed in 7a0851b).

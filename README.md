@@ -221,7 +221,7 @@ Closed:
   (`make check-held-clock-route` and `-bad`, in CI).
 - CI: `.ci/run` in a fresh clone of 9197c1d with an empty HOME, "11
   passed, 0 failed, 0 not run" in 12:37 on seven pinned cores beside the
-  release run, covering the spares and hook gates through the floorplan
+  release run, and at 8d06a81 in 14:17 on eight idle cores, covering the spares and hook gates through the floorplan
   check and the spare report on the placed database.
 - Release run (`runs/release_1_1.rst`): `make signoff` in a fresh clone
   of fdf9e31 beside the locked files, from an empty `build/`, on eight
@@ -254,7 +254,7 @@ Open:
   stage; they were not drawn again from the release run's build.
 - Carried over from release 1.0.1 (lists below): R20's payload-read
   envelope, and the limits under "What the sign-off run did not judge".
-  CI took 12:37 on this machine, within its 20-minute aim; on release
+  CI took 12:37 and 14:17 on this machine, within its 20-minute aim; on release
   1.0.1's slower machine it took 21:01.
 
 ### Release 1.0.1
