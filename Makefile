@@ -3,6 +3,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 WALK_ENGINES ?= 3
+# The flow builds and repairs the layout at the faster speed grade's core
+# period (850 MHz), so that one database serves both grades. Sign-off and
+# the own checks give each grade's period to the constraints themselves.
+FLOW_PERIOD_PS ?= 1176
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/wishram/$(FLOW_VARIANT)
 
@@ -18,6 +22,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	WALK_ENGINES=$(WALK_ENGINES) \
+	CORE_PERIOD_PS=$(FLOW_PERIOD_PS) \
 	NUM_CORES=8
 
 OPENROAD := openroad -exit -no_init -no_splash -threads 8
@@ -95,23 +100,36 @@ BASE_STAGES := synth floorplan place cts grt route final gds
 base:
 	for stage in $(BASE_STAGES); do flow/stage.sh $(RESULTS) $$stage || exit 1; done
 
+# The 850 MHz grade's configurations take their own flags, so that a
+# release that meets only the 800 MHz grade can run them without the
+# release bars (GRADE_SIGNOFF_FLAGS=) and list their misses as pending.
 SIGNOFF_FLAGS ?= --release
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff:
 	$(MAKE) base
 	$(MAKE) eco-revision
 	$(MAKE) views
 	$(MAKE) signoff-checks
 
-signoff-checks:
+signoff-checks: grade-source
 	status=0; \
 	signoff run signoff/wishram.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/wishram_850.toml -j 8 $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own || status=1; \
 	signoff run signoff/wishram_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/wishram_eco_850.toml -j 8 $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own-eco || status=1; \
 	$(MAKE) check-eco-grants || status=1; \
 	$(MAKE) check-frozen || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
+
+# Design data of the 850 MHz grade: the base's with the grade's core period
+GRADE_SOURCE := build/grade
+.PHONY: grade-source
+grade-source:
+	mkdir -p $(GRADE_SOURCE)
+	python3 flow/grade_design.py design.json 1.176 $(GRADE_SOURCE)/design.json
 
 # Our own checks on the ECO revision's final database; the utilization is
 # the base floorplan's, which the ECO keeps
@@ -133,6 +151,7 @@ ECO_ORFS := $(MAKE) -C $(FLOW_HOME) \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=eco \
 	WALK_ENGINES=$(WALK_ENGINES) \
+	CORE_PERIOD_PS=$(FLOW_PERIOD_PS) \
 	NUM_CORES=8
 ECO_STAGES := eco-source eco-synth eco-patch eco-fix eco-final eco-gds
 .PHONY: eco-revision $(ECO_STAGES)
@@ -146,6 +165,7 @@ eco-source:
 	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
 	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch
 	python3 eco/design_json.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $(ECO_SOURCE)/design.json
+	python3 flow/grade_design.py $(ECO_SOURCE)/design.json 1.176 $(ECO_SOURCE)/design_850.json
 
 eco-synth:
 	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
@@ -189,6 +209,7 @@ TRIAL_ORFS := $(MAKE) -C $(FLOW_HOME) \
 	FLOW_VARIANT=trial \
 	ECO_METAL_ONLY=0 \
 	WALK_ENGINES=$(WALK_ENGINES) \
+	CORE_PERIOD_PS=$(FLOW_PERIOD_PS) \
 	NUM_CORES=8
 .PHONY: eco-trial
 eco-trial:
@@ -330,15 +351,38 @@ ci-place:
 
 # Constraints and taps on the placed database
 .PHONY: early
+.PHONY: early-850
 early:
 	signoff run signoff/wishram.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
 
+early-850: grade-source
+	signoff run signoff/wishram_850.toml --early $(RESULTS)/3_place.odb --out build/signoff_early_850
+
 # Placement picture for the run record
+PLACE_PNG ?= runs/wishram_place.png
 .PHONY: place-image
 place-image:
 	mkdir -p build/check
 	ODB=$(RESULTS)/3_place.odb BOXES=build/check/place_boxes.tsv $(OPENROAD) flow/place_image.tcl
-	BOXES=build/check/place_boxes.tsv PNG=runs/wishram_place.png klayout -b -r flow/place_image.py
+	BOXES=build/check/place_boxes.tsv PNG=$(PLACE_PNG) klayout -b -r flow/place_image.py
+
+# Failing setup endpoints by class at the slow corner, from placement,
+# global-route or extracted parasitics (CLASS_STAGE: place, grt or final)
+CLASS_STAGE ?= grt
+CLASS_MARGIN_PS ?= 0
+CLASS_ODB_place := 3_place.odb
+CLASS_ODB_grt := 5_1_grt.odb
+CLASS_ODB_final := 6_final.odb
+CLASS_PARASITICS_place := placement
+CLASS_PARASITICS_grt := global_routing
+CLASS_PARASITICS_final := extracted
+.PHONY: timing-classes
+timing-classes:
+	mkdir -p build/check
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/timing_classes.tcl RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE) \
+		CLASS_ODB=$(CLASS_ODB_$(CLASS_STAGE)) CLASS_PARASITICS=$(CLASS_PARASITICS_$(CLASS_STAGE)) CLASS_MARGIN_PS=$(CLASS_MARGIN_PS) \
+		CLASS_SPEF=$(RESULTS)/6_final.spef CLASS_REPORT=$(CURDIR)/build/check/classes_$(FLOW_VARIANT)_$(CLASS_STAGE)_$(CLASS_MARGIN_PS).txt
+	cat build/check/classes_$(FLOW_VARIANT)_$(CLASS_STAGE)_$(CLASS_MARGIN_PS).txt
 
 # Spares of the placed base by master and region, with the densities of
 # the floorplan check's windows and the field's distance to its loads
@@ -370,14 +414,14 @@ route-image:
 .PHONY: place-timing
 place-timing:
 	mkdir -p build/check
-	ODB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc REPORT=build/check/place_timing.rpt FLOW_HOME=$(FLOW_HOME) \
+	ODB=$(RESULTS)/3_place.odb CORE_PERIOD_PS=$(CHECK_PERIOD_PS) SDC=constraints/func.sdc REPORT=build/check/place_timing.rpt FLOW_HOME=$(FLOW_HOME) \
 		$(OPENROAD) flow/report_timing.tcl
 
 # Timing of the routed block at both corners, functional mode
 .PHONY: final-timing
 final-timing:
 	mkdir -p build/check
-	ODB=$(RESULTS)/6_final.odb SDC=constraints/func.sdc SPEF=$(RESULTS)/6_final.spef REPORT=build/check/final_timing.rpt \
+	ODB=$(RESULTS)/6_final.odb CORE_PERIOD_PS=$(CHECK_PERIOD_PS) SDC=constraints/func.sdc SPEF=$(RESULTS)/6_final.spef REPORT=build/check/final_timing.rpt \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/report_timing.tcl
 
 # Function checks: lock, design rules, bench, coverage and mutants
@@ -385,6 +429,16 @@ final-timing:
 FUNCTION_JOBS ?= 8
 function:
 	signoff run signoff/wishram.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(FUNCTION_JOBS)
+
+# Locked files against every configuration, both revisions at both grades
+CONFIGURATIONS := wishram wishram_850 wishram_eco wishram_eco_850
+.PHONY: lock
+lock:
+	status=0; \
+	for name in $(CONFIGURATIONS); do \
+		signoff run signoff/$$name.toml --only lock --out build/signoff_lock/$$name || status=1; \
+	done; \
+	exit $$status
 
 # Payload-read envelope probe (run record r20_envelope): one load point of
 # payload_done over seeds, with the probe's load plusargs (tests/r20_probe.patch)
@@ -417,12 +471,12 @@ CI_FUNCTION_JOBS ?= 3
 CI_PLACE_AFTER ?= ci-step-function
 CI_VARIANT := ci
 CI_FLOW_SETTINGS := FLOW_VARIANT=$(CI_VARIANT) SKIP_REPORT_METRICS=1
-CI_CHECKS := check-floorplan spare-report $(DAMAGE_CHECKS) early
-CI_STEPS := function check-held-clock synth floorplan place $(CI_CHECKS)
+CI_CHECKS := check-floorplan spare-report $(DAMAGE_CHECKS) early early-850
+CI_STEPS := lock function check-held-clock synth floorplan place $(CI_CHECKS)
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
 	@rm -rf build/ci; mkdir -p build/ci; \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(addprefix ci-step-,function check-held-clock $(CI_CHECKS)); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(addprefix ci-step-,lock function check-held-clock $(CI_CHECKS)); \
 	passed=$$(ls build/ci | grep -c '\.passed$$'); failed=$$(ls build/ci | grep -c '\.failed$$'); \
 	echo "$$passed passed, $$failed failed, $$(($(words $(CI_STEPS)) - passed - failed)) not run"; \
 	test $$passed -eq $(words $(CI_STEPS))
@@ -432,7 +486,7 @@ ci-step-function:
 	@if $(MAKE) --no-print-directory -j1 function FUNCTION_JOBS=$(CI_FUNCTION_JOBS); then touch build/ci/function.passed; \
 	else touch build/ci/function.failed; echo "== function failed"; fi
 
-ci-step-check-held-clock ci-step-synth ci-step-floorplan ci-step-place $(addprefix ci-step-,$(CI_CHECKS)):
+ci-step-lock ci-step-check-held-clock ci-step-synth ci-step-floorplan ci-step-place $(addprefix ci-step-,$(CI_CHECKS)):
 	@echo "== $(@:ci-step-%=%)"
 	@if $(MAKE) --no-print-directory -j1 $(@:ci-step-%=%) $(CI_FLOW_SETTINGS); then touch build/ci/$(@:ci-step-%=%).passed; \
 	else touch build/ci/$(@:ci-step-%=%).failed; echo "== $(@:ci-step-%=%) failed"; exit 1; fi
@@ -465,7 +519,10 @@ check-held-clock-route: held-clock-base
 check-held-clock-route-bad: held-clock-base
 	@$(call must_fail,env ODB=$(HELD_ODB) OUT_DIR=build/check/held_clock RESET_PIN_ACCESS=0 $(OWN_OPENROAD) tests/held_clock_route.tcl,build/check/held_clock/bad.log,DRT-0300\|Signal 11\|^FAIL)
 
-# Own sign-off scripts, for the targets that signoff does not measure
+# Own sign-off scripts, for the targets that signoff does not measure.
+# Their timing sessions take the core period of CHECK_PERIOD_PS; skew and
+# insertion do not depend on it.
+CHECK_PERIOD_PS ?= $(FLOW_PERIOD_PS)
 OWN := build/check/own
 OWN_OPENROAD := openroad -exit -no_init -no_splash -threads 3
 SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
@@ -544,7 +601,7 @@ check-utilization-bad:
 check-clock:
 	mkdir -p $(OWN)
 	for corner in slow fast; do \
-		ODB=$(FINAL_ODB) SDC=constraints/func.sdc SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
+		ODB=$(FINAL_ODB) CORE_PERIOD_PS=$(CHECK_PERIOD_PS) SDC=constraints/func.sdc SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
 			REPORT=$(OWN)/clock_$$corner.rpt FLOW_HOME=$(FLOW_HOME) $(OWN_OPENROAD) tests/clock_skew.tcl || exit 1; \
 	done
 
@@ -552,7 +609,7 @@ check-clock:
 check-clock-bad:
 	mkdir -p $(OWN)
 	IN=$(FINAL_ODB) OUT=$(OWN)/damaged_clock.odb $(OWN_OPENROAD) tests/damage_clock.tcl
-	@$(call must_fail,ODB=$(OWN)/damaged_clock.odb SDC=constraints/func.sdc SPEF=$(RESULTS)/6_final.spef CORNER=slow REPORT=$(OWN)/clock_bad.rpt FLOW_HOME=$(FLOW_HOME) $(OWN_OPENROAD) tests/clock_skew.tcl,$(OWN)/clock_bad.log,^FAIL: u_bank.3..u_ram.u_mem/clk)
+	@$(call must_fail,ODB=$(OWN)/damaged_clock.odb CORE_PERIOD_PS=$(CHECK_PERIOD_PS) SDC=constraints/func.sdc SPEF=$(RESULTS)/6_final.spef CORNER=slow REPORT=$(OWN)/clock_bad.rpt FLOW_HOME=$(FLOW_HOME) $(OWN_OPENROAD) tests/clock_skew.tcl,$(OWN)/clock_bad.log,^FAIL: u_bank.3..u_ram.u_mem/clk)
 
 check-rtx-latency:
 	tclsh tests/rtx_latency.tcl $(SIGNOFF_REPORT)

@@ -1,6 +1,15 @@
 # Wishram-RTX functional mode (ps, fF)
 
-set core_period 1250
+# The core clock's period is the speed grade's, from the mode's variables:
+# 1250 for the 800 MHz grade and 1176 for the 850 MHz grade. The flow
+# builds at the grade it is given. Without it the constraints stop.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  error "func.sdc: CORE_PERIOD_PS (the core clock period in ps) is not set"
+}
 set ring_period 5000
 
 # Clocks

@@ -2,6 +2,16 @@
 
 set shift_period 10000
 
+# The functional core period of the speed grade, from the mode's variables
+# (1250 or 1176), bounds the crossings below as in the functional mode.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  error "shift.sdc: CORE_PERIOD_PS (the functional core clock period in ps) is not set"
+}
+
 # Clocks
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
@@ -61,7 +71,7 @@ set_output_delay {*}$ring -min 0 $ring_out
 # in each clock domain, so we bound the wire to the first stage and drop its
 # hold check. The bound is the functional core period, which holds in shift
 # too.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Register handshake between clk and ring_clk
@@ -69,7 +79,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # toggles through two-flop synchronizers, and the words they qualify are held
 # stable, so each direction keeps the functional bound of one core period and
 # has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

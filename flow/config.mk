@@ -23,7 +23,10 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 1250
+# The core period in ps comes from make's command line (FLOW_PERIOD_PS in
+# the project's Makefile) and reaches the constraints through the environment.
+export CORE_PERIOD_PS ?= 1176
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 
 # Timing corners for every OpenROAD step; the macros have one view, used in both
 export CORNERS = slow fast
