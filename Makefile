@@ -66,10 +66,20 @@ repair-extract:
 		REPAIR_ODB=5_3_fillcell.odb REPAIR_SPEF=$(RESULTS)/5_4_routed.spef
 	test -f $(RESULTS)/5_4_routed.spef
 
+# The router can stop on a pin of a net that it was not given, with no
+# access point (DRT-1231). Each attempt adds that pin, whose net then loses
+# its wire too, and starts again from the filled database, four at most.
 repair-buffer:
-	rm -f $(RESULTS)/5_4_repair_buffer.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/repair_buffer.tcl RUN_LOG_NAME_STEM=5_4_repair_buffer \
-		REPAIR_SPEF=$(RESULTS)/5_4_routed.spef
+	rm -f $(RESULTS)/5_4_repair_buffer.odb $(RESULTS)/5_4_stuck_pins.txt
+	touch $(RESULTS)/5_4_stuck_pins.txt
+	for attempt in 1 2 3 4; do \
+		$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/flow/repair_buffer.tcl RUN_LOG_NAME_STEM=5_4_repair_buffer \
+			REPAIR_SPEF=$(RESULTS)/5_4_routed.spef REPAIR_STUCK_PINS=$(RESULTS)/5_4_stuck_pins.txt && break; \
+		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(WORK_HOME)/logs/asap7/wishram/$(FLOW_VARIANT)/5_4_repair_buffer.log | head -1); \
+		test -n "$$pin" || exit 1; \
+		grep -qxF "$$pin" $(RESULTS)/5_4_stuck_pins.txt && exit 1; \
+		echo "$$pin" >> $(RESULTS)/5_4_stuck_pins.txt; \
+	done
 	test -f $(RESULTS)/5_4_repair_buffer.odb
 
 repair-fix:
@@ -286,12 +296,19 @@ BASE_VIEWS = $(VIEWS_DIR)/wishram
 ECO_VIEWS = $(VIEWS_DIR)/wishram_eco
 .PHONY: check-views check-views-bad
 check-views:
-	python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --other $(ECO_VIEWS) \
-		--limits signoff/wishram.limits.toml --work $(OWN)/views_base
-	python3 tests/check_views.py $(ECO_VIEWS) $(ECO_RESULTS)/6_final.odb --other $(BASE_VIEWS) \
-		--limits signoff/wishram_eco.limits.toml --work $(OWN)/views_eco
+	status=0; \
+	CORE_PERIOD_PS=1250 python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --other $(ECO_VIEWS) \
+		--limits signoff/wishram.limits.toml --work $(OWN)/views_base || status=1; \
+	CORE_PERIOD_PS=1250 python3 tests/check_views.py $(ECO_VIEWS) $(ECO_RESULTS)/6_final.odb --other $(BASE_VIEWS) \
+		--limits signoff/wishram_eco.limits.toml --work $(OWN)/views_eco || status=1; \
+	CORE_PERIOD_PS=1176 python3 tests/check_views.py $(BASE_VIEWS)_850 $(RESULTS)/6_final.odb --other $(ECO_VIEWS)_850 \
+		--limits signoff/wishram_850.limits.toml --work $(OWN)/views_base_850 || status=1; \
+	CORE_PERIOD_PS=1176 python3 tests/check_views.py $(ECO_VIEWS)_850 $(ECO_RESULTS)/6_final.odb --other $(BASE_VIEWS)_850 \
+		--limits signoff/wishram_eco_850.limits.toml --work $(OWN)/views_eco_850 || status=1; \
+	exit $$status
 
 # Damaged copies of the base views, each rejected on the line that names it
+check-views-bad: export CORE_PERIOD_PS = 1250
 check-views-bad:
 	mkdir -p $(OWN)
 	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage lef-pin --work $(OWN)/views_bad,$(OWN)/views_lef_pin.log,^FAIL: LEF pins against the database: .*not in the LEF: egr_credit)
@@ -301,6 +318,7 @@ check-views-bad:
 	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage arc-type --work $(OWN)/views_bad,$(OWN)/views_arc_type.log,^FAIL: FF arc types: not interpreted: recovery_rising on rpt_valid)
 	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage other-outline --work $(OWN)/views_bad,$(OWN)/views_other_outline.log,^FAIL: LEF outline against .*82.62)
 	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage no-derate --work $(OWN)/views_bad,$(OWN)/views_no_derate.log,^FAIL: SS OCV agreement: .*off ([0-9][0-9]*): )
+	@$(call must_fail,env CORE_PERIOD_PS=1250 python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --limits signoff/wishram_850.limits.toml --work $(OWN)/views_bad_grade,$(OWN)/views_wrong_grade.log,^FAIL: SDC port budgets against wishram_850.limits.toml: .*clock clk period or uncertainty differs)
 	@$(call must_fail,python3 tests/check_views.py $(BASE_VIEWS) $(RESULTS)/6_final.odb --damage no-supply --work $(OWN)/views_bad,$(OWN)/views_no_supply.log,^FAIL: TT supply pins: .*no pg_pin VDD)
 
 # Outline from a synthesized netlist, for flow/config.mk
@@ -621,9 +639,12 @@ check-rtx-latency-bad:
 # Hand-off views of each revision's final block in build/views/REVISION:
 # Liberty at SS, TT and FF (each in a session of its own), LEF abstract,
 # netlist, the SDC of both modes, with the GDS and the final SPEF copied
-# beside them. Both revisions keep the cell name wishram.
+# beside them. Both revisions keep the cell name wishram. The 850 MHz
+# grade's set, build/views/REVISION_850, holds the same files with the SDCs
+# written at that grade's core period.
 VIEWS_DIR := $(CURDIR)/build/views
 VIEW_SESSIONS := SS TT FF abstract func shift
+GRADE_VIEW_SESSIONS := func shift
 VIEW_FILES := wishram_SS.lib wishram_TT.lib wishram_FF.lib wishram.lef wishram.v wishram_func.sdc wishram_shift.sdc wishram.gds wishram.spef
 .PHONY: views views-base views-eco
 views: views-base views-eco
@@ -636,17 +657,28 @@ views-eco:
 
 .PHONY: views-of
 views-of:
-	rm -rf $(VIEWS_DIR)/$(REVISION)
-	mkdir -p $(VIEWS_DIR)/$(REVISION)
+	rm -rf $(VIEWS_DIR)/$(REVISION) $(VIEWS_DIR)/$(REVISION)_850
+	mkdir -p $(VIEWS_DIR)/$(REVISION) $(VIEWS_DIR)/$(REVISION)_850
 	for view in $(VIEW_SESSIONS); do \
 		$(VARIANT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$view \
 			VIEW=$$view VIEWS_DIR=$(VIEWS_DIR)/$(REVISION) FINAL_ODB=$(VARIANT_RESULTS)/6_final.odb \
-			FINAL_SPEF=$(VARIANT_RESULTS)/6_final.spef \
+			FINAL_SPEF=$(VARIANT_RESULTS)/6_final.spef CORE_PERIOD_PS=1250 \
+			FUNC_SDC=$(CURDIR)/constraints/func.sdc SHIFT_SDC=$(CURDIR)/constraints/shift.sdc || exit 1; \
+	done
+	for view in $(GRADE_VIEW_SESSIONS); do \
+		$(VARIANT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$${view}_850 \
+			VIEW=$$view VIEWS_DIR=$(VIEWS_DIR)/$(REVISION)_850 FINAL_ODB=$(VARIANT_RESULTS)/6_final.odb \
+			FINAL_SPEF=$(VARIANT_RESULTS)/6_final.spef CORE_PERIOD_PS=1176 \
 			FUNC_SDC=$(CURDIR)/constraints/func.sdc SHIFT_SDC=$(CURDIR)/constraints/shift.sdc || exit 1; \
 	done
 	cp $(VARIANT_RESULTS)/6_final.gds $(VIEWS_DIR)/$(REVISION)/wishram.gds
 	cp $(VARIANT_RESULTS)/6_final.spef $(VIEWS_DIR)/$(REVISION)/wishram.spef
+	for file in $(filter-out %.sdc,$(VIEW_FILES)); do \
+		cp $(VIEWS_DIR)/$(REVISION)/$$file $(VIEWS_DIR)/$(REVISION)_850/$$file || exit 1; \
+	done
 	for file in $(VIEW_FILES); do \
 		test -s $(VIEWS_DIR)/$(REVISION)/$$file || { echo "missing view $$file"; exit 1; }; \
+		test -s $(VIEWS_DIR)/$(REVISION)_850/$$file || { echo "missing 850 MHz view $$file"; exit 1; }; \
 	done
+	ls -l $(VIEWS_DIR)/$(REVISION)_850
 	ls -l $(VIEWS_DIR)/$(REVISION)

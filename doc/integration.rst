@@ -34,7 +34,9 @@ Timing budgets
 
 Every port is timed against the mean clock arrival at the slice's
 registers, with the outside budgets below, a ``BUFx4_ASAP7_75t_R`` driver
-and a 4 fF load.
+and a 4 fF load. The budgets are the same at both speed grades, 800 MHz
+(``clk`` at 1.25 ns) and 850 MHz (1.176 ns), so at 850 MHz the slice's own
+share of each port path is 74 ps shorter.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +126,14 @@ Hand-off views
 database (``6_final.odb``) and extraction (``6_final.spef``) into
 ``build/views/wishram``. The ECO revision gets the same files, with the same
 names, in ``build/views/wishram_eco``.
+
+Each revision is one layout for both speed grades. A top at 800 MHz takes
+``build/views/wishram`` or ``build/views/wishram_eco``; a top at 850 MHz
+takes ``build/views/wishram_850`` or ``build/views/wishram_eco_850``.
+The two sets of a revision hold the same Liberty, LEF, netlist, GDS and
+SPEF (copied), and differ only in the SDC files, which are written at the
+grade's core period (``CORE_PERIOD_PS`` of 1250 or 1176). ``make
+check-views`` checks all four sets, each against its grade's limits.
 
 .. list-table::
    :header-rows: 1

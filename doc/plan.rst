@@ -480,7 +480,9 @@ Clocks and resets
 ``clk`` is 1.25 ns and ``ring_clk`` 5 ns, asynchronous to each other.
 Setup uncertainty is 38 ps and hold 10 ps on both, with a 5% OCV derate on
 cells and nets. Timing is signed off at SS (0.63 V, 100 C) and FF, and read
-at TT.
+at TT. The chip's faster part runs ``clk`` at 850 MHz (1.176 ns), and the
+same layout is signed off at both speed grades (see The 850 MHz speed
+grade below).
 
 Each reset passes a two-flop synchronizer (``reset_sync``) in its own
 domain and is applied synchronously, because the kit's scan flops have no
@@ -753,6 +755,39 @@ changed. Extraction drops the router's patches from the wires in memory,
 so no database is written from a session that extracted: the buffer stage
 reads a SPEF file, and the swap stage applies its swaps to a fresh copy
 of its input.
+
+The 850 MHz speed grade
+-----------------------
+
+Each revision is laid out once and signed off at both grades: under
+``wishram`` and ``wishram_eco`` at 1.25 ns, and under ``wishram_850``
+and ``wishram_eco_850`` at 1.176 ns. The grade keeps the uncertainty (38 ps
+setup, 10 ps hold), the port budgets (500 ps enqueue, 560 ps report and
+egress, 690 ps free list; 2.5 ns on the ring) and ``ring_clk``, since the
+neighbours' wires and logic do not get faster with our clock. Every port
+path therefore loses the whole 74 ps. Macro power for the static drop
+scales with the clock, to 2.125 mW a bank and 0.6375 mW for each other
+macro. Every other target is the base's.
+
+The constraints take the core period from ``CORE_PERIOD_PS``, which each
+configuration's modes set (1250 or 1176), so one pair of SDC files serves
+both grades. Each grade has its own design data, because the bench takes
+its clock period from there and the power check compares it with the
+SDC's: ``design.json`` at 1.25 ns, and ``build/grade/design.json`` at
+1.176 ns, which ``make grade-source`` writes from it
+(``flow/grade_design.py``). The ECO's pair comes from ``make eco-source``.
+
+The flow builds and repairs at 1.176 ns (``FLOW_PERIOD_PS``), so the
+faster grade sets every repair and the slower one passes with 74 ps more.
+Run record trial_850 shows why that is enough. Release 1.1's database,
+repaired against 1.25 ns, missed 1.176 ns by 68.9 ps on 558 endpoints,
+481 of them in the context loop and the rest in the free unit's bank
+decode, the report unit and the free list's input. The same flow aimed at
+1.176 ns ended at +4.0 ps with the same netlist and SLVT share. The
+placed repairs keep 35 ps of setup, because the detailed route took 22 ps
+from the global-route estimate there. The bank arbitration loop keeps
+about 100 ps at the grade, so the bank clock arrival and the loop's wires
+are left as they are.
 
 ECO revision
 ------------

@@ -14,16 +14,19 @@ source [file join [file dirname [info script]] swap_cone.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Port budgets follow the built tree, as after the clock tree
-set ::clock_tree_built 1
-source $::env(WISHRAM_SDC)
-set_propagated_clock [all_clocks]
-
-# Extracted parasitics at both corners
+# Extracted parasitics at both corners, read before the constraints too,
+# so that the port budgets count from the register that sign-off picks near
+# the mean clock arrival, and again after them for the constraints' loads
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source $::env(WISHRAM_SDC)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }

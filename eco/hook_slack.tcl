@@ -6,6 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HOOK_ODB) [file rootname $::env(HOOK_ODB)].sdc
 
 set block [ord::get_db_block]
+# Parasitics before the constraints, so that the port budgets count from
+# the register that sign-off picks, and after them for the constraints' loads
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(HOOK_SPEF)
+}
 set ::clock_tree_built 1
 source $::env(WISHRAM_SDC)
 set_propagated_clock [all_clocks]

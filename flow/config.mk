@@ -69,12 +69,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_LEAF_REACH_UM = 15
 export CLOCK_MACRO_BUFFER = BUFx12_ASAP7_75t_L
 export WISHRAM_SDC = $(PROJECT_DIR)/constraints/func.sdc
-export HOLD_SLACK_MARGIN = 15
 
 # Repair margins
-# Extraction after detailed routing read setup about 3 ps worse than the
-# global-route estimate, and the slew of one 53-load net 20% higher.
-export SETUP_SLACK_MARGIN = 10
+# At 850 MHz extraction after detailed routing read setup 24 ps worse than
+# the global-route estimate (run record trial_850), so the placed repairs
+# keep 35 ps; the routed threshold swaps take the rest.
+# Input-port hold reads up to 6.8 ps lower in sign-off's one-corner session
+# than in the flow's two-corner sessions, whose port budgets count from
+# another register near the mean clock arrival (run record margin_1_1), so
+# hold repair keeps 22 ps.
+export SETUP_SLACK_MARGIN = 35
+export HOLD_SLACK_MARGIN = 22
 export SLEW_MARGIN = 20
 
 # Routing
@@ -84,12 +89,18 @@ export MAX_ROUTING_LAYER = M7
 # Routed repair (base flow), named apart from the ECO revision
 # flow/repair_buffer.tcl buffers the far loads of nets whose extracted slew
 # comes within REPAIR_SLEW_MARGIN percent of the limit; flow/repair_fix.tcl then
-# repairs setup by threshold swaps, with REPAIR_HOLD_MARGIN ps of hold kept.
+# repairs setup by threshold swaps, leaving alone every cell with less than
+# REPAIR_HOLD_MARGIN ps of hold at its output.
 export REPAIR_SLEW_MARGIN = 10
 export REPAIR_BUFFER_CELL = BUFx4f_ASAP7_75t_R
 export REPAIR_CLUSTER_UM = 12
 export REPAIR_BUFFERS_PER_NET = 6
 export REPAIR_HOLD_MARGIN = 5
+
+# Paths through the hook gates keep the setup slack that the metal-only
+# change later takes from them, measured on a trial of the change at 850 MHz,
+# plus 5 ps (flow/eco_reserve.txt, read by flow/repair_fix.tcl).
+export REPAIR_RESERVE = $(PROJECT_DIR)/flow/eco_reserve.txt
 
 # Final report and GDS
 # The fakeram and fakeregfile macros have no layout of their own.

@@ -21,6 +21,11 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Parasitics before the constraints, so that the port budgets count from
+# the register that sign-off picks, and after them for the constraints' loads
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(REPAIR_SPEF)
+}
 set ::clock_tree_built 1
 source $::env(WISHRAM_SDC)
 set_propagated_clock [all_clocks]
@@ -189,6 +194,25 @@ foreach net $changed_nets {
     utl::error FLW 960 "A net of the slew repair is missing"
   }
   dict set reroute [$net getName] $net
+}
+
+# Nets of pins that the router found without access in an earlier attempt
+# (DRT-1231) lose their wires too, and keep their guides
+set stuck_pins {}
+if {[info exists ::env(REPAIR_STUCK_PINS)] && [file exists $::env(REPAIR_STUCK_PINS)]} {
+  set stream [open $::env(REPAIR_STUCK_PINS)]
+  set stuck_pins [split [string trim [read $stream]] "\n"]
+  close $stream
+}
+foreach name $stuck_pins {
+  lassign [split $name /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    utl::error FLW 966 "No pin $name to route again"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  dict set reroute [$net getName] $net
+  utl::info FLW 967 "Net [$net getName] of $name routed again"
 }
 dict for {name net} $reroute {
   set wire [$net getWire]

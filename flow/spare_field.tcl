@@ -71,6 +71,19 @@ for {set w 0} {$w < 3} {incr w} {
   lappend groups [list engine$w [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] $engine_cells]
 }
 
+# Repeaters at the enqueue hooks
+# The change's wire from each enqueue request to the enqueue field runs about
+# 22 um. Without a spare repeater within 10 um of the request's driver, the
+# driver takes that wire itself (25 ps lost on bank 6 in release 1.1).
+for {set k 0} {$k < 8} {incr k} {
+  set hook [$block findInst hook_enq_request_$k]
+  if {$hook eq "NULL"} {
+    utl::error FLW 1082 "No hook gate hook_enq_request_$k for a repeater"
+  }
+  set box [$hook getBBox]
+  lappend groups [list enqhook$k [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] {BUFx4f} no_reserve]
+}
+
 # Field file
 # One of each cell goes at the group's point. The second goes 22 um to the
 # south, outside the 20 um windows that the floorplan check holds under 60%
@@ -81,10 +94,13 @@ set field_file $::env(RESULTS_DIR)/3_3_spare_field.txt
 set stream [open $field_file w]
 puts $stream "# group master x_um y_um, written by flow/spare_field.tcl"
 foreach group $groups {
-  lassign $group name point cells
+  lassign $group name point cells reserve
   lassign $point x y
   foreach cell $cells {
     puts $stream [format "%s_ASAP7_75t_SL %.3f %.3f # %s" $cell $x $y $name]
+  }
+  if {$reserve eq "no_reserve"} {
+    continue
   }
   foreach cell $cells {
     puts $stream [format "%s_ASAP7_75t_SL %.3f %.3f # %s_reserve" $cell $x [expr {$y - 22}] $name]

@@ -25,7 +25,7 @@ files_of() {
     place) echo flow/hook_gates.tcl flow/spare_field.tcl flow/spares.tcl flow/scan_stitch.tcl ;;
     cts) echo flow/cts_setup.tcl flow/cts_finish.tcl ;;
     grt) echo ;;
-    route) echo flow/repair_extract.tcl flow/repair_buffer.tcl flow/repair_fix.tcl ;;
+    route) echo flow/repair_extract.tcl flow/repair_buffer.tcl flow/repair_fix.tcl flow/eco_reserve.txt ;;
     final) echo flow/final_setup.tcl ;;
     gds) echo ;;
     *) echo "stage.sh: unknown stage $1" >&2; exit 2 ;;
