@@ -28,7 +28,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) \
 OPENROAD := openroad -exit -no_init -no_splash -threads 8
 
 # Flow stages, each from the saved database of the one before
-.PHONY: synth floorplan place cts grt route final gds
+.PHONY: synth floorplan place cts grt route repair final gds
 synth:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
 
@@ -44,11 +44,13 @@ cts:
 grt:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_1_grt
 
-# Detailed route and fill, then the routed repair (flow/repair_fix.tcl)
-# writes 5_route.odb from the filled database. The script writes it last,
-# so its presence shows that the repair finished.
+# Detailed route and fill (5_3_fillcell.odb), then the routed repair
+# (flow/repair_fix.tcl), which writes 5_route.odb from the filled database.
+# The script writes it last, so its presence shows that the repair finished.
 route:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_2_route do-5_3_fillcell
+
+repair:
 	$(MAKE) route-repair
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-5_route.sdc
 
@@ -105,7 +107,7 @@ gds:
 # release bars, SIGNOFF_FLAGS), our own checks on both final databases, the
 # frozen-item check of the ECO and the views check; all run, and it fails
 # if any fails.
-BASE_STAGES := synth floorplan place cts grt route final gds
+BASE_STAGES := synth floorplan place cts grt route repair final gds
 .PHONY: base signoff signoff-checks
 base:
 	for stage in $(BASE_STAGES); do flow/stage.sh $(RESULTS) $$stage || exit 1; done

@@ -918,6 +918,9 @@ if {[file exists $drc_report]} {
   close $stream
 }
 if {$markers > 0} {
+  # The database is kept under another name, so that the failed change can
+  # be looked at and timed; no later stage reads it
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_patch_unclean.odb
   utl::error FLW 1016 "The ECO's routing left $markers violations ($drc_report)"
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_patch_antennas.log]

@@ -1,5 +1,5 @@
 # Slack through each hook gate and each taken spare, from extracted parasitics
-# Environment: HOOK_ODB (a results file name), HOOK_SPEF, HOOK_REPORT; run
+# Environment: HOOK_ODB (a results file name), HOOK_SPEF (optional), HOOK_REPORT; run
 # through the flow's "run" target
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -7,15 +7,24 @@ load_design $::env(HOOK_ODB) [file rootname $::env(HOOK_ODB)].sdc
 
 set block [ord::get_db_block]
 # Parasitics before the constraints, so that the port budgets count from
-# the register that sign-off picks, and after them for the constraints' loads
+# the register that sign-off picks, and after them for the constraints' loads.
+# Without HOOK_SPEF the database is extracted in this session.
+if {[info exists ::env(HOOK_SPEF)] && $::env(HOOK_SPEF) ne ""} {
+  set spef $::env(HOOK_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(HOOK_REPORT)].spef
+  write_spef $spef
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(HOOK_SPEF)
+  read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 source $::env(WISHRAM_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(HOOK_SPEF)
+  read_spef -corner $corner $spef
 }
 
 # A spare is taken when one of its data inputs (not the clock or scan pins)

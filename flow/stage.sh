@@ -15,7 +15,7 @@ cd "$(dirname "$0")/.."
 
 results=$1
 stage=$2
-stages=(synth floorplan place cts grt route final gds)
+stages=(synth floorplan place cts grt route repair final gds)
 
 # Files that each stage reads besides those of the stages before it
 files_of() {
@@ -25,7 +25,8 @@ files_of() {
     place) echo flow/hook_gates.tcl flow/spare_field.tcl flow/spares.tcl flow/scan_stitch.tcl ;;
     cts) echo flow/cts_setup.tcl flow/cts_finish.tcl ;;
     grt) echo ;;
-    route) echo flow/repair_extract.tcl flow/repair_buffer.tcl flow/repair_fix.tcl flow/eco_reserve.txt ;;
+    route) echo ;;
+    repair) echo flow/repair_extract.tcl flow/repair_buffer.tcl flow/repair_fix.tcl flow/eco_reserve.txt ;;
     final) echo flow/final_setup.tcl ;;
     gds) echo ;;
     *) echo "stage.sh: unknown stage $1" >&2; exit 2 ;;
@@ -40,7 +41,8 @@ output_of() {
     place) echo 3_place.odb ;;
     cts) echo 4_cts.odb ;;
     grt) echo 5_1_grt.odb ;;
-    route) echo 5_route.odb ;;
+    route) echo 5_3_fillcell.odb ;;
+    repair) echo 5_route.odb ;;
     final) echo 6_final.odb ;;
     gds) echo 6_final.gds ;;
   esac
