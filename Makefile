@@ -450,13 +450,16 @@ FUNCTION_JOBS ?= 8
 function:
 	signoff run signoff/wishram.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(FUNCTION_JOBS)
 
-# Locked files against every configuration, both revisions at both grades
+# Locked files and design data of every configuration, both revisions at
+# both grades. Where no lock is present the lock item is not applicable, and
+# the design check keeps each run from judging nothing.
 CONFIGURATIONS := wishram wishram_850 wishram_eco wishram_eco_850
 .PHONY: lock
-lock:
+lock: grade-source
+	test -f $(ECO_SOURCE)/design_850.json || $(MAKE) eco-source
 	status=0; \
 	for name in $(CONFIGURATIONS); do \
-		signoff run signoff/$$name.toml --only lock --out build/signoff_lock/$$name || status=1; \
+		signoff run signoff/$$name.toml --only lock,design --out build/signoff_lock/$$name || status=1; \
 	done; \
 	exit $$status
 
