@@ -143,11 +143,21 @@ dict for {name pins} $hot {
         set sy [expr {$sy + $y}]
       }
     }
-    if {[llength $group] + [dict size $taken] == $loads} {
-      utl::error FLW 954 "Net $name: every load left lies within the cluster, a buffer would not split it"
-    }
     set cx [expr {$sx / [llength $group]}]
     set cy [expr {$sy / [llength $group]}]
+    # A buffer for every load of the net splits it only if it stands away
+    # from the driver; once an earlier buffer took loads, the driver's wire
+    # is split already
+    if {[llength $group] == $loads} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] ok driver_x driver_y
+          if {abs($driver_x - $cx) + abs($driver_y - $cy) <= $radius} {
+            utl::error FLW 954 "Net $name: every load lies within the cluster beside the driver, a buffer would not split it"
+          }
+        }
+      }
+    }
     foreach iterm $members {
       dict set taken $iterm 1
     }
