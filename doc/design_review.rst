@@ -15,7 +15,9 @@ by our own scan-shift check on the ECO revision's database, and R30 by the
 sign-off's mutation check. R31 came from a mutant of a review draw, and
 R32 from a second reading of the ECO's claim against its bench. Rows R33
 to R37 come from a review of the plan for release 1.1 (spare cells and a
-metal-only ECO) by a reviewer who had no part in it.
+metal-only ECO) by a reviewer who had no part in it, and rows R38 to R42
+from a review of the plan for release 1.2 (the 850 MHz speed grade) in the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +459,61 @@ metal-only ECO) by a reviewer who had no part in it.
        routes beside held clock nets with it, and ``make
        check-held-clock-route-bad`` shows the router's crash without it
        (run record eco_04).
+   * - R38
+     - No room for the change at the grade. On base 1.1 the metal-only
+       change took 12.0 ps from the enqueue 4 hook path, 25.1 ps from
+       enqueue 6 (no spare repeater within reach) and 6.6 ps from free 1;
+       a grade base with such a path at +10 ps leaves the change about
+       15 ps short, and a metal-only change can swap, resize or move
+       nothing.
+     - high
+     - The change is tried at 1.176 ns on a routed, extracted trial base
+       before the base is fixed. The base's routed repair keeps every hook
+       path at the trial's loss plus 5 ps (``flow/eco_reserve.txt``, read
+       by ``flow/repair_fix.tcl``), and the field has a ``BUFx4f`` at each
+       enqueue hook.
+     - Run record trial_850: every hook path before and after the change
+       on the trial base (losses 1.3 to 30.2 ps, the two largest where no
+       repeater was in reach). The ECO revision's record run under
+       ``wishram_eco_850`` (run record base_1_2).
+   * - R39
+     - Port budgets scaled with the period would let ``free_ready`` pass
+       at the grade while 18.4 ps short of the 690 ps that the buffer
+       manager needs.
+     - high
+     - The grade keeps the specified 500, 560, 560 and 690 ps, so every
+       port path loses the whole 74 ps.
+     - The grade's locked limits hold the SDC to them (``sdc`` and
+       ``slack`` of ``wishram_850``, run record base_1_2); the port
+       groups' slack at 1.176 ns in run record trial_850 (the free list's
+       input the least, +34.1 ps on the routed trial).
+   * - R40
+     - One design data file cannot serve both grades: the bench and the
+       power check take the period from it, and the SDC set 1,250 ps by
+       hand.
+     - medium
+     - Each grade has its own design data (``make grade-source``, and the
+       ECO's from ``make eco-source``), and the constraints take the period
+       from ``CORE_PERIOD_PS``, which each configuration's modes set.
+     - ``make lock`` (lock and design of all four configurations, in CI)
+       and the record runs of all four configurations (``power``, ``ir``,
+       ``sdc``; run record base_1_2).
+   * - R41
+     - Macro clock arrival as a lever would break the plan's clock-tree
+       limit (every macro clock pin within 60 ps of the register mean at
+       SS and 40 ps at FF), which the same database keeps at 800 MHz.
+     - medium
+     - The lever stays inside those limits, counting each macro's present
+       offset. It was not needed: the bank arbitration loop keeps about
+       100 ps at 1.176 ns.
+     - ``make check-own`` skew and insertion figures on base 1.2 (run
+       record base_1_2).
+   * - R42
+     - The fallback cannot pass ``make signoff``: with the grade's misses
+       listed, ``signoff run --release`` on ``wishram_850`` fails.
+     - medium
+     - ``make signoff`` takes the grade configurations' flags apart
+       (``GRADE_SIGNOFF_FLAGS``): in the fallback they run without the
+       release bars and end ``SIGNOFF OPEN`` with their misses pending.
+     - The release run's exit status and its four verdicts (not yet run;
+       see the README's status).

@@ -139,9 +139,10 @@ if {[dict size $before] != [llength [$block getInsts]]} {
   utl::error FLW 943 "The repair removed cells"
 }
 utl::info FLW 944 "Repair: $swapped threshold swaps; setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-if {[sta::worst_slack_cmd min] < 0} {
+set hold_ps [sta::format_time [sta::worst_slack_cmd min] 3]
+if {$hold_ps < 0} {
   utl::error FLW 945 "Hold fails after the threshold swaps"
-} elseif {[sta::worst_slack_cmd min] < $::env(REPAIR_HOLD_MARGIN)} {
+} elseif {$hold_ps < $::env(REPAIR_HOLD_MARGIN)} {
   utl::warn FLW 945 "Hold is below the $::env(REPAIR_HOLD_MARGIN) ps margin after the threshold swaps"
 }
 report_check_types -max_slew -max_capacitance -violators
