@@ -6,7 +6,8 @@ forwards to the F1-U termination, retransmits the descriptors that a
 delivery-status report calls lost, and returns buffer pointers to the
 buffer manager once their packets are delivered. One slice serves 64 radio
 bearers with a 32-deep ring each. It is SystemVerilog RTL, implemented flat
-in ASAP7 at 800 MHz with OpenROAD-flow-scripts and our own Tcl, with 13 SRAM
+in ASAP7 with OpenROAD-flow-scripts and our own Tcl for two speed grades of
+the core clock, 800 MHz and 850 MHz, one layout serving both, with 13 SRAM
 macros (eight 256x64 descriptor banks, two 32x46 range lists, three 64x64
 register files), in a 326.16 x 81.54 um strip.
 
@@ -18,6 +19,18 @@ walk-urgency rule (a walk denied three times in a row outranks enqueue and
 the free unit) so that no retransmission walk can be held off its bank for
 good. **The base is the revision that ships until the customer accepts the
 change.**
+
+**Release 1.2, the 850 MHz speed grade, is built but not yet released.**
+Its base and its metal-only ECO revision are each one database that sign-off
+judges at both grades, under `wishram` and `wishram_eco` at 1.25 ns and
+under `wishram_850` and `wishram_eco_850` at 1.176 ns. The record runs of
+all four configurations ended `SIGNOFF PASS` (`runs/base_1_2.rst`): the base
+at +93.9 ps (800 MHz) and +19.9 ps (850 MHz) of setup at SS, the ECO
+revision at +94.7 ps and +20.7 ps, hold +9.6 and +9.5 ps at FF. What release
+1.2 still needs is the release run, one `make signoff` from an empty
+`build/` in a fresh clone beside the locked files with the release bars on
+all four configurations (Status, Release 1.2). Until it has run, release 1.1
+is the current release and its paragraph below stands.
 
 **Release 1.1 holds both revisions on a base with spare cells.** Its
 base carries 691 spare cells (63 of them tie cells) and 16 hook gates, and
@@ -57,6 +70,30 @@ The commits after deda312 change only CI's targets in the Makefile, a
 comment in `tests/check_views.py`, docs and records. The figures below come from the runs named with them.
 
 ## Targets and results
+
+### Release 1.2 (record runs)
+
+From the record runs of the four configurations on the working build of
+base 1.2 and its ECO revision (`signoff run signoff/NAME.toml --record`,
+figures in `runs/signoff.csv`, run record `runs/base_1_2.rst`); "own" is
+`make check-own` and `make check-own-eco` on the same build. The base's
+database is the same at both grades, and so is the ECO revision's. The
+release run from an empty `build/` has not run yet.
+
+| Target | Specification | Base at 800 MHz | Base at 850 MHz | ECO at 800 MHz | ECO at 850 MHz |
+|---|---|---|---|---|---|
+| Core clock, setup | 1.25 ns / 1.176 ns at SS with 5% OCV and 38 ps uncertainty | +93.9 ps | +19.9 ps | +94.7 ps | +20.7 ps |
+| Hold | at SS and FF with 10 ps uncertainty | +9.6 ps (FF), +12.4 ps (SS) | the same | +9.5 ps (FF), +12.7 ps (SS) | the same |
+| Port budgets | 500, 560, 560, 690 ps at both grades; ring 2.5 ns | met | met (the free list's input the tightest) | met | met |
+| Power on the workload | | 69.8 mW | 74.0 mW | 69.8 mW | 74.0 mW |
+| Static IR drop | 3% per rail with the grade's macro powers | 2.42% (16.9 mV) | 2.56% (18.0 mV) | 2.42% (16.9 mV) | 2.56% (18.0 mV) |
+| Outline | `die_area_um2` 26,590 to 26,600 | 26,595 | 26,595 | 26,595, unchanged | 26,595 |
+| Placed cells | about 48,000 | 56,838 (699 spares, 16 hook gates); 49,365 synthesized | the same | 56,838, the same cells in the same places; 49,085 synthesized | the same |
+| SLVT share | at most 28% of cells | 14.22% | the same | 14.22% (own) | the same |
+| Clock-pin slew, port skew | 60 ps at TT; 5% or 30 ps of the mean | 19.8 ps; 15.3 ps | the same | 19.8 ps; 15.2 ps | the same |
+| ECO change | metal-only: cells added, removed, resized and moved 0 | | | 0, 0, 0, 0; 94 spares and 16 hook gates rewired, 23 hold buffers tied off in place; 236 nets differ from the base | the same database |
+| Own checks | utilization 50 +/- 1% at the floorplan, SLVT, skew and insertion, scan shift | 6 of 6: 49.87% at the floorplan, SLVT 14.22%, port-register skew 20.6 ps at SS (limit 30), insertion 279.2 ps, worst macro 27.0 ps from the register mean at SS and 26.0 ps at FF (limits 60 and 40), 16 chains shift | | 6 of 6: skew 20.9 ps at SS, insertion 279.4 ps, 16 chains shift with the spare flops in use | |
+| Hand-off views | both grades' SDCs | 47 of 47 checks (`make check-views`) | 47 of 47 against the grade's limits | 47 of 47 | 47 of 47 |
 
 ### Release 1.1
 
@@ -172,6 +209,73 @@ Notes of the passing checks that limit what they show:
   not searched.
 
 ## Status
+
+### Release 1.2
+
+Release 1.2 adds the 850 MHz speed grade (Wishram-RTX plan, The 850 MHz
+speed grade). Its run records are `runs/trial_850.rst` (release 1.1's
+base at 1.176 ns, the trial of the flow at 1.176 ns and of the metal-only
+change on it), `runs/margin_1_1.rst` (the causes of release 1.1's margin
+losses and of its hold-estimate difference) and `runs/base_1_2.rst` (base
+1.2, its ECO revision and their record runs). Figures below are from
+those runs, on commits e96c9a9 and later (each record names its own).
+
+Closed:
+- Configurations (R40): `signoff/wishram_850.toml` and
+  `signoff/wishram_eco_850.toml` judge the same databases as their
+  800 MHz twins; the constraints take the core period from
+  `CORE_PERIOD_PS`, set by each configuration's modes; the grade's design
+  data come from `make grade-source` and `make eco-source`. `make lock`
+  runs lock and design on all four, and CI runs it with `signoff run
+  --early` under both grades: `.ci/run` in a fresh clone of 92ac69d with an
+  empty HOME, "13 passed, 0 failed, 0 not run" in 15:47, on seven cores
+  beside the base build.
+- Causes in release 1.1 (`runs/margin_1_1.rst`): setup fell from +14.5
+  to +5.1 ps because the limiting path changed to `u_free.next[2]` to
+  `u_free.bank_request[7]`, whose endpoint moved away from its driver in
+  global placement with the hook gates in (setup time 19.2 to 31.1 ps from
+  the slower D slew, launch clock 8.5 ps later); hold fell from +9.1 to
+  +3.2 ps on scan chain 11's input, which the hold repair's placement
+  estimate read at +14.0 ps. The flow's +10.0 ps was another path: its
+  session sourced the constraints before reading parasitics, so its port
+  budgets counted from another register (9.2 ps later at FF) than
+  sign-off's. The routed sessions now read the parasitics first, and the
+  placed hold repair keeps 22 ps.
+- Trial at 1.176 ns (`runs/trial_850.rst`): release 1.1's database missed
+  by 68.9 ps on 558 endpoints (481 in the context loop); the same flow
+  aimed at 1.176 ns met it (+4.0 ps in sign-off's timing, hold +8.6 ps),
+  with no RTL, floorplan, SLVT or clock lever. The bank arbitration loop
+  kept about 100 ps, the free list's input was the tightest port.
+- The change's cost reserved (R38): the metal-only change on the trial
+  base lost 1.3 to 30.2 ps on the hook paths, the most where no spare
+  repeater was within 10 um; the base now has a `BUFx4f` at each enqueue
+  hook and its routed repair keeps each hook path at that loss plus 5 ps
+  (`flow/eco_reserve.txt`).
+- Base 1.2: `SIGNOFF PASS wishram` and `SIGNOFF PASS wishram_850` in the
+  record runs, 27 passed each (setup +93.9 and +19.9 ps, hold +9.6 ps),
+  and `make check-own` 6 of 6 (utilization 49.87% at the floorplan, SLVT 14.22%, skew 20.6 ps and insertion 279.2 ps at SS, every macro within 27.0 ps of the register mean, 16 chains shift). The outline goal holds (26,595 um2). The spare report (`make spare-report`) and the placement picture (`runs/wishram_place.png`) are of this base; the routed picture at the top is too.
+- ECO revision 1.2: `make eco-revision` made the walk-urgency change metal-only on base 1.2: 94 spares and the 16 hook gates rewired, 23 hold buffers tied off, 164 nets routed with the 560 clock nets held (0 violations). `SIGNOFF PASS wishram_eco` and `SIGNOFF PASS wishram_eco_850`, 28 passed each (setup +94.7 and +20.7 ps, hold +9.5 ps; cells added, removed, resized and moved 0, 236 nets rerouted); `make check-own-eco` 6 of 6, `make check-eco-grants` 12 of 12 and its `-bad` failing on the base RTL, `make check-frozen` (13 macros, 136,172 grid shapes, 46,928 clock shapes on 560 nets unchanged) and its `-bad` rejecting a moved clock segment. The largest hook loss was 7.9 ps (30.2 ps on the trial base). `make views` wrote all four view sets and `make check-views` passed 47 of 47 on each.
+
+Open:
+- The release run: one `make signoff` in a fresh clone beside the locked
+  files, from an empty `build/`, with the release bars on all four
+  configurations and every own and damaged-input check (R42: its exit
+  status and four verdicts). It has not run; the record runs above ran
+  in snapshots without the locked files, so `lock` was not applicable in
+  them (the working tree's `make lock` passed). The release run's time is
+  not measured yet.
+- `make check-own-bad` rejected every damaged input on base 1.2; `make check-views-bad` was run on its views (result in `runs/base_1_2.rst`).
+- The `repair`, `final` and `gds` stages of base 1.2 ran with the routed
+  repair of e96c9a9; 8b2a4c9 changed only the unit of that script's
+  hold-margin warning, so their keys changed and a release build runs them
+  again. The trial of the metal-only change (`runs/trial_850.rst`) left
+  four M2 shorts on the trial base and served for timing only; the ECO
+  revision of base 1.2 routed clean.
+- Hold at FF is +9.5 to +9.6 ps on both revisions and grades, on a scan
+  input (`scan_in[14]`); the placed hold repair's estimate still differs
+  from sign-off there, which the 22 ps margin covers.
+- Carried over from release 1.1: R20's payload-read envelope and the
+  limits under "What the sign-off run did not judge".
 
 ### Release 1.1
 
@@ -422,10 +526,10 @@ Open:
 | `rtl/` | The RTL, one module per file; macros behind `bank_ram`, `list_ram`, `rf_ram` |
 | `tb/`, `model/wishram_ref.sv` | Self-checking testbench and its reference model |
 | `model/` | Murphi protocol models and our behavioural models of the macros |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc` and `shift.sdc`, with the core period from `CORE_PERIOD_PS` |
 | `flow/` | ORFS configuration and our floorplan, scan, power grid and report scripts |
 | `eco/` | The ECO revision: RTL and bench patches, patch logic and its mapping, the physical patch, its setup repair, its flow settings and its picture |
-| `signoff/` | Sign-off configurations of both revisions, the locked limits and the pending list |
+| `signoff/` | Sign-off configurations of both revisions at both grades, the locked limits and the pending list |
 | `doc/` | Specification, review table, protocol models |
 | `runs/` | Run table and run records |
 | `tests/` | Our own checks (floorplan and scan targets, four-state and scan shift simulation, SLVT share, utilization, clock skew and insertion delay, latency) |
@@ -440,16 +544,18 @@ Murphi models need the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command CI runs: `make ci` |
-| `make ci` | `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan, and the held-clock routing check with its damaged case; placement (with the spares and hook gates); then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database side by side; the flow steps build into the variant `ci` |
-| `make synth floorplan place cts grt route final gds` | Flow stages into `build/flow`, each from the database of the one before; `route` ends with the routed repair (`make route-repair`); `make base` runs them all and skips a stage whose inputs are unchanged |
+| `make ci` | `make lock` (lock and design data of all four configurations), `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan, and the held-clock routing check with its damaged case; placement (with the spares and hook gates); then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database at both grades (`early`, `early-850`) side by side; the flow steps build into the variant `ci` |
+| `make synth floorplan place cts grt route repair final gds` | Flow stages into `build/flow` at the 850 MHz grade's period (`FLOW_PERIOD_PS`, 1176), each from the database of the one before; `repair` is the routed repair (`make route-repair`) on the filled database of `route`; `make base` runs them all and skips a stage whose inputs are unchanged |
 | `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (measured on eight pinned threads: 2 h 06 min from an empty `build/` at fdf9e31 for release 1.1, on a machine about twice as fast as before; 4 h 11 min from an empty `build/` at 169fe77, of which 2 h 13 min to the base's GDS; 2 h 04 min, 2 h 05 min and 2 h 16 min with the base stages skipped by their keys, at 13f0196, 92bb00c and deda312; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the patch mapped onto the base's spares and hook gates and routed in metal with the clock nets held), `eco-fix` (extracted timing; a metal-only change has no cell to swap), `eco-final`, `eco-gds` |
 | `make check-own-eco`, `make check-frozen`, `make check-eco-grants` | Our own checks on the ECO database; its macros and power grid against the base; the ECO bench with the grant check in every arbiter (`check-frozen` and `check-eco-grants` each have a `-bad` target that must fail; `check-own-bad` tests our own checks on the base) |
 | `make check-own` | Our own sign-off scripts on the current build |
 | `make spare-report`, `make place-image` | The placed base's spares by master, field group and region, with the window densities and field distances; the placement picture with the spares marked (`runs/wishram_place.png`) |
 | `make check-held-clock-route` | Builds the flow's example design `gcd` to its end and routes five reconnected nets beside its clock nets held as special nets, with the stored pin access cleared as the metal-only ECO does: it must route clean and leave every clock wire in place; `-bad` keeps the stored pin access, and the router must stop (`make check-held-clock` runs both) |
-| `make views`, `make check-views` | Hand-off views of each revision's final block in `build/views/REVISION`: Liberty at SS, TT and FF (a session each), LEF abstract, netlist, SDC of both modes, GDS and SPEF; and their check |
-| `signoff run signoff/wishram.toml` | The whole sign-off run (after `make final`) |
+| `make views`, `make check-views` | Hand-off views of each revision's final block in `build/views/REVISION` (800 MHz) and `build/views/REVISION_850` (850 MHz, the same files with the SDCs at 1.176 ns): Liberty at SS, TT and FF (a session each), LEF abstract, netlist, SDC of both modes, GDS and SPEF; and their check against each grade's limits |
+| `make grade-source`, `make lock` | The 850 MHz grade's design data (`build/grade/design.json`); lock and design checks of `wishram`, `wishram_850`, `wishram_eco` and `wishram_eco_850` |
+| `make timing-classes` | Setup endpoints below `CLASS_MARGIN_PS` by class (free unit, arbitration loop, context loop, port groups, others) at `CLASS_STAGE` place, grt or final, with each port group's and the arbitration loop's worst slack (`flow/timing_classes.tcl`) |
+| `signoff run signoff/wishram.toml` | The whole sign-off run (after `make final`); `wishram_850.toml`, `wishram_eco.toml` and `wishram_eco_850.toml` judge the same two databases at the other grade and on the ECO revision |
 | `make model` | Both protocol models (outside CI) |
 
 `build/` is where every result goes; it may be a link to a cache folder, and
