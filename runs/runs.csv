@@ -46,3 +46,11 @@ eco_05_attempt3,2026-12-26,eco_route,-2.3,-2.3,9.8,,0,,,1f05970 metal-only on ba
 eco_05_attempt4,2026-12-26,final,4.8,0.0,3.2,,0,6923.1,,08e393a metal-only on base_11; signoff record (hold from signoff)
 release_1_1,2026-12-26,final,5.1,0.0,3.2,,0,6923.1,53520,fdf9e31 make signoff from an empty build (base)
 release_1_1,2026-12-26,final,4.8,0.0,3.2,,0,6923.1,53520,fdf9e31 make signoff from an empty build (ECO revision; metal-only)
+base_11_at_1176,2026-12-26,final,-68.9,-13936.3,10.0,,,,,fdf9e31 base 1.1's routed database timed at 1.176 ns (flow/timing_classes.tcl; flow extraction)
+trial_850_place,2026-12-26,place,-27.0,-236.1,-2.3,,,,,5a1fe4f flow at 1.176 ns (variant trial1; placement parasitics)
+trial_850_grt,2026-12-26,grt,7.1,0.0,10.3,0,,,,5a1fe4f flow at 1.176 ns (variant trial1; global-route parasitics)
+trial_850_final,2026-12-26,final,4.0,0.0,8.6,,0,,53880,5a1fe4f flow at 1.176 ns with the routed repair of ac49d5f; signoff timing only (hold from signoff)
+trial_850_eco,2026-12-26,route,4.1,0.0,6.4,,4,,,ac49d5f metal-only change on the trial base at 1.176 ns; 4 M2 shorts (flow extraction)
+base_1_2_grt,2026-12-26,grt,31.8,0.0,22.0,0,,,56836,ac49d5f base 1.2 at 1.176 ns (global-route parasitics; hold from the repair)
+base_1_2,2026-12-26,final,19.9,0.0,9.6,,0,7175.3,56838,e96c9a9 base 1.2; signoff record at 1.176 ns (wishram_850; +93.9 ps under wishram)
+eco_1_2,2026-12-26,final,20.7,0.0,9.5,,0,7175.3,56838,8b2a4c9 metal-only ECO on base 1.2; signoff record at 1.176 ns (wishram_eco_850; +94.7 ps under wishram_eco)
