@@ -710,7 +710,7 @@ Flow
 
 The flow is OpenROAD-flow-scripts with our own hooks, one stage at a time
 from the saved database of the one before (``make synth floorplan place
-cts grt route final gds``). ``make base`` runs them through
+cts grt route repair final gds``). ``make base`` runs them through
 ``flow/stage.sh``, which skips a stage whose inputs are unchanged. A
 stage's key is a hash of the files it reads, its recipe, the shared make
 settings, the tool versions and the key of the stage before, so a change
@@ -731,13 +731,16 @@ of content, never of a date, rebuilds it and everything after it.
    * - Clock tree
      - ``flow/cts_setup.tcl``, ``flow/cts_finish.tcl``
    * - Route
+     - detailed routing and fill
+   * - Repair
      - ``flow/repair_extract.tcl``, ``flow/repair_buffer.tcl`` and
-       ``flow/repair_fix.tcl`` after detailed routing and fill
+       ``flow/repair_fix.tcl`` on the filled database, with
+       ``flow/eco_reserve.txt``
    * - Final
      - ``flow/final_setup.tcl``
 
-The routed block has a repair stage in three sessions (``make
-route-repair``). It belongs to the base flow and is named apart from the
+The routed block has a repair stage in three sessions (``make repair``,
+which runs ``make route-repair``). It belongs to the base flow and is named apart from the
 ECO revision below. ``flow/repair_extract.tcl`` extracts the filled
 database. ``flow/repair_buffer.tcl``
 reads those parasitics at both corners and buffers the far loads of each
@@ -751,7 +754,17 @@ slew of long many-load nets low, which is why this stage exists: run_12's
 extracted at FF. ``flow/repair_fix.tcl`` then extracts again and repairs
 setup by swapping the cells of each failing path to SLVT, which keeps
 every pin where it was, so the routing stands; it stops if anything else
-changed. Extraction drops the router's patches from the wires in memory,
+changed. A cell with under ``REPAIR_HOLD_MARGIN`` (5 ps) of hold at its
+output keeps its flavour. The same stage keeps the setup slack that
+``flow/eco_reserve.txt`` lists on each path through a hook gate: the
+metal-only change's loss there on a trial base, plus 5 ps (run record
+trial_850). The routed sessions read the parasitics before the
+constraints and again after them, so that the port budgets count from the
+register that sign-off picks near the mean clock arrival; read the other
+way round, the flow's hold on the scan inputs read 9.2 ps above
+sign-off's (run record margin_1_1). When the slew stage's router stops
+on a pin without access (DRT-1231) on a net it was not given, ``make
+repair-buffer`` starts again with that pin's net routed too. Extraction drops the router's patches from the wires in memory,
 so no database is written from a session that extracted: the buffer stage
 reads a SPEF file, and the swap stage applies its swaps to a fresh copy
 of its input.
