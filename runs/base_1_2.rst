@@ -247,3 +247,24 @@ shapes and all 46,928 clock shapes on 560 nets unchanged, and ``make
 check-frozen-bad`` rejected a copy with one clock segment moved. ``make
 check-eco-grants`` passed all 12 runs, and its ``-bad`` target failed the
 ECO bench on the base RTL, as it must.
+
+Views and damaged inputs
+------------------------
+
+``make views`` wrote the views of both revisions at both grades: the
+800 MHz sets in ``build/views/wishram`` and ``build/views/wishram_eco``,
+and the 850 MHz sets beside them with the same Liberty, LEF, netlist, GDS
+and SPEF and the SDCs written at 1.176 ns. ``make check-views`` passed
+47 of 47 items on each of the four sets, each against its grade's limits.
+On the same build ``make check-own-bad`` rejected all six damaged inputs,
+and ``make check-views-bad`` all nine, among them the 800 MHz SDC judged
+against the 850 MHz limits:
+
+.. code-block:: text
+
+   FAIL: SDC port budgets against wishram_850.limits.toml: 314 port bits agree, clocks clk 1250 ps, ring_clk 5000 ps; SDC delays without a limits budget on test_mode; clock clk period or uncertainty differs from the limits
+   == rejected, as it must
+
+Not run here: the release run from an empty ``build/`` with the release
+bars on all four configurations, and its ``lock`` items (no locked copy
+stood beside these snapshots).

@@ -264,7 +264,7 @@ Open:
   in snapshots without the locked files, so `lock` was not applicable in
   them (the working tree's `make lock` passed). The release run's time is
   not measured yet.
-- `make check-own-bad` rejected every damaged input on base 1.2; `make check-views-bad` was run on its views (result in `runs/base_1_2.rst`).
+- `make check-own-bad` (six checks) and `make check-views-bad` (nine damages, one of them the 800 MHz SDC judged against the 850 MHz limits) rejected every damaged input on base 1.2. These were the working build's runs; the release run repeats them.
 - The `repair`, `final` and `gds` stages of base 1.2 ran with the routed
   repair of e96c9a9; 8b2a4c9 changed only the unit of that script's
   hold-margin warning, so their keys changed and a release build runs them
