@@ -229,7 +229,8 @@ Closed:
   runs lock and design on all four, and CI runs it with `signoff run
   --early` under both grades: `.ci/run` in a fresh clone of 92ac69d with an
   empty HOME, "13 passed, 0 failed, 0 not run" in 15:47, on seven cores
-  beside the base build.
+  beside the base build, and at 8e4eac5 in 16:06 on eleven cores beside
+  the damaged-view tests (later commits change docs and records only).
 - Causes in release 1.1 (`runs/margin_1_1.rst`): setup fell from +14.5
   to +5.1 ps because the limiting path changed to `u_free.next[2]` to
   `u_free.bank_request[7]`, whose endpoint moved away from its driver in
