@@ -575,6 +575,16 @@ cost 57 ps in the second attempt.
 Releases
 --------
 
+Release 1.2 (once its release run has passed) replaces release 1.1 in
+full. Its base was laid out again at the 850 MHz grade's period, with
+699 spare cells (a ``BUFx4f`` added at each enqueue hook) and the same
+16 hook gates, so placement, netlist, timing and views differ from
+release 1.1's, and a top must replace both revisions' views rather than
+mix them. Each revision is one layout for both grades; the 850 MHz view
+sets differ from the 800 MHz ones only in their SDC files (Hand-off
+views). Ports, pin order, clocks, modes and the outline do not change,
+and the ECO revision is again a metal-only change of its base.
+
 Release 1.1 replaces release 1.0.1 in full: its base carries 691 spare
 cells (63 of them tie cells) and 16 hook gates, so its placement, netlist, timing and views differ from
 release 1.0.1's, and a top that takes release 1.1 must replace both
