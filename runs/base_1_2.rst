@@ -265,6 +265,19 @@ against the 850 MHz limits:
    FAIL: SDC port budgets against wishram_850.limits.toml: 314 port bits agree, clocks clk 1250 ps, ring_clk 5000 ps; SDC delays without a limits budget on test_mode; clock clk period or uncertainty differs from the limits
    == rejected, as it must
 
+The 850 MHz configurations were then run with the release bars on the
+same build, from a fresh clone of 4bfdfd5 beside the locked files
+(``signoff run signoff/wishram_850.toml --release -j 6`` and the ECO's,
+side by side, 11:50 to 12:18):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       40 of 40 items passed, 0 s
+   SIGNOFF PASS wishram_850: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       47 of 47 items passed, 0 s
+   SIGNOFF PASS wishram_eco_850: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run here: the release run from an empty ``build/`` with the release
-bars on all four configurations, and its ``lock`` items (no locked copy
-stood beside these snapshots).
+bars on all four configurations (``make signoff``), and the 800 MHz
+configurations with the release bars on this build.

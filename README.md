@@ -26,7 +26,11 @@ judges at both grades, under `wishram` and `wishram_eco` at 1.25 ns and
 under `wishram_850` and `wishram_eco_850` at 1.176 ns. The record runs of
 all four configurations ended `SIGNOFF PASS` (`runs/base_1_2.rst`): the base
 at +93.9 ps (800 MHz) and +19.9 ps (850 MHz) of setup at SS, the ECO
-revision at +94.7 ps and +20.7 ps, hold +9.6 and +9.5 ps at FF. What release
+revision at +94.7 ps and +20.7 ps, hold +9.6 and +9.5 ps at FF. On the
+same build, from a fresh clone of 4bfdfd5 beside the locked files,
+`signoff run --release` ended `SIGNOFF PASS wishram_850: 29 passed` and
+`SIGNOFF PASS wishram_eco_850: 30 passed`, with lock and record (40 of 40,
+47 of 47) judged. What release
 1.2 still needs is the release run, one `make signoff` from an empty
 `build/` in a fresh clone beside the locked files with the release bars on
 all four configurations (Status, Release 1.2). Until it has run, release 1.1
@@ -258,6 +262,13 @@ Closed:
 - ECO revision 1.2: `make eco-revision` made the walk-urgency change metal-only on base 1.2: 94 spares and the 16 hook gates rewired, 23 hold buffers tied off, 164 nets routed with the 560 clock nets held (0 violations). `SIGNOFF PASS wishram_eco` and `SIGNOFF PASS wishram_eco_850`, 28 passed each (setup +94.7 and +20.7 ps, hold +9.5 ps; cells added, removed, resized and moved 0, 236 nets rerouted); `make check-own-eco` 6 of 6, `make check-eco-grants` 12 of 12 and its `-bad` failing on the base RTL, `make check-frozen` (13 macros, 136,172 grid shapes, 46,928 clock shapes on 560 nets unchanged) and its `-bad` rejecting a moved clock segment. The largest hook loss was 7.9 ps (30.2 ps on the trial base). `make views` wrote all four view sets and `make check-views` passed 47 of 47 on each.
 
 Open:
+- The grade's release bars on the working build: `signoff run
+  signoff/wishram_850.toml --release` and `signoff run
+  signoff/wishram_eco_850.toml --release` in a fresh clone of 4bfdfd5
+  beside the locked files, side by side on seven cores each, ended
+  `SIGNOFF PASS` with 29 and 30 passed, lock and record judged (record
+  40 of 40 and 47 of 47); the 800 MHz configurations were not run with
+  the release bars on this build.
 - The release run: one `make signoff` in a fresh clone beside the locked
   files, from an empty `build/`, with the release bars on all four
   configurations and every own and damaged-input check (R42: its exit
