@@ -97,8 +97,8 @@ gds:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-gds
 
 # Whole build of both revisions from a clean checkout to GDS, their views,
-# both sign-off runs and our own checks. From an empty build/ it took 4 h 11 min
-# on eight threads (2 h 04 min with the base stages skipped), so it runs
+# the sign-off runs and our own checks. From an empty build/ it took 3 h 11 min
+# on eight threads at release 1.2 (run record release_1_2), so it runs
 # outside CI.
 # make base runs each stage through flow/stage.sh, which skips a stage
 # whose inputs' content (files, recipe, settings, tools) is unchanged since

@@ -475,7 +475,8 @@ same way.
      - Run record trial_850: every hook path before and after the change
        on the trial base (losses 1.3 to 30.2 ps, the two largest where no
        repeater was in reach). The ECO revision's record run under
-       ``wishram_eco_850`` (run record base_1_2).
+       ``wishram_eco_850`` (run record base_1_2) and its run with the
+       release bars in the release run (run record release_1_2).
    * - R39
      - Port budgets scaled with the period would let ``free_ready`` pass
        at the grade while 18.4 ps short of the 690 ps that the buffer
@@ -484,7 +485,8 @@ same way.
      - The grade keeps the specified 500, 560, 560 and 690 ps, so every
        port path loses the whole 74 ps.
      - The grade's locked limits hold the SDC to them (``sdc`` and
-       ``slack`` of ``wishram_850``, run record base_1_2); the port
+       ``slack`` of ``wishram_850``, run records base_1_2 and
+       release_1_2); the port
        groups' slack at 1.176 ns in run record trial_850 (the free list's
        input the least, +34.1 ps on the routed trial).
    * - R40
@@ -497,7 +499,8 @@ same way.
        from ``CORE_PERIOD_PS``, which each configuration's modes set.
      - ``make lock`` (lock and design of all four configurations, in CI)
        and the record runs of all four configurations (``power``, ``ir``,
-       ``sdc``; run record base_1_2).
+       ``sdc``; run record base_1_2, and again with the release bars in
+       run record release_1_2).
    * - R41
      - Macro clock arrival as a lever would break the plan's clock-tree
        limit (every macro clock pin within 60 ps of the register mean at
@@ -507,7 +510,7 @@ same way.
        offset. It was not needed: the bank arbitration loop keeps about
        100 ps at 1.176 ns.
      - ``make check-own`` skew and insertion figures on base 1.2 (run
-       record base_1_2).
+       records base_1_2 and release_1_2).
    * - R42
      - The fallback cannot pass ``make signoff``: with the grade's misses
        listed, ``signoff run --release`` on ``wishram_850`` fails.
@@ -515,5 +518,7 @@ same way.
      - ``make signoff`` takes the grade configurations' flags apart
        (``GRADE_SIGNOFF_FLAGS``): in the fallback they run without the
        release bars and end ``SIGNOFF OPEN`` with their misses pending.
-     - The release run's exit status and its four verdicts (not yet run;
-       see the README's status).
+     - The release run's exit status and its four verdicts (run record
+       release_1_2: exit 0, all four ``SIGNOFF PASS`` with the release
+       bars; the grade met, so the fallback was not needed, and
+       ``make signoff`` with ``GRADE_SIGNOFF_FLAGS=`` has not been run).

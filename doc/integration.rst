@@ -575,8 +575,10 @@ cost 57 ps in the second attempt.
 Releases
 --------
 
-Release 1.2 (once its release run has passed) replaces release 1.1 in
-full. Its base was laid out again at the 850 MHz grade's period, with
+Release 1.2 replaces release 1.1 in full; its release run, one ``make
+signoff`` from an empty build at commit 5e273b9, ended ``SIGNOFF PASS``
+on all four configurations with the release bars (run record
+release_1_2). Its base was laid out again at the 850 MHz grade's period, with
 699 spare cells (a ``BUFx4f`` added at each enqueue hook) and the same
 16 hook gates, so placement, netlist, timing and views differ from
 release 1.1's, and a top must replace both revisions' views rather than

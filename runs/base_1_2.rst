@@ -4,8 +4,9 @@ Base 1.2 and its metal-only revision
 Base 1.2 is release 1.1's flow aimed at the 850 MHz grade, with the
 changes that run records trial_850 and margin_1_1 led to. One database of
 each revision is judged at both grades. These are record runs from a
-working build, not the release run from an empty ``build/``, which has
-not run yet.
+working build, not the release run from an empty ``build/``, which
+had not run when this record was written (it is run record release_1_2,
+whose final databases equal these).
 
 The build
 ---------

@@ -54,3 +54,5 @@ trial_850_eco,2026-12-26,route,4.1,0.0,6.4,,4,,,ac49d5f metal-only change on the
 base_1_2_grt,2026-12-26,grt,31.8,0.0,22.0,0,,,56836,ac49d5f base 1.2 at 1.176 ns (global-route parasitics; hold from the repair)
 base_1_2,2026-12-26,final,19.9,0.0,9.6,,0,7175.3,56838,e96c9a9 base 1.2; signoff record at 1.176 ns (wishram_850; +93.9 ps under wishram)
 eco_1_2,2026-12-26,final,20.7,0.0,9.5,,0,7175.3,56838,8b2a4c9 metal-only ECO on base 1.2; signoff record at 1.176 ns (wishram_eco_850; +94.7 ps under wishram_eco)
+release_1_2_base,2026-12-26,final,19.9,0.0,9.6,,0,7175.3,56838,5e273b9 release run from an empty build; signoff --release at 1.176 ns (wishram_850; +93.9 ps under wishram)
+release_1_2_eco,2026-12-26,final,20.7,0.0,9.5,,0,7175.3,56838,5e273b9 release run from an empty build; signoff --release at 1.176 ns (wishram_eco_850; +94.7 ps under wishram_eco)

@@ -20,21 +20,28 @@ the free unit) so that no retransmission walk can be held off its bank for
 good. **The base is the revision that ships until the customer accepts the
 change.**
 
-**Release 1.2, the 850 MHz speed grade, is built but not yet released.**
-Its base and its metal-only ECO revision are each one database that sign-off
+**Release 1.2 is the current release: the 850 MHz speed grade.** Its
+base and its metal-only ECO revision are each one database that sign-off
 judges at both grades, under `wishram` and `wishram_eco` at 1.25 ns and
-under `wishram_850` and `wishram_eco_850` at 1.176 ns. The record runs of
-all four configurations ended `SIGNOFF PASS` (`runs/base_1_2.rst`): the base
-at +93.9 ps (800 MHz) and +19.9 ps (850 MHz) of setup at SS, the ECO
-revision at +94.7 ps and +20.7 ps, hold +9.6 and +9.5 ps at FF. On the
-same build, from a fresh clone of 4bfdfd5 beside the locked files,
-`signoff run --release` ended `SIGNOFF PASS wishram_850: 29 passed` and
-`SIGNOFF PASS wishram_eco_850: 30 passed`, with lock and record (40 of 40,
-47 of 47) judged. What release
-1.2 still needs is the release run, one `make signoff` from an empty
-`build/` in a fresh clone beside the locked files with the release bars on
-all four configurations (Status, Release 1.2). Until it has run, release 1.1
-is the current release and its paragraph below stands.
+under `wishram_850` and `wishram_eco_850` at 1.176 ns. One `make signoff`
+in a fresh clone at commit 5e273b9 beside the locked files, from an empty
+`build/`, built both revisions, wrote their views of both grades and ended
+`SIGNOFF PASS` on all four configurations with the release bars
+(`wishram` and `wishram_850`: 29 passed; `wishram_eco` and
+`wishram_eco_850`: 30 passed) in 3 h 10 min 49 s on eight pinned threads
+(`runs/release_1_2.rst`). Setup at SS is +93.9 ps (800 MHz) and +19.9 ps
+(850 MHz) on the base, +94.7 ps and +20.7 ps on the ECO revision, hold
++9.6 and +9.5 ps at FF. Our own checks (6 of 6 on each revision), the ECO
+grant check, the frozen check and the views check (47 of 47 on each of
+the four view sets) passed, and every damaged-input test rejected its
+input. `signoff/pending` is empty. The commits after 5e273b9 change docs,
+records and a comment in the Makefile (no stage key changes).
+
+**Release 1.1 is the previous release**, at commit fdf9e31, where it
+rebuilds; the paragraph below and the Release 1.1 sections keep its
+figures. A top that takes release 1.2 replaces both revisions' views of
+release 1.1 and picks the view set of its grade (integration notes,
+Releases).
 
 **Release 1.1 holds both revisions on a base with spare cells.** Its
 base carries 691 spare cells (63 of them tie cells) and 16 hook gates, and
@@ -51,7 +58,7 @@ on the ECO revision (aim +5 ps, Status). `signoff/pending` is empty. The
 commits after fdf9e31 change a damaged-input generator of the tests, the
 ECO picture's script, docs and records.
 
-**Release 1.0.1 is the previous release**, at commit deda312, where it
+**Release 1.0.1 came before it**, at commit deda312, where it
 rebuilds; the paragraph below and the Release 1.0.1 sections keep its
 figures. A top that takes release 1.1 replaces both revisions' views of
 release 1.0.1 (integration notes, Releases).
@@ -75,14 +82,15 @@ comment in `tests/check_views.py`, docs and records. The figures below come from
 
 ## Targets and results
 
-### Release 1.2 (record runs)
+### Release 1.2
 
-From the record runs of the four configurations on the working build of
-base 1.2 and its ECO revision (`signoff run signoff/NAME.toml --record`,
-figures in `runs/signoff.csv`, run record `runs/base_1_2.rst`); "own" is
-`make check-own` and `make check-own-eco` on the same build. The base's
-database is the same at both grades, and so is the ECO revision's. The
-release run from an empty `build/` has not run yet.
+From the sign-off runs with the release bars in release 1.2's `make
+signoff` at commit 5e273b9 (`runs/release_1_2.rst`); "own" is `make
+check-own` and `make check-own-eco` in that run. The base's database is
+the same at both grades, and so is the ECO revision's. The record runs on
+the working build (run record base_1_2, figures in `runs/signoff.csv`)
+gave the same figures, and the release build's final databases are
+identical to that build's.
 
 | Target | Specification | Base at 800 MHz | Base at 850 MHz | ECO at 800 MHz | ECO at 850 MHz |
 |---|---|---|---|---|---|
@@ -222,7 +230,8 @@ base at 1.176 ns, the trial of the flow at 1.176 ns and of the metal-only
 change on it), `runs/margin_1_1.rst` (the causes of release 1.1's margin
 losses and of its hold-estimate difference) and `runs/base_1_2.rst` (base
 1.2, its ECO revision and their record runs). Figures below are from
-those runs, on commits e96c9a9 and later (each record names its own).
+those runs, on commits e96c9a9 and later (each record names its own),
+and from the release run at 5e273b9 (`runs/release_1_2.rst`).
 
 Closed:
 - Configurations (R40): `signoff/wishram_850.toml` and
@@ -260,32 +269,38 @@ Closed:
   record runs, 27 passed each (setup +93.9 and +19.9 ps, hold +9.6 ps),
   and `make check-own` 6 of 6 (utilization 49.87% at the floorplan, SLVT 14.22%, skew 20.6 ps and insertion 279.2 ps at SS, every macro within 27.0 ps of the register mean, 16 chains shift). The outline goal holds (26,595 um2). The spare report (`make spare-report`) and the placement picture (`runs/wishram_place.png`) are of this base; the routed picture at the top is too.
 - ECO revision 1.2: `make eco-revision` made the walk-urgency change metal-only on base 1.2: 94 spares and the 16 hook gates rewired, 23 hold buffers tied off, 164 nets routed with the 560 clock nets held (0 violations). `SIGNOFF PASS wishram_eco` and `SIGNOFF PASS wishram_eco_850`, 28 passed each (setup +94.7 and +20.7 ps, hold +9.5 ps; cells added, removed, resized and moved 0, 236 nets rerouted); `make check-own-eco` 6 of 6, `make check-eco-grants` 12 of 12 and its `-bad` failing on the base RTL, `make check-frozen` (13 macros, 136,172 grid shapes, 46,928 clock shapes on 560 nets unchanged) and its `-bad` rejecting a moved clock segment. The largest hook loss was 7.9 ps (30.2 ps on the trial base). `make views` wrote all four view sets and `make check-views` passed 47 of 47 on each.
+- The release run (R42): one `make signoff` in a fresh clone of 5e273b9
+  beside the locked files, from an empty `build/`, on eight pinned
+  threads, ended with exit status 0 after 3 h 10 min 49 s: `SIGNOFF PASS`
+  with the release bars under `wishram` and `wishram_850` (29 passed
+  each) and `wishram_eco` and `wishram_eco_850` (30 passed each), lock
+  judged in all four and record 40 of 40 and 47 of 47; `make check-own`
+  and `make check-own-eco` 6 of 6, `make check-eco-grants` 12 of 12,
+  `make check-frozen` and `make check-views` (47 of 47 on each of the four
+  view sets) passed. Its final databases equal the working build's (same
+  MD5 sums), so the record runs' figures stand.
+- Damaged-input tests on the release build: `make check-own-bad` (six
+  checks), `make check-eco-grants-bad`, `make check-frozen-bad` (macro,
+  strap, clock segment), `make check-views-bad` (nine damages, one of
+  them the 800 MHz SDC against the 850 MHz limits) and `make
+  check-held-clock` each rejected its damaged input.
+- CI: `.ci/run` in a fresh clone of 5e273b9 with an empty HOME, "13
+  passed, 0 failed, 0 not run" in 18:20, on seven cores beside the
+  release run.
+- `signoff/pending` is empty; no `tool:` row; no locked limit was found
+  to misstate the requirements.
 
 Open:
-- The grade's release bars on the working build: `signoff run
-  signoff/wishram_850.toml --release` and `signoff run
-  signoff/wishram_eco_850.toml --release` in a fresh clone of 4bfdfd5
-  beside the locked files, side by side on seven cores each, ended
-  `SIGNOFF PASS` with 29 and 30 passed, lock and record judged (record
-  40 of 40 and 47 of 47); the 800 MHz configurations were not run with
-  the release bars on this build.
-- The release run: one `make signoff` in a fresh clone beside the locked
-  files, from an empty `build/`, with the release bars on all four
-  configurations and every own and damaged-input check (R42: its exit
-  status and four verdicts). It has not run; the record runs above ran
-  in snapshots without the locked files, so `lock` was not applicable in
-  them (the working tree's `make lock` passed). The release run's time is
-  not measured yet.
-- `make check-own-bad` (six checks) and `make check-views-bad` (nine damages, one of them the 800 MHz SDC judged against the 850 MHz limits) rejected every damaged input on base 1.2. These were the working build's runs; the release run repeats them.
-- The `repair`, `final` and `gds` stages of base 1.2 ran with the routed
-  repair of e96c9a9; 8b2a4c9 changed only the unit of that script's
-  hold-margin warning, so their keys changed and a release build runs them
-  again. The trial of the metal-only change (`runs/trial_850.rst`) left
-  four M2 shorts on the trial base and served for timing only; the ECO
-  revision of base 1.2 routed clean.
+- The trial of the metal-only change (`runs/trial_850.rst`) left four M2
+  shorts on the trial base and served for timing only; the ECO revision
+  of base 1.2 routed clean.
 - Hold at FF is +9.5 to +9.6 ps on both revisions and grades, on a scan
   input (`scan_in[14]`); the placed hold repair's estimate still differs
   from sign-off there, which the 22 ps margin covers.
+- Setup at 850 MHz is +19.9 ps on the base and +20.7 ps on the ECO
+  revision, so a later metal-only change at that grade has about 20 ps
+  to spend; the reserve of `flow/eco_reserve.txt` covers only the
+  walk-urgency change's hook paths.
 - Carried over from release 1.1: R20's payload-read envelope and the
   limits under "What the sign-off run did not judge".
 
@@ -558,7 +573,7 @@ Murphi models need the Debian package `rumur`.
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `make lock` (lock and design data of all four configurations), `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan, and the held-clock routing check with its damaged case; placement (with the spares and hook gates); then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database at both grades (`early`, `early-850`) side by side; the flow steps build into the variant `ci` |
 | `make synth floorplan place cts grt route repair final gds` | Flow stages into `build/flow` at the 850 MHz grade's period (`FLOW_PERIOD_PS`, 1176), each from the database of the one before; `repair` is the routed repair (`make route-repair`) on the filled database of `route`; `make base` runs them all and skips a stage whose inputs are unchanged |
-| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: both sign-off runs with the release bars, our own checks on both, the ECO grant check, `check-frozen` and `check-views` (measured on eight pinned threads: 2 h 06 min from an empty `build/` at fdf9e31 for release 1.1, on a machine about twice as fast as before; 4 h 11 min from an empty `build/` at 169fe77, of which 2 h 13 min to the base's GDS; 2 h 04 min, 2 h 05 min and 2 h 16 min with the base stages skipped by their keys, at 13f0196, 92bb00c and deda312; outside CI) |
+| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: the four sign-off runs (`wishram`, `wishram_850`, `wishram_eco`, `wishram_eco_850`) with the release bars, our own checks on both revisions, the ECO grant check, `check-frozen` and `check-views` on the four view sets (measured on eight pinned threads: 3 h 10 min 49 s from an empty `build/` at 5e273b9 for release 1.2, of which 1 h 36 min to the base's GDS; 2 h 06 min from an empty `build/` at fdf9e31 for release 1.1, on a machine about twice as fast as before; 4 h 11 min from an empty `build/` at 169fe77, of which 2 h 13 min to the base's GDS; 2 h 04 min, 2 h 05 min and 2 h 16 min with the base stages skipped by their keys, at 13f0196, 92bb00c and deda312; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the patch mapped onto the base's spares and hook gates and routed in metal with the clock nets held), `eco-fix` (extracted timing; a metal-only change has no cell to swap), `eco-final`, `eco-gds` |
 | `make check-own-eco`, `make check-frozen`, `make check-eco-grants` | Our own checks on the ECO database; its macros and power grid against the base; the ECO bench with the grant check in every arbiter (`check-frozen` and `check-eco-grants` each have a `-bad` target that must fail; `check-own-bad` tests our own checks on the base) |
 | `make check-own` | Our own sign-off scripts on the current build |
