@@ -229,7 +229,9 @@ CI
 A fresh clone of commit 5e273b9 ran ``.ci/run`` with an empty HOME from
 12:50 to 13:09 on seven pinned cores beside the release run: "13 passed,
 0 failed, 0 not run", exit 0 after 1,100 s (18:20, within the 20-minute
-aim).
+aim). A fresh clone of e9dc40b, the commit that records the run, passed
+it again from 15:53 to 16:07 on eight pinned cores with no other run:
+13 passed, 0 failed, 0 not run, exit 0 after 807 s (13:27).
 
 Checked against the tool notes
 ------------------------------

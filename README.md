@@ -37,8 +37,8 @@ the four view sets) passed, and every damaged-input test rejected its
 input. `signoff/pending` is empty. The commits after 5e273b9 change docs,
 records and a comment in the Makefile (no stage key changes).
 
-**Release 1.1 is the previous release**, at commit fdf9e31, where it
-rebuilds; the paragraph below and the Release 1.1 sections keep its
+**Release 1.1 is the previous release**, at commit fdf9e31, where its
+release run built it from an empty `build/`; the paragraph below and the Release 1.1 sections keep its
 figures. A top that takes release 1.2 replaces both revisions' views of
 release 1.1 and picks the view set of its grade (integration notes,
 Releases).
@@ -286,7 +286,8 @@ Closed:
   check-held-clock` each rejected its damaged input.
 - CI: `.ci/run` in a fresh clone of 5e273b9 with an empty HOME, "13
   passed, 0 failed, 0 not run" in 18:20, on seven cores beside the
-  release run.
+  release run; at e9dc40b, the commit that records the run, again 13
+  passed in 13:27 on eight otherwise idle cores.
 - `signoff/pending` is empty; no `tool:` row; no locked limit was found
   to misstate the requirements.
 
