@@ -231,7 +231,10 @@ A fresh clone of commit 5e273b9 ran ``.ci/run`` with an empty HOME from
 0 failed, 0 not run", exit 0 after 1,100 s (18:20, within the 20-minute
 aim). A fresh clone of e9dc40b, the commit that records the run, passed
 it again from 15:53 to 16:07 on eight pinned cores with no other run:
-13 passed, 0 failed, 0 not run, exit 0 after 807 s (13:27).
+13 passed, 0 failed, 0 not run, exit 0 after 807 s (13:27). A fresh
+clone of f53b4d6 (docs and records since e9dc40b) passed it from 16:27:39
+to 16:45:12 with an empty HOME: 13 passed, 0 failed, 0 not run, exit 0
+(17:33).
 
 Checked against the tool notes
 ------------------------------

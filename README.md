@@ -287,11 +287,17 @@ Closed:
 - CI: `.ci/run` in a fresh clone of 5e273b9 with an empty HOME, "13
   passed, 0 failed, 0 not run" in 18:20, on seven cores beside the
   release run; at e9dc40b, the commit that records the run, again 13
-  passed in 13:27 on eight otherwise idle cores.
+  passed in 13:27 on eight otherwise idle cores; at f53b4d6 (docs and
+  records since e9dc40b), 13 passed, 0 failed, 0 not run in 17:33.
 - `signoff/pending` is empty; no `tool:` row; no locked limit was found
   to misstate the requirements.
 
 Open:
+- The fallback of R42, `make signoff GRADE_SIGNOFF_FLAGS=` (the grade's
+  configurations without the release bars, their misses listed in
+  `signoff/pending`), has never been run: the grade met with the release
+  bars, so no release needed it. The Makefile passes the flag to the two
+  850 MHz runs only; that path is untested.
 - The trial of the metal-only change (`runs/trial_850.rst`) left four M2
   shorts on the trial base and served for timing only; the ECO revision
   of base 1.2 routed clean.
