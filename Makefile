@@ -176,6 +176,8 @@ eco-source:
 	cp -r rtl tb model design.json $(ECO_SOURCE)/
 	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
 	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch
+	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/urgent_rtl.patch
+	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/urgent_bench.patch
 	python3 eco/design_json.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $(ECO_SOURCE)/design.json
 	python3 flow/grade_design.py $(ECO_SOURCE)/design.json 1.176 $(ECO_SOURCE)/design_850.json
 

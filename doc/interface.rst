@@ -450,9 +450,10 @@ incoming one, and the six bytes are consecutive.
      - 0x3
      - Bit 0 ``RTX_EN``: lost ranges are accepted. While it is 0 a beat's
        range is not looked at, and a long one is not counted. Bit 1
-       ``FREE_EN``: the free unit returns pointers. Other bits read 0.
-       Change it only while no beat is in flight, because its effect on
-       a beat in the report pipeline is not defined.
+       ``FREE_EN``: the free unit returns pointers. Other bits read 0
+       (bit 2 is ``URGENT_EN`` in the ECO revision, see below). Change
+       bits 0 and 1 only while no beat is in flight, because their effect
+       on a beat in the report pipeline is not defined.
    * - 0x02
      - ``SCRATCH``
      - RW
@@ -663,9 +664,52 @@ The first retransmission of a beat, with no other walk or retransmission
 queued and a credit held, leaves within 16 cycles of the beat: the 11 of
 the base, plus at most 5 denials of the range's first read.
 
+Software control of the rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision, ``CTRL`` bit 2 is ``URGENT_EN``. It is read and
+written with the other bits of ``CTRL``, resets to 0, and is cleared by
+``rst_n`` only, so a ring reset keeps it. While it is 0 no walk is urgent
+at any bank and every bank grants exactly as in the base revision. While
+it is 1 the rule above applies with all of its bounds. So after a core
+reset the revision behaves as the base until software sets the bit. In the
+base revision bit 2 is unused (it reads 0 and writes to it are ignored).
+
+Unlike bits 0 and 1, ``URGENT_EN`` may change while traffic runs. Only the
+banks' urgent terms depend on it. The walk engines' denial counts and
+urgent flags run as described above at both values, so a walk that is
+denied while the bit is 0 still counts its denials and sets its flag, and
+keeps them until it is granted or a core reset clears them.
+
+Take a write to ``CTRL`` that the core domain performs in cycle t (the
+cycle in which the access reaches the register file). The bit holds the
+new value from cycle t+1, and the banks' urgent terms follow it from cycle
+t+2. In cycle t+1 every bank still grants under the old value.
+
+- Bit set (0 to 1). From cycle t+2 every walk whose urgent flag is set is
+  urgent at its bank, so a walk whose count already stands at 3 is
+  urgent from cycle t+2 and is granted by cycle t+4. A walk whose count is
+  below 3 at cycle t+2 follows the rule from its present count. Counted
+  from cycle t+2, every walk request is therefore denied at most 5 times in
+  a row, as in the bound above.
+- Bit cleared (1 to 0). A bank whose urgent register is set in cycle t+1
+  grants its urgent walk in that cycle, as the rule says. From cycle t+2
+  every bank grants in the base order. A walk that is still urgent keeps
+  its count of 3 and its flag, competes in the base order, and is urgent
+  again two cycles after the bit is next set.
+
+No grant is lost or repeated at a change. In every cycle each bank grants
+at most one request, chosen under the one value of the term that its
+register holds, and a request that is not granted waits and is kept, as in
+every other cycle.
+
+Registers of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The revision adds these registers. Each bank's urgent term is registered a
-cycle ahead, so in every cycle after the first clock edge it equals the
-term as written above, and the grants are exactly those of the table.
+cycle ahead, so in every cycle after one in which ``URGENT_EN`` is 1 it
+equals the term as written above, and the grants are exactly those of the
+table. After a cycle in which ``URGENT_EN`` is 0 the term is clear.
 
 .. list-table:: Registers of the ECO revision
    :header-rows: 1
@@ -683,8 +727,11 @@ term as written above, and the grants are exactly those of the table.
        a count of 2, else held
    * - ``u_bank[k].u_arbiter.urgent_n``
      - 1
-     - Low when some engine requests bank ``k`` and its next urgent flag is
-       set (the bank's urgent term, inverted)
+     - Low when ``URGENT_EN`` is 1 and some engine requests bank ``k`` with
+       its next urgent flag set (the bank's urgent term, inverted)
+   * - ``u_reg_file.urgent_en``
+     - 1
+     - 0 on a core reset, else bit 2 of a write to ``CTRL``, else held
 
 An engine whose next urgent flag is set is not granted in that cycle, so
 it still requests the same bank in the next one. The term is kept inverted
@@ -708,3 +755,21 @@ gives the term itself to the request gates.
      - Count and urgent flag clear. Its next request starts from 0.
    * - Core reset while a walk is urgent
      - Count and flag clear with the rest of the core state.
+   * - Walks denied while ``URGENT_EN`` is 0
+     - Counts and flags run as usual. No bank term is set, and the bank
+       grants in the base order, so a walk can starve there as in the base.
+   * - ``URGENT_EN`` set while a walk with a count of 3 is denied
+     - The walk is urgent from the second cycle after the write and is
+       granted by the fourth.
+   * - ``URGENT_EN`` cleared while a bank's urgent register is set
+     - The bank grants its urgent walk in the cycle after the write. From
+       the second cycle it grants in the base order, and the walk keeps its
+       flag until granted.
+   * - ``URGENT_EN`` written in the same cycle as a grant
+     - The grant stands. The write changes the terms from the second cycle
+       after it.
+   * - Core reset
+     - ``URGENT_EN`` clears with ``CTRL``. The banks grant in the base
+       order until software sets it again.
+   * - Ring reset
+     - ``URGENT_EN`` keeps its value, and so does the rule.
