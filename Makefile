@@ -128,6 +128,7 @@ signoff-checks: grade-source
 	signoff run signoff/wishram.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/wishram_850.toml -j 8 $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own || status=1; \
+	$(MAKE) check-base-unchanged || status=1; \
 	signoff run signoff/wishram_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/wishram_eco_850.toml -j 8 $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own-eco || status=1; \
@@ -135,6 +136,30 @@ signoff-checks: grade-source
 	$(MAKE) check-frozen || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
+
+# The base of release 1.3 is release 1.2's: its final database, netlist,
+# DEF, constraints and parasitics keep release 1.2's MD5 sums
+# (flow/base_release_1_2.md5, written by make base-md5 from release 1.2's
+# release build). The GDS is left out, because the stream carries the time
+# at which it was written.
+BASE_SUMS := flow/base_release_1_2.md5
+BASE_SUMMED := 6_final.odb 6_final.v 6_final.def 6_final.sdc 6_final.spef
+.PHONY: base-md5 check-base-unchanged check-base-unchanged-bad
+base-md5:
+	{ echo "# MD5 sums of the base's final outputs, written by make base-md5"; \
+		cd $(RESULTS) && md5sum $(BASE_SUMMED); } > $(BASE_SUMS).new
+	mv $(BASE_SUMS).new $(BASE_SUMS)
+
+check-base-unchanged:
+	tests/check_base_md5.sh $(BASE_SUMS) $(RESULTS)
+
+check-base-unchanged-bad:
+	rm -rf $(OWN)/base_damaged
+	mkdir -p $(OWN)/base_damaged
+	for file in $(BASE_SUMMED); do ln -s $(abspath $(RESULTS))/$$file $(OWN)/base_damaged/$$file; done
+	rm $(OWN)/base_damaged/6_final.sdc
+	sed '$$a # damaged' $(RESULTS)/6_final.sdc > $(OWN)/base_damaged/6_final.sdc
+	@$(call must_fail,tests/check_base_md5.sh $(BASE_SUMS) $(OWN)/base_damaged,$(OWN)/base_damaged.log,^FAIL: base outputs)
 
 # Design data of the 850 MHz grade: the base's with the grade's core period
 GRADE_SOURCE := build/grade
@@ -165,7 +190,7 @@ ECO_ORFS := $(MAKE) -C $(FLOW_HOME) \
 	WALK_ENGINES=$(WALK_ENGINES) \
 	CORE_PERIOD_PS=$(FLOW_PERIOD_PS) \
 	NUM_CORES=8
-ECO_STAGES := eco-source eco-synth eco-patch eco-fix eco-final eco-gds
+ECO_STAGES := eco-source eco-synth eco-patch eco-urgent eco-fix eco-final eco-gds
 .PHONY: eco-revision $(ECO_STAGES)
 eco-revision:
 	for stage in $(ECO_STAGES); do $(MAKE) $$stage || exit 1; done
@@ -195,6 +220,13 @@ eco-patch:
 	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/eco/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco_patch \
 		ECO_PATCH_CELLS=$(CURDIR)/build/eco/patch/patch_cells.v ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v
 	test -f $(ECO_RESULTS)/5_4_eco_patch.odb
+
+# URGENT_EN, the second metal-only change, on the walk-urgency change's
+# routed database
+eco-urgent:
+	rm -f $(ECO_RESULTS)/5_5_eco_urgent.odb
+	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/eco/urgent_patch.tcl RUN_LOG_NAME_STEM=5_5_eco_urgent
+	test -f $(ECO_RESULTS)/5_5_eco_urgent.odb
 
 eco-fix:
 	rm -f $(ECO_RESULTS)/5_route.odb
@@ -242,6 +274,49 @@ eco-trial:
 		$(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run RUN_SCRIPT=$(CURDIR)/eco/trial_report.tcl RUN_LOG_NAME_STEM=trial_$$odb \
 			TRIAL_ODB=$(TRIAL_RESULTS)/$$odb.odb TRIAL_REPORT=$(WORK_HOME)/reports/asap7/wishram/trial/$$odb.rpt || exit 1; \
 	done
+
+# Trial of URGENT_EN on a copy of the walk-urgency change's routed database
+# (URGENT_TRIAL_BASE, a results folder that holds 5_4_eco_patch.odb and
+# 6_0_base.sdc), timed from extracted parasitics at both grades by
+# eco/urgent_report.tcl. It never feeds a release.
+URGENT_TRIAL_BASE ?= $(ECO_RESULTS)
+URGENT_TRIAL_RESULTS := $(WORK_HOME)/results/asap7/wishram/urgent_trial
+URGENT_TRIAL_REPORTS := $(WORK_HOME)/reports/asap7/wishram/urgent_trial
+URGENT_TRIAL_ORFS = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=urgent_trial \
+	WALK_ENGINES=$(WALK_ENGINES) \
+	NUM_CORES=8
+.PHONY: urgent-trial urgent-report
+urgent-trial:
+	rm -rf $(URGENT_TRIAL_RESULTS)
+	mkdir -p $(URGENT_TRIAL_RESULTS)
+	cp $(URGENT_TRIAL_BASE)/5_4_eco_patch.odb $(URGENT_TRIAL_BASE)/6_0_base.sdc $(URGENT_TRIAL_RESULTS)/
+	cp $(URGENT_TRIAL_BASE)/6_0_base.sdc $(URGENT_TRIAL_RESULTS)/5_1_grt.sdc
+	$(URGENT_TRIAL_ORFS) CORE_PERIOD_PS=$(FLOW_PERIOD_PS) DONT_USE_CELLS="$(DONT_USE_PLACE)" run \
+		RUN_SCRIPT=$(CURDIR)/eco/urgent_patch.tcl RUN_LOG_NAME_STEM=5_5_eco_urgent
+	test -f $(URGENT_TRIAL_RESULTS)/5_5_eco_urgent.odb
+	$(MAKE) urgent-report URGENT_ODB=$(URGENT_TRIAL_RESULTS)/5_5_eco_urgent.odb
+
+# Timing of the URGENT_EN logic on a routed database (URGENT_ODB), at the
+# 800 MHz and 850 MHz periods
+URGENT_ODB ?= $(ECO_RESULTS)/5_5_eco_urgent.odb
+urgent-report:
+	mkdir -p $(URGENT_TRIAL_REPORTS)
+	for period in 1250 1176; do \
+		$(URGENT_TRIAL_ORFS) CORE_PERIOD_PS=$$period DONT_USE_CELLS="$(DONT_USE_PLACE)" run \
+			RUN_SCRIPT=$(CURDIR)/eco/urgent_report.tcl RUN_LOG_NAME_STEM=urgent_report_$$period \
+			URGENT_ODB=$(URGENT_ODB) URGENT_REPORT=$(URGENT_TRIAL_REPORTS)/urgent_$$period.rpt || exit 1; \
+	done
+	$(URGENT_TRIAL_ORFS) CORE_PERIOD_PS=1176 DONT_USE_CELLS="$(DONT_USE_PLACE)" run \
+		RUN_SCRIPT=$(CURDIR)/eco/urgent_report.tcl RUN_LOG_NAME_STEM=urgent_report_before URGENT_BEFORE=1 \
+		URGENT_ODB=$(dir $(URGENT_ODB))5_4_eco_patch.odb URGENT_REPORT=$(URGENT_TRIAL_REPORTS)/walk_urgency_1176.rpt
+	ODB=$(dir $(URGENT_ODB))5_4_eco_patch.odb DEF=$(URGENT_TRIAL_REPORTS)/walk_urgency.def $(OPENROAD) eco/write_def.tcl
+	ODB=$(URGENT_ODB) DEF=$(URGENT_TRIAL_REPORTS)/urgent.def $(OPENROAD) eco/write_def.tcl
+	python3 eco/urgent_layers.py $(URGENT_TRIAL_REPORTS)/walk_urgency.def $(URGENT_TRIAL_REPORTS)/urgent.def \
+		> $(URGENT_TRIAL_REPORTS)/urgent_layers.txt
+	grep 'nets differ\|touched' $(URGENT_TRIAL_REPORTS)/urgent_layers.txt
 
 # The ECO bench with the bank grant check (tb/bank_grant_check.sv of the
 # bench patch) bound into every arbiter, on the patched copy. The sign-off

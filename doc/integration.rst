@@ -111,6 +111,22 @@ the controller sends one frame at a time. A slice adds 3 to 8 ``ring_clk``
 cycles to a frame's trip (measured 3 when it passes a frame and 6 when it
 executes one).
 
+Software control of the walk-urgency rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the ECO revision turns its walk-urgency rule on and off
+with ``CTRL`` bit 2, ``URGENT_EN`` (Wishram-RTX interface, Software
+control of the rule). It resets to 0, so after a core reset the ECO
+revision grants at every bank as the base does, and one mask set serves
+both decisions on the change. To turn the rule on, software reads
+``CTRL`` and writes it back with bit 2 set. Bits 0 and 1 then keep their
+values, so the write is allowed while traffic runs. The rule takes effect
+at the banks two core cycles after the write reaches the register file,
+and clearing the bit takes effect in the same way. A ring reset keeps the
+bit, so only a core reset needs the write again. In the base revision the
+bit reads 0 and a write to it does nothing, so the same software runs on
+both revisions.
+
 Scan
 ----
 

@@ -19,3 +19,9 @@ export ECO_CELL_BUDGET = 0
 # Setup slack that eco/eco_fix.tcl aims for, in ps, against the small
 # differences between its extraction and sign-off's
 export ECO_SETUP_MARGIN_PS = 3
+
+# URGENT_EN (eco/urgent_patch.tcl): spare repeaters from the configuration
+# registers to the arbiters sit at most this far apart, in um, and the
+# setup repair reads the change's routed database
+export ECO_URGENT_STEP_UM = 45
+export ECO_FIX_INPUT = 5_5_eco_urgent.odb

@@ -1,5 +1,5 @@
 # Setup repair of the ECO revision on its routed database
-# Reads the routed patch (5_4_eco_patch.odb), repairs setup against
+# Reads the routed patch (ECO_FIX_INPUT), repairs setup against
 # extracted parasitics by threshold swaps on the cone of the failing paths
 # (eco/swap_cone.tcl), and writes 5_route.odb, which the final report and
 # the GDS take. The swaps stay within the revision's cell budget: at most
@@ -8,7 +8,7 @@
 # keeps the footprint and the pins, so the routing stands.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_patch.odb 5_1_grt.sdc
+load_design $::env(ECO_FIX_INPUT) 5_1_grt.sdc
 source [file join [file dirname [info script]] swap_cone.tcl]
 
 set db [ord::get_db]
@@ -99,7 +99,7 @@ foreach name $swapped {
   lappend swaps $name [[[$block findInst $name] getMaster] getName]
 }
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $::env(RESULTS_DIR)/5_4_eco_patch.odb
+odb::read_db $routed $::env(RESULTS_DIR)/$::env(ECO_FIX_INPUT)
 set routed_block [[$routed getChip] getBlock]
 foreach {name master} $swaps {
   [$routed_block findInst $name] swapMaster [$routed findMaster $master]
