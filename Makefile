@@ -123,16 +123,25 @@ signoff:
 	$(MAKE) views
 	$(MAKE) signoff-checks
 
+# Each revision's two grades are judged side by side, seven threads each,
+# and each run's lines are shown when both have ended.
+SIGNOFF_LOGS := build/signoff_logs
 signoff-checks: grade-source
+	mkdir -p $(SIGNOFF_LOGS); \
 	status=0; \
-	signoff run signoff/wishram.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/wishram_850.toml -j 8 $(GRADE_SIGNOFF_FLAGS) || status=1; \
+	for revision in wishram wishram_eco; do \
+		signoff run signoff/$$revision.toml -j 7 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$revision.log 2>&1 & slow=$$!; \
+		signoff run signoff/$${revision}_850.toml -j 7 $(GRADE_SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$${revision}_850.log 2>&1 & fast=$$!; \
+		wait $$slow || status=1; \
+		wait $$fast || status=1; \
+		cat $(SIGNOFF_LOGS)/$$revision.log $(SIGNOFF_LOGS)/$${revision}_850.log; \
+	done; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) check-base-unchanged || status=1; \
-	signoff run signoff/wishram_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/wishram_eco_850.toml -j 8 $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-own-eco || status=1; \
 	$(MAKE) check-eco-grants || status=1; \
+	$(MAKE) check-eco-lockstep || status=1; \
+	$(MAKE) check-base-bench-eco || status=1; \
 	$(MAKE) check-frozen || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
@@ -176,11 +185,13 @@ check-own-eco:
 		SIGNOFF_REPORT=build/signoff/wishram_eco/report.json
 
 # ECO revision wishram_eco, built beside the base from its final database.
-# eco-source applies the RTL and bench patches to a copy, eco-synth
-# synthesizes that copy (files.synth of the revision), eco-patch maps the
-# urgency logic onto the base's spare cells and routes the changed nets in
-# metal, eco-fix extracts and times the result (a metal-only change leaves
-# it no cell to swap), and eco-final and eco-gds end it as the base ends.
+# eco-source applies the RTL and bench patches to a copy (the walk-urgency
+# change's, then URGENT_EN's), eco-synth synthesizes that copy (files.synth
+# of the revision), eco-patch maps the urgency logic onto the base's spare
+# cells and routes the changed nets in metal, eco-urgent adds URGENT_EN on
+# that routed database in the same way, eco-fix extracts and times the
+# result (a metal-only change leaves it no cell to swap), and eco-final and
+# eco-gds end it as the base ends.
 ECO_SOURCE := build/eco/src
 ECO_RESULTS := $(WORK_HOME)/results/asap7/wishram/eco
 ECO_ORFS := $(MAKE) -C $(FLOW_HOME) \
@@ -336,6 +347,75 @@ check-eco-grants-bad:
 	python3 eco/design_json.py build/check/eco_grants_base_src/design.json build/check/eco_grants_base_src \
 		build/check/eco_grants_base_src/design.json
 	@$(call must_fail,tests/eco_grants.sh build/check/eco_grants_base_src build/check/eco_grants_base,$(OWN)/eco_grants_base.log,^FAIL .*bank grants [1-9])
+
+# A copy of the grant check that ignores URGENT_EN and applies the urgent rule in
+# every cycle: the runs with the bit at 0 must fail it. A second case ties every
+# arbiter's URGENT_EN input high, a wiring fault that the check sees because it
+# takes the bit from the register file.
+.PHONY: check-eco-grants-ignore-bit check-eco-grants-wiring-bad
+IGNORE_BIT_SOURCE := build/check/eco_grants_ignore_bit_src
+check-eco-grants-ignore-bit:
+	test -f $(ECO_SOURCE)/tb/bank_grant_check.sv || $(MAKE) eco-source
+	rm -rf $(IGNORE_BIT_SOURCE)
+	mkdir -p $(IGNORE_BIT_SOURCE)/tb $(OWN)
+	cp $(ECO_SOURCE)/design.json $(IGNORE_BIT_SOURCE)/
+	sed 's/term_on = urgent_term_on;/term_on = 1;/' $(ECO_SOURCE)/tb/bank_grant_check.sv > $(IGNORE_BIT_SOURCE)/tb/bank_grant_check.sv
+	grep -q 'term_on = 1;' $(IGNORE_BIT_SOURCE)/tb/bank_grant_check.sv
+	@$(call must_fail,tests/eco_grants.sh $(IGNORE_BIT_SOURCE) build/check/eco_grants_ignore_bit,$(OWN)/eco_grants_ignore_bit.log,^FAIL test=urgent_off.*bank grants [1-9])
+
+WIRING_SOURCE := build/check/eco_grants_wiring_src
+check-eco-grants-wiring-bad:
+	test -f $(ECO_SOURCE)/tb/bank_grant_check.sv || $(MAKE) eco-source
+	rm -rf $(WIRING_SOURCE)
+	mkdir -p $(OWN)
+	cp -r $(ECO_SOURCE) $(WIRING_SOURCE)
+	sed -i 's#$(ECO_SOURCE)/#$(WIRING_SOURCE)/#g' $(WIRING_SOURCE)/design.json
+	sed -i "s/\.urgent_en   (cfg_urgent_en)/.urgent_en   (1'b1)/" $(WIRING_SOURCE)/rtl/wishram.sv
+	grep -q "urgent_en   (1'b1)" $(WIRING_SOURCE)/rtl/wishram.sv
+	@$(call must_fail,tests/eco_grants.sh $(WIRING_SOURCE) build/check/eco_grants_wiring,$(OWN)/eco_grants_wiring.log,^FAIL test=urgent_off.*bank grants [1-9])
+
+# The ECO bench with the base RTL in lockstep beside the ECO revision: every bank
+# grant and port compared in each cycle until URGENT_EN is first set. The bad case
+# drops the bit's gate from each bank's urgent register, so that the revision at its
+# reset value grants by the urgent rule.
+.PHONY: check-eco-lockstep check-eco-lockstep-bad
+UNGATED_SOURCE := build/check/eco_lockstep_ungated_src
+check-eco-lockstep:
+	test -f $(ECO_SOURCE)/tb/base_lockstep.sv || $(MAKE) eco-source
+	tests/base_lockstep.sh $(ECO_SOURCE) build/check/eco_lockstep
+
+check-eco-lockstep-bad:
+	test -f $(ECO_SOURCE)/tb/base_lockstep.sv || $(MAKE) eco-source
+	rm -rf $(UNGATED_SOURCE)
+	mkdir -p $(OWN)
+	cp -r $(ECO_SOURCE) $(UNGATED_SOURCE)
+	sed -i 's#$(ECO_SOURCE)/#$(UNGATED_SOURCE)/#g' $(UNGATED_SOURCE)/design.json
+	sed -i 's/urgent_n <= !(urgent_next && urgent_en);/urgent_n <= !urgent_next;/' $(UNGATED_SOURCE)/rtl/bank_arbiter.sv
+	grep -q 'urgent_n <= !urgent_next;' $(UNGATED_SOURCE)/rtl/bank_arbiter.sv
+	@$(call must_fail,tests/base_lockstep.sh $(UNGATED_SOURCE) build/check/eco_lockstep_ungated,$(OWN)/eco_lockstep_ungated.log,^FAIL test=urgent_off.* [1-9][0-9]* differences)
+
+# The locked base testbench, unchanged, on the ECO revision with URGENT_EN at its
+# reset value: its RTL, or its final netlist with the kit's cell models. Only the
+# checks that read CTRL bit 2 back may differ. The bad case resets URGENT_EN to 1.
+.PHONY: check-base-bench-eco check-base-bench-eco-netlist check-base-bench-eco-bad
+BASE_BENCH_BAD_SOURCE := build/check/base_bench_eco_bad_src
+BASE_BENCH_JOBS ?= 4
+check-base-bench-eco:
+	test -f $(ECO_SOURCE)/design.json || $(MAKE) eco-source
+	JOBS=$(BASE_BENCH_JOBS) tests/base_bench_eco.sh $(ECO_SOURCE) build/check/base_bench_eco
+
+check-base-bench-eco-netlist:
+	JOBS=$(BASE_BENCH_JOBS) tests/base_bench_eco.sh $(ECO_RESULTS)/6_final.v build/check/base_bench_eco_netlist
+
+check-base-bench-eco-bad:
+	test -f $(ECO_SOURCE)/design.json || $(MAKE) eco-source
+	rm -rf $(BASE_BENCH_BAD_SOURCE)
+	mkdir -p $(OWN)
+	cp -r $(ECO_SOURCE) $(BASE_BENCH_BAD_SOURCE)
+	sed -i 's#$(ECO_SOURCE)/#$(BASE_BENCH_BAD_SOURCE)/#g' $(BASE_BENCH_BAD_SOURCE)/design.json
+	sed -i "s/urgent_en <= 1'b0;/urgent_en <= 1'b1;/" $(BASE_BENCH_BAD_SOURCE)/rtl/reg_file.sv
+	grep -q "urgent_en <= 1'b1;" $(BASE_BENCH_BAD_SOURCE)/rtl/reg_file.sv
+	@$(call must_fail,env JOBS=$(BASE_BENCH_JOBS) tests/base_bench_eco.sh $(BASE_BENCH_BAD_SOURCE) build/check/base_bench_eco_bad,$(OWN)/base_bench_eco_bad.log,^FAIL test=registers.*registers after reset: register 0x01 reads 7)
 
 # Macros, power grid and clock wires of the ECO revision against the base's
 # final database, and damaged copies that the check must reject

@@ -17,7 +17,8 @@ R32 from a second reading of the ECO's claim against its bench. Rows R33
 to R37 come from a review of the plan for release 1.1 (spare cells and a
 metal-only ECO) by a reviewer who had no part in it, and rows R38 to R42
 from a review of the plan for release 1.2 (the 850 MHz speed grade) in the
-same way.
+same way. Rows R43 to R45 come from a review of the plan for release 1.3
+(software control of the walk-urgency rule) in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -522,3 +523,46 @@ same way.
        release_1_2: exit 0, all four ``SIGNOFF PASS`` with the release
        bars; the grade met, so the fallback was not needed, and
        ``make signoff`` with ``GRADE_SIGNOFF_FLAGS=`` has not been run).
+   * - R43
+     - The gate's position changes the function. Gated on an engine's next
+       urgent flag, a walk that reached a count of 3 while ``URGENT_EN``
+       was 0 never sets its flag once the bit is set (the flag sets only
+       at a count of 2) and waits far past the bound of 5 denials. Gated
+       on the flag's own input only, the banks' terms stay ungated, and at
+       the bit's reset value a bank masks every request for a cycle, so
+       the revision does not grant as the base.
+     - high
+     - The bit gates only each bank's urgent register input, and the
+       engines' counts and flags run at both values. A walk whose flag is
+       set is urgent from the second cycle after the write (Wishram-RTX
+       interface, Software control of the rule), stated before the trial.
+     - The ECO bench's tests of a walk held at a count of 3 while the bit
+       is 0 and then set, and of a bit-0 run whose bank grants are
+       compared cycle by cycle with the base RTL; ``equiv`` and ``rtl`` of
+       ``wishram_eco`` against the RTL with both patches (run record
+       release_1_3).
+   * - R44
+     - The bank grant check knows no bit. It expects a grant after three
+       denials, so the bit-0 tests and every core reset (the bit is 0 until
+       software sets it) fail the bench, ``make check-eco-grants`` and
+       ``make signoff``.
+     - medium
+     - The check reads the bit from the register file and applies the
+       specification's rule for a change: the base order while a bank's
+       term is gated off, release 1.2's rule otherwise.
+     - ``make check-eco-grants`` over every ECO run, the bit-0 and reset
+       tests included, and its damaged copy that ignores the bit, which
+       must fail (run record release_1_3).
+   * - R45
+     - The fallback cannot pass ``make signoff``. If the change missed
+       timing, judging its database would fail setup, and judging release
+       1.2's database with the new bench would fail its bit tests.
+     - medium
+     - No release 1.3 in the fallback. The change's RTL and bench are
+       patches of their own after release 1.2's, which stay as they are,
+       and in the fallback ``make signoff`` keeps building release 1.2's
+       ECO revision while the change's database has a target of its own.
+     - The trial met at both grades (run record urgent_trial), so the
+       fallback was not needed and no target for it was written. The
+       release run's exit status and four verdicts are in run record
+       release_1_3.

@@ -68,8 +68,11 @@ foreach net [$block getNets] {
   if {[string match eco_urgent_* [$net getName]]} {
     lappend nets $net
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ni $cells} {
-        lappend cells [[$iterm getInst] getName]
+      set inst [$iterm getInst]
+      set flop [expr {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D" &&
+        [string match spare_* [$inst getName]] && ![string match eco_urgent_bank* [$net getName]]}]
+      if {([$iterm isOutputSignal] || $flop) && [$inst getName] ni $cells} {
+        lappend cells [$inst getName]
       }
     }
   }
