@@ -80,15 +80,15 @@ wishram_eco,bench_contended_walk_enqueue_rate,0.6923
 wishram_eco,bench_contended_walk_held_share,0.5
 wishram_eco,bench_contended_walk_rtx_latency_cycles,11
 wishram_eco,bench_contended_walk_wait_max,3
-wishram_eco,bench_contention_enqueue_rate,0.3077
+wishram_eco,bench_contention_enqueue_rate,0.325
 wishram_eco,bench_contention_rtx_latency_cycles,11
-wishram_eco,bench_contention_walk_check_rate,0.8205
+wishram_eco,bench_contention_walk_check_rate,0.8
 wishram_eco,bench_contention_walk_wait_max,3
-wishram_eco,bench_cycles,31629
+wishram_eco,bench_cycles,31757
 wishram_eco,bench_egress_rate,1
 wishram_eco,bench_enqueue_rate,1
 wishram_eco,bench_free_latency_cycles,9
-wishram_eco,bench_free_rate,0.9953
+wishram_eco,bench_free_rate,0.9951
 wishram_eco,bench_full_ring_stall_cycles,327
 wishram_eco,bench_lockstep_egress_rate,1
 wishram_eco,bench_lockstep_enqueue_rate,1
@@ -98,6 +98,7 @@ wishram_eco,bench_payload_egress_rate,1
 wishram_eco,bench_retransmit_rate,1
 wishram_eco,bench_rtx_latency_cycles,8
 wishram_eco,bench_share_enqueue_rate,0.8125
+wishram_eco,bench_urgent_off_first_read_denials,44
 wishram_eco,bench_walk0_check_rate,0.3438
 wishram_eco,bench_walk1_check_rate,0.3281
 wishram_eco,bench_walk2_check_rate,0.3281
@@ -109,43 +110,44 @@ wishram_eco,eco_cells_added,0
 wishram_eco,eco_cells_moved,0
 wishram_eco,eco_cells_removed,0
 wishram_eco,eco_cells_resized,0
-wishram_eco,eco_nets_rerouted,236
+wishram_eco,eco_nets_rerouted,275
 wishram_eco,excepted_endpoints,308
 wishram_eco,exceptions,16
-wishram_eco,hold_slack_ns,0.009487
+wishram_eco,hold_slack_ns,0.009433
 wishram_eco,max_delays_ns,1.25
 wishram_eco,period_ns,1.25
-wishram_eco,power_mw,69.7766
-wishram_eco,setup_slack_ns,0.094739
-wishram_eco,synth_cells,49085
-wishram_eco,timed_endpoints,25346
-wishram_eco,wire_length_um,403483
+wishram_eco,power_mw,69.7476
+wishram_eco,setup_slack_ns,0.094997
+wishram_eco,synth_cells,50233
+wishram_eco,timed_endpoints,25348
+wishram_eco,wire_length_um,404183
 wishram_eco_850,bench_contended_walk_check_rate,0.4211
 wishram_eco_850,bench_contended_walk_enqueue_rate,0.6923
 wishram_eco_850,bench_contended_walk_held_share,0.5
 wishram_eco_850,bench_contended_walk_rtx_latency_cycles,11
 wishram_eco_850,bench_contended_walk_wait_max,3
-wishram_eco_850,bench_contention_enqueue_rate,0.325
+wishram_eco_850,bench_contention_enqueue_rate,0.3077
 wishram_eco_850,bench_contention_rtx_latency_cycles,11
-wishram_eco_850,bench_contention_walk_check_rate,0.8
+wishram_eco_850,bench_contention_walk_check_rate,0.8205
 wishram_eco_850,bench_contention_walk_wait_max,3
-wishram_eco_850,bench_cycles,31749
+wishram_eco_850,bench_cycles,31902
 wishram_eco_850,bench_egress_rate,1
 wishram_eco_850,bench_enqueue_rate,1
 wishram_eco_850,bench_free_latency_cycles,9
-wishram_eco_850,bench_free_rate,0.9952
+wishram_eco_850,bench_free_rate,0.9955
 wishram_eco_850,bench_full_ring_stall_cycles,327
 wishram_eco_850,bench_lockstep_egress_rate,1
 wishram_eco_850,bench_lockstep_enqueue_rate,1
 wishram_eco_850,bench_lockstep_free_rate,1
 wishram_eco_850,bench_lockstep_window_cycles,10000
 wishram_eco_850,bench_payload_egress_rate,1
-wishram_eco_850,bench_retransmit_rate,1
+wishram_eco_850,bench_retransmit_rate,0.9995
 wishram_eco_850,bench_rtx_latency_cycles,8
 wishram_eco_850,bench_share_enqueue_rate,0.8125
-wishram_eco_850,bench_walk0_check_rate,0.3438
-wishram_eco_850,bench_walk1_check_rate,0.3281
-wishram_eco_850,bench_walk2_check_rate,0.3281
+wishram_eco_850,bench_urgent_off_first_read_denials,44
+wishram_eco_850,bench_walk0_check_rate,0.3436
+wishram_eco_850,bench_walk1_check_rate,0.328
+wishram_eco_850,bench_walk2_check_rate,0.328
 wishram_eco_850,bench_walk_alone_check_rate,1
 wishram_eco_850,cell_area_um2,7175.28
 wishram_eco_850,core_area_um2,25719.1
@@ -154,14 +156,14 @@ wishram_eco_850,eco_cells_added,0
 wishram_eco_850,eco_cells_moved,0
 wishram_eco_850,eco_cells_removed,0
 wishram_eco_850,eco_cells_resized,0
-wishram_eco_850,eco_nets_rerouted,236
+wishram_eco_850,eco_nets_rerouted,275
 wishram_eco_850,excepted_endpoints,308
 wishram_eco_850,exceptions,16
-wishram_eco_850,hold_slack_ns,0.009487
+wishram_eco_850,hold_slack_ns,0.009433
 wishram_eco_850,max_delays_ns,1.176
 wishram_eco_850,period_ns,1.176
-wishram_eco_850,power_mw,74.019
-wishram_eco_850,setup_slack_ns,0.020739
-wishram_eco_850,synth_cells,49085
-wishram_eco_850,timed_endpoints,25346
-wishram_eco_850,wire_length_um,403483
+wishram_eco_850,power_mw,74.0017
+wishram_eco_850,setup_slack_ns,0.020997
+wishram_eco_850,synth_cells,50233
+wishram_eco_850,timed_endpoints,25348
+wishram_eco_850,wire_length_um,404183
