@@ -147,12 +147,12 @@ signoff-checks: grade-source
 	exit $$status
 
 # The base of release 1.3 is release 1.2's: its final database, netlist,
-# DEF, constraints and parasitics keep release 1.2's MD5 sums
+# DEF and constraints keep release 1.2's MD5 sums
 # (flow/base_release_1_2.md5, written by make base-md5 from release 1.2's
-# release build). The GDS is left out, because the stream carries the time
-# at which it was written.
+# release build). The GDS and the SPEF are left out, because each carries
+# the time at which it was written.
 BASE_SUMS := flow/base_release_1_2.md5
-BASE_SUMMED := 6_final.odb 6_final.v 6_final.def 6_final.sdc 6_final.spef
+BASE_SUMMED := 6_final.odb 6_final.v 6_final.def 6_final.sdc
 .PHONY: base-md5 check-base-unchanged check-base-unchanged-bad
 base-md5:
 	{ echo "# MD5 sums of the base's final outputs, written by make base-md5"; \

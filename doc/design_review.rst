@@ -536,11 +536,12 @@ same way. Rows R43 to R45 come from a review of the plan for release 1.3
        engines' counts and flags run at both values. A walk whose flag is
        set is urgent from the second cycle after the write (Wishram-RTX
        interface, Software control of the rule), stated before the trial.
-     - The ECO bench's tests of a walk held at a count of 3 while the bit
-       is 0 and then set, and of a bit-0 run whose bank grants are
-       compared cycle by cycle with the base RTL; ``equiv`` and ``rtl`` of
-       ``wishram_eco`` against the RTL with both patches (run record
-       release_1_3).
+     - The ECO bench's ``urgent_held`` (walks held at a count of 3 while
+       the bit is 0, then set, granted by the fourth cycle after the
+       write) and ``urgent_off``; ``make check-eco-lockstep``, which
+       compares every bank grant with the base RTL in each cycle until the
+       bit is first set; ``equiv`` and ``rtl`` of ``wishram_eco`` against
+       the RTL with both patches (run record release_1_3).
    * - R44
      - The bank grant check knows no bit. It expects a grant after three
        denials, so the bit-0 tests and every core reset (the bit is 0 until
@@ -551,8 +552,10 @@ same way. Rows R43 to R45 come from a review of the plan for release 1.3
        specification's rule for a change: the base order while a bank's
        term is gated off, release 1.2's rule otherwise.
      - ``make check-eco-grants`` over every ECO run, the bit-0 and reset
-       tests included, and its damaged copy that ignores the bit, which
-       must fail (run record release_1_3).
+       tests included; ``make check-eco-grants-ignore-bit``, its copy that
+       ignores the bit, and ``make check-eco-grants-wiring-bad``, with
+       every arbiter's bit input tied high, must fail (run record
+       release_1_3).
    * - R45
      - The fallback cannot pass ``make signoff``. If the change missed
        timing, judging its database would fail setup, and judging release

@@ -575,6 +575,15 @@ south, and the other 36 spread clusters are untouched: 533 spares (with
 their 63 tie cells) remain
 for later changes.
 
+``URGENT_EN`` (release 1.3) took 23 more spares on release 1.2's ECO
+revision (run record urgent_trial): a flop, two ``INVx4``, an
+``OAI22x1`` and a ``NAND2x2`` of spread cluster 19 for the register and
+its write and reset terms, five gates of cluster 36 for the read-back, the
+``BUFx4f`` of clusters 35, 33, 31 and 29 and one of field 24 as repeaters
+along the strip, and eight ``AO21x1`` of the field's second copy as the
+bank gates. ``eco/urgent_patch.tcl`` finds the base terms that it needs by
+their structure and stops if one is not as expected.
+
 A later change is made the same way: map its logic onto the spare masters,
 take the nearest free spare of each, move its inputs from the tie net to
 the change's nets, and route the changed nets with the clock nets held
@@ -590,6 +599,21 @@ cost 57 ps in the second attempt.
 
 Releases
 --------
+
+Release 1.3 is a candidate until a release run ends with exit status 0
+(run record release_1_3). It will replace only the ECO revision's views
+of release 1.2
+(netlist, Liberty at every corner, SPEF and GDS of ``wishram_eco``). The
+base revision is release 1.2's, with the same final database, netlist,
+DEF, constraints and parasitics, so a top keeps its base views. The ECO
+revision's abstract, pins and outline do not change. ``URGENT_EN`` was
+made in metal on release 1.2's ECO revision, so its masks are release
+1.2's ECO masks with the metal layers M1 to M7 and the via layers V1 to V6
+made again (run record urgent_trial). 518 spares remain for later
+changes: 38 ``BUFx4f``, 71 ``INVx4``, 71 ``NAND2x2``, 72 ``NOR2x2``, 37
+``AOI22x1``, 36 ``OAI22x1``, 37 ``XOR2x2`` and 78 ``SDFHx2`` in the spread
+clusters, and in the fields 20 ``AO21x1``, 20 ``INVx1``, 8 ``OA222x2``, 11
+``SDFHx4``, 6 ``OR2x2`` and 13 other gates.
 
 Release 1.2 replaces release 1.1 in full; its release run, one ``make
 signoff`` from an empty build at commit 5e273b9, ended ``SIGNOFF PASS``

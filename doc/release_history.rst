@@ -16,6 +16,13 @@ it and its commit.
      - Run record
      - What it changed
      - Setup at SS, base and ECO
+   * - 1.3 (candidate, described in the README; its release run ended
+       with exit status 2 in an own check, so not yet released)
+     - f457474
+     - release_1_3 (``runs/release_1_3.rst``)
+     - ``URGENT_EN``, software control of the walk-urgency rule, as a
+       second metal-only change of the ECO revision; release 1.2's base
+     - +93.9 and +95.0 ps at 800 MHz, +19.9 and +21.0 ps at 850 MHz
    * - 1.2
      - 5e273b9
      - release_1_2 (``runs/release_1_2.rst``)

@@ -13,59 +13,62 @@ grades of the core clock, 800 MHz and 850 MHz. Two revisions ship. The
 base revision `wishram` gives enqueue fixed priority at the descriptor
 banks. The ECO revision `wishram_eco` adds a walk-urgency rule (a walk
 denied three times in a row outranks enqueue and the free unit), so that
-no retransmission walk can be held off its bank for good. It is a
-metal-only change on the base's spare cells and hook gates. **The base is
-the revision that ships until the customer accepts the change.**
+no retransmission walk can be held off its bank for good, and from
+release 1.3 software turns the rule on with `CTRL` bit 2, `URGENT_EN`.
+At the bit's reset value the ECO revision grants exactly as the base does.
+Both changes are metal-only, on the base's spare cells and hook gates.
+**The base is the revision that ships until the customer accepts the
+change.**
 
 ![Routed layout, M3 to M7](runs/wishram_route.png)
 
-## Release 1.2
+## Release 1.3 (candidate)
 
-Release 1.2 is the current release. It adds the 850 MHz speed grade
-(Wishram-RTX plan, The 850 MHz speed grade). Each revision is one database
-that sign-off judges at both grades, under `wishram` and `wishram_eco` at
-1.25 ns and under `wishram_850` and `wishram_eco_850` at 1.176 ns. The
-release run was one `make signoff` in a fresh clone of commit 5e273b9
-beside the locked files, from an empty `build/`, on eight pinned threads.
-It built both revisions, wrote their views of both grades and ended
-`SIGNOFF PASS` on all four configurations with the release bars after
-3 h 10 min 49 s (run record release_1_2 in `runs/release_1_2.rst`). The
-design is signed off at both grades, and `signoff/pending` is empty. The
-commits after 5e273b9 up to 702233b change docs, records and a comment in
-the Makefile, and no stage key. Later commits are not covered by these
-figures. A top that takes release 1.2 replaces both revisions' views of
-release 1.1 and picks the view set of its grade (integration notes,
-Releases). Earlier releases, with their targets, status and figures, are
-described in the release history (`doc/release_history.rst`).
+Release 1.3 adds `URGENT_EN` to the ECO revision as a second metal-only
+change, made on release 1.2's routed ECO revision with spares that were
+still free (Wishram-RTX plan, Software control of the walk-urgency rule).
+The base revision is release 1.2's, and its final database, netlist, DEF
+and constraints keep release 1.2's MD5 sums. The release run was one
+`make signoff` in a fresh clone of commit 3ef8cdc, fast-forwarded to
+f457474 before any check read the one file that differs
+(`runs/signoff.csv`), beside the locked files, from an empty `build/`
+(run record release_1_3 in `runs/release_1_3.rst`). All four
+configurations ended `SIGNOFF PASS` with the release bars and every other
+check passed, **but the run ended with exit status 2 after 3 h 43 min
+51 s**, because our own `make check-base-unchanged` also summed the base's
+SPEF, whose `*DATE` line differs from release 1.2's (the rest of the file
+is identical). The check is fixed in the commit after f457474 (the SPEF is
+left out, as the GDS is), and it passes on that build. **Release 1.3 is
+not released until a release run of the fixed commit ends with exit
+status 0, so release 1.2 (release history) stays the current release.**
+The commits after f457474 change that check and docs and records only. A
+top that takes release 1.3 will replace only the ECO revision's views
+(integration notes, Releases). Earlier releases, with their targets,
+status and figures, are described in the release history
+(`doc/release_history.rst`).
 
 ### Targets and results
 
-Every figure comes from the release run at 5e273b9 (run record
-release_1_2). "Own" marks our own checks in that run, `make check-own` on
+Every figure comes from the release run at f457474 (run record
+release_1_3). "Own" marks our own checks in that run, `make check-own` on
 the base and `make check-own-eco` on the ECO revision. They run once on
 each revision's database at the flow's period of 1.176 ns, so the 850 MHz
-columns repeat them. The record runs on the working build (run record
-base_1_2, base at e96c9a9, ECO revision at 8b2a4c9) gave the same figures,
-and the release build's final databases are identical to that build's.
+columns repeat them.
 
 | Target | Specification | `wishram` (800 MHz) | `wishram_850` | `wishram_eco` (800 MHz) | `wishram_eco_850` |
 |---|---|---|---|---|---|
-| Sign-off with the release bars | `SIGNOFF PASS` | 29 passed | 29 passed | 30 passed | 30 passed |
-| Core clock, setup at SS | 1.25 ns or 1.176 ns, 5% OCV, 38 ps uncertainty | +93.9 ps | +19.9 ps | +94.7 ps | +20.7 ps |
-| Hold at FF and SS | 10 ps uncertainty | +9.6 ps, +12.4 ps | the same | +9.5 ps, +12.7 ps | the same |
-| Port budgets | 500, 560, 560 and 690 ps at both grades, ring 2.5 ns | met | met (the free list's input the tightest) | met | met |
+| Sign-off with the release bars (release run exit 2, see above) | `SIGNOFF PASS` | 29 passed | 29 passed | 30 passed | 30 passed |
+| Core clock, setup at SS | 1.25 ns or 1.176 ns, 5% OCV, 38 ps uncertainty | +93.9 ps | +19.9 ps | +95.0 ps | +21.0 ps |
+| Hold at FF and SS | 10 ps uncertainty | +9.6 ps, +12.4 ps | the same | +9.4 ps, +12.8 ps | the same |
+| Port budgets | 500, 560, 560 and 690 ps at both grades, ring 2.5 ns | met | met | met | met |
 | Power on the workload | | 69.8 mW | 74.0 mW | 69.8 mW | 74.0 mW |
 | Static IR drop | 3% per rail with the grade's macro powers | 2.42% (16.9 mV) | 2.56% (18.0 mV) | 2.42% (16.9 mV) | 2.56% (18.0 mV) |
 | Outline | `die_area_um2` 26,590 to 26,600 | 26,595 | 26,595 | 26,595, unchanged | 26,595 |
-| Placed cells | about 48,000 | 56,838 with 699 spares and 16 hook gates (49,365 synthesized) | the same | 56,838, the same cells in the same places (49,085 synthesized) | the same |
-| Utilization at the floorplan (own) | 50 +/- 1% | 49.87% | the same | the base's | the base's |
-| SLVT share (own) | at most 28% of cells | 14.22% | the same | 14.22% | the same |
+| Placed cells | about 48,000 | 56,838 with 699 spares and 16 hook gates (49,365 synthesized) | the same | 56,838, the same cells in the same places (50,233 synthesized) | the same |
+| ECO change | metal-only, 0 cells added, removed, resized or moved | | | 0, 0, 0 and 0 against the base; 275 nets differ from the base, 48 from release 1.2's ECO revision | the same database |
+| `URGENT_EN` logic, worst setup at SS | 5 ps or more | | | +213.1 ps (bank urgent registers) | +139.1 ps |
 | Clock-pin slew | 60 ps at TT | 19.8 ps | the same | 19.8 ps | the same |
-| Skew at port registers | 5% or 30 ps of the mean | 15.3 ps, 20.6 ps at SS (own) | the same | 15.2 ps, 20.9 ps at SS (own) | the same |
-| Clock insertion at SS (own) | macros within 60 ps (SS) and 40 ps (FF) of the register mean | 279.2 ps, worst macro 27.0 ps (SS) and 26.0 ps (FF) | the same | 279.4 ps, worst macro 26.8 ps (SS) and 25.9 ps (FF) | the same |
-| Scan shift (own) | every chain shifts | 16 chains | the same | 16 chains with the spare flops in use | the same |
 | Own checks | | 6 of 6 | the same | 6 of 6 | the same |
-| ECO change | metal-only, 0 cells added, removed, resized or moved | | | 0, 0, 0 and 0; 94 spares and 16 hook gates rewired, 23 hold buffers tied off in place, 236 nets differ from the base | the same database |
 | Hand-off views | each grade's limits and SDCs | 47 of 47 (`make check-views`) | 47 of 47 | 47 of 47 | 47 of 47 |
 
 The block is one flat level, so sign-off's own timing is the flat timing.
@@ -73,86 +76,84 @@ Timing of the macros rests on typical-only views with a 10% derate, so the
 slack, power and IR figures that involve them are estimates. The checks
 that sign-off reports as not applicable, and the limits of those that
 pass, are listed in the release history (What the sign-off run did not
-judge, or judged in part).
+judge, or judged in part). The `URGENT_EN` row comes from the trial
+(run record urgent_trial), whose database has the same MD5 sum as the
+ECO revision's `5_5_eco_urgent.odb`.
 
 ### Status
 
-Figures below come from run records trial_850, margin_1_1 and base_1_2,
-on commits e96c9a9 and later (each record names its own), and from the
-release run at 5e273b9.
-
 Closed:
-- Configurations (review row R40). `signoff/wishram_850.toml` and
-  `signoff/wishram_eco_850.toml` judge the same databases as their
-  800 MHz twins, with the core period taken from `CORE_PERIOD_PS` by each
-  configuration's modes. `make lock` runs lock and design on all four,
-  and CI runs `signoff run --early` under both grades.
-- Release 1.1's margin losses (run record margin_1_1). Setup fell from
-  +14.5 to +5.1 ps when the limiting path moved to `u_free.next[2]` to
-  `u_free.bank_request[7]`, and hold fell from +9.1 to +3.2 ps on scan
-  chain 11's input. The routed sessions now read the parasitics before
-  the constraints, and the placed hold repair keeps 22 ps.
-- Trial at 1.176 ns (run record trial_850). Release 1.1's database missed
-  by 68.9 ps on 558 endpoints (481 in the context loop). The same flow
-  aimed at 1.176 ns met it (+4.0 ps setup and +8.6 ps hold in sign-off's
-  timing) without any RTL, floorplan, SLVT or clock change.
-- The change's cost reserved (R38). The metal-only change lost 1.3 to
-  30.2 ps on the trial base's hook paths. Base 1.2 has a `BUFx4f` at each
-  enqueue hook, and its routed repair keeps each hook path at that loss
-  plus 5 ps (`flow/eco_reserve.txt`). The largest loss on base 1.2 was
-  7.9 ps.
-- Base 1.2 (record runs at e96c9a9). `SIGNOFF PASS` under `wishram` and
-  `wishram_850` with 27 passed each, and `make check-own` 6 of 6. The
-  spare report, the placement picture (`runs/wishram_place.png`) and the
-  routed picture above are of this base.
-- ECO revision 1.2 (record runs at 8b2a4c9). `make eco-revision` rewired
-  94 spares and the 16 hook gates, tied off 23 hold buffers and routed
-  164 nets with the 560 clock nets held, with no violation left.
-  `SIGNOFF PASS` under `wishram_eco` and `wishram_eco_850` with 28 passed
-  each. `make check-eco-grants` passed 12 of 12 runs, and `make
-  check-frozen` found the 13 macros, 136,172 grid shapes and 46,928 clock
-  shapes on 560 nets unchanged.
-- The release run at 5e273b9 (R42). It ended with exit status 0, with
-  lock judged in all four runs and record 40 of 40 on each base
-  configuration and 47 of 47 on each ECO configuration. The own, grant,
-  frozen and views checks all passed. Its final databases have the same
-  MD5 sums as the working build's, so the record runs' figures stand.
-- Damaged-input tests on the release build. `make check-own-bad` (six
-  checks), `make check-eco-grants-bad`, `make check-frozen-bad` (macro,
-  strap and clock segment), `make check-views-bad` (nine damages, one of
-  them the 800 MHz SDC judged against the 850 MHz limits) and `make
-  check-held-clock` each rejected its damaged input.
+- Specification. The interface (Registers, and ECO revision, Software
+  control of the rule) states when a write takes effect at the banks
+  (from the second core cycle after it), what a count, flag or set urgent
+  register does when the bit changes, and the new cases of the table of
+  where requests meet. Review rows R43 to R45 name their runs.
+- RTL. `eco/urgent_rtl.patch` adds one register bit with its write,
+  reset and read-back, and one gate at each bank's urgent register input.
+  `equiv` and `rtl` of `wishram_eco` pass against the RTL with both
+  patches.
+- Bench. `eco/urgent_bench.patch` sets the bit in the ECO tests and adds
+  `urgent_held`, `urgent_switch`, `urgent_off` and `urgent_resets`. The
+  bank grant check reads the bit from the register file, and
+  `make check-eco-grants` passed 12 of 12 runs. `make check-eco-lockstep`
+  compares every bank grant and port with the base RTL in each cycle until
+  the bit is first set, in 12 of 12 runs. The locked base testbench ran
+  unchanged on the ECO revision's RTL (`make check-base-bench-eco`): only
+  "CTRL all ones" and "CTRL upper bits" differ, because they read bit 2
+  back. It also ran on the ECO revision's final netlist, whose
+  MD5 sum is the release build's, with the same two differences
+  (`make check-base-bench-eco-netlist`, 27 min 35 s, outside `make
+  signoff`).
+- Trial (run record urgent_trial). 23 spares and 48 nets, routed with the
+  clock nets held and no violation left. The bit crosses about 190 um on five
+  `BUFx4f` (four of the spread clusters and one of the field), and the bank gate costs the urgent
+  registers 60 to 65 ps at 1.176 ns. The masks to make again are M1 to
+  M7 and the vias V1 to V6.
+- ECO revision 1.3. `make eco-revision` builds release 1.2's change and
+  then `eco-urgent` on its routed database. `check-frozen`, `check-own-eco`
+  and `check-eco-grants` pass, and every damaged-input test on the release build rejected its input
+  (`check-own-bad`, `check-eco-grants-bad`, `check-eco-grants-ignore-bit`,
+  `check-eco-grants-wiring-bad`, `check-eco-lockstep-bad`,
+  `check-base-bench-eco-bad`, `check-base-unchanged-bad`,
+  `check-frozen-bad` and `check-views-bad`).
+- Base unchanged. The base's final database, netlist, DEF and
+  constraints have release 1.2's MD5 sums (`make check-base-unchanged`
+  after its fix, on the release build), and `wishram` and `wishram_850`
+  end `SIGNOFF PASS` with the release bars.
 - CI. `.ci/run` in a fresh clone with an empty HOME gave "13 passed,
-  0 failed, 0 not run" at every commit tried, within its 20-minute aim.
-  It took 15:47 at 92ac69d and 16:06 at 8e4eac5 beside other runs, 18:20
-  at 5e273b9 beside the release run, 13:27 at e9dc40b on idle cores and
-  17:33 at f53b4d6.
+  0 failed, 0 not run" at 3ef8cdc (20:08) and at f457474 (16:54), both
+  beside the release run.
 - `signoff/pending` is empty and has no `tool:` row. No locked limit was
   found to misstate the requirements.
 
 Open:
-- The fallback of R42, `make signoff GRADE_SIGNOFF_FLAGS=` (the grade's
-  configurations without the release bars, with their misses listed in
-  `signoff/pending`), has never been run, because the grade met the
-  release bars. The Makefile passes the flag to the two 850 MHz runs
-  only, and that path is untested.
-- The trial of the metal-only change (run record trial_850) left four M2
-  shorts on the trial base and served for timing only. The ECO revision
-  of base 1.2 routed clean.
-- Hold at FF is +9.5 to +9.6 ps on both revisions and grades, on a scan
-  input (`scan_in[14]`). The placed hold repair's estimate still differs
-  from sign-off there, which the 22 ps margin covers.
-- Setup at 850 MHz is +19.9 ps on the base and +20.7 ps on the ECO
-  revision, so a later metal-only change at that grade has about 20 ps
-  to spend. The reserve of `flow/eco_reserve.txt` covers only the
-  walk-urgency change's hook paths.
-- Carried over from release 1.1 are R20 and the limits under "What the
-  sign-off run did not judge, or judged in part" (release history). Under
-  payload reads outside the envelope of the Wishram-RTX plan
-  (Payload-read envelope), a bearer that keeps getting lost ranges holds
-  its ring full and the in-order enqueue port stalls behind it, so the
-  rate targets hold only inside that envelope. Nothing is lost (run
-  record r20_envelope, and the release history, Release 1.0.1).
+- The release run at f457474 ended with exit status 2 (see above). A
+  release run of the commit that fixes `check-base-unchanged` has not
+  been made, so release 1.3 is not released.
+- The sign-off bench sees a register write only within its frame's
+  window of about 20 core cycles, so a version whose bit took effect a
+  cycle late would pass it. The exact timing is judged by the grant check,
+  which `make signoff` runs (`make check-eco-grants`).
+- The stage takes a spare flop only if its scan output goes straight to a
+  scan input, so flops whose chain passes a hold buffer are passed over.
+  That is safe but left `URGENT_EN` 18.9 um from `ctrl[0]` instead of
+  about 7 um.
+- Hold at FF is +9.4 to +9.6 ps on both revisions and grades, on a scan
+  input. The placed hold repair's estimate still differs from sign-off
+  there, which the 22 ps margin covers.
+- Setup at 850 MHz is +19.9 ps on the base and +21.0 ps on the ECO
+  revision, so a later metal-only change at that grade has about 20 ps to
+  spend. 518 spares and the 63 tie cells remain (run record urgent_trial).
+- The fallback of R42 (`make signoff GRADE_SIGNOFF_FLAGS=`) has never been
+  run, and R45's fallback was not needed, so no target for it exists.
+- Carried over: the trial of release 1.2's change left four M2 shorts on
+  its trial base (run record trial_850); R20 and the limits under "What
+  the sign-off run did not judge, or judged in part"; and four open items
+  of release 1.0.1 that later releases did not close (half of a walk's
+  reads can be contended in the ECO revision, the protocol models leave
+  out interactions between bearers, the timing models give only the
+  latest clock-to-output, and the base's slew repair reroutes its nets
+  over the whole die). The release history gives each with its record.
 
 ## Tools and commands
 
@@ -166,10 +167,13 @@ Murphi models need the Debian package `rumur`.
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `make lock`, then `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan, and the held-clock routing check with its damaged case; placement with the spares and hook gates; then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database at both grades (`early`, `early-850`) side by side, all in the flow variant `ci` |
 | `make synth floorplan place cts grt route repair final gds` | Flow stages into `build/flow` at the 850 MHz grade's period (`FLOW_PERIOD_PS`, 1176), each from the database of the one before; `repair` is the routed repair (`make route-repair`) on the filled database of `route`; `make base` runs them all and skips a stage whose inputs are unchanged |
-| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: the four sign-off runs with the release bars, our own checks on both revisions, the ECO grant check, `check-frozen` and `check-views` on the four view sets (3 h 10 min 49 s on eight pinned threads from an empty `build/` at 5e273b9; outside CI) |
-| `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model), `eco-synth`, `eco-patch` (the patch mapped onto the base's spares and hook gates and routed in metal with the clock nets held), `eco-fix` (extracted timing; a metal-only change has no cell to swap), `eco-final`, `eco-gds` |
+| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: the four sign-off runs with the release bars (both grades of a revision side by side), our own checks on both revisions, `check-base-unchanged`, the ECO grant, lockstep and base-bench checks, `check-frozen` and `check-views` on the four view sets (3 h 43 min 51 s from an empty `build/` at f457474, exit status 2 from `check-base-unchanged` alone; outside CI) |
+| `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model, the walk-urgency change's patches and then `URGENT_EN`'s), `eco-synth`, `eco-patch` (the walk-urgency change mapped onto the base's spares and hook gates and routed in metal with the clock nets held), `eco-urgent` (`URGENT_EN` on that routed database in the same way), `eco-fix` (extracted timing; a metal-only change has no cell to swap), `eco-final`, `eco-gds` |
+| `make urgent-trial`, `make urgent-report` | `URGENT_EN` on a copy of the walk-urgency change's routed database (`URGENT_TRIAL_BASE`), and its timing at both grades, spares, repeaters, nets and layers changed (`URGENT_ODB`) |
 | `make check-own`, `make check-own-eco` | Our own sign-off scripts on the base and on the ECO database (`check-own-bad` tests them on damaged inputs) |
-| `make check-frozen`, `make check-eco-grants` | The ECO's macros, power grid and clock wires against the base; the ECO bench with the grant check in every arbiter (each has a `-bad` target that must fail) |
+| `make check-frozen`, `make check-eco-grants` | The ECO's macros, power grid and clock wires against the base; the ECO bench with the grant check in every arbiter (each has a `-bad` target that must fail; `check-eco-grants-ignore-bit` and `check-eco-grants-wiring-bad` also must fail) |
+| `make check-eco-lockstep`, `make check-base-bench-eco` | The ECO bench with the base RTL beside it, compared in every cycle until `URGENT_EN` is set; the locked base testbench on the ECO revision's RTL (`check-base-bench-eco-netlist` on its final netlist), where only the two checks that read bit 2 back may differ (each has a `-bad` target that must fail) |
+| `make check-base-unchanged` | The base's final outputs against release 1.2's MD5 sums (`flow/base_release_1_2.md5`, written by `make base-md5`; `-bad` must fail) |
 | `make check-held-clock` | `check-held-clock-route` routes five nets of the flow's example design `gcd` beside its held clock nets with the stored pin access cleared, and must leave every clock wire in place; `-bad` keeps the pin access, and the router must stop |
 | `make views`, `make check-views` | Hand-off views of each revision in `build/views/REVISION` (800 MHz) and `build/views/REVISION_850` (the same files with the SDCs at 1.176 ns): Liberty at SS, TT and FF, LEF abstract, netlist, SDC of both modes, GDS and SPEF; and their check against each grade's limits |
 | `make grade-source`, `make lock` | The 850 MHz grade's design data (`build/grade/design.json`); lock and design checks of all four configurations |
@@ -190,7 +194,7 @@ and every result rebuilds from the committed files.
 | `model/` | Murphi protocol models and our behavioural models of the macros |
 | `constraints/` | `func.sdc` and `shift.sdc`, with the core period from `CORE_PERIOD_PS` |
 | `flow/` | ORFS configuration and our floorplan, scan, power grid and report scripts |
-| `eco/` | The ECO revision: RTL and bench patches, patch logic and its mapping, the physical patch, its setup repair, its flow settings and its picture |
+| `eco/` | The ECO revision: RTL and bench patches of both changes, patch logic and its mapping, the physical patches, their report and mask comparison, the setup repair, the flow settings and the picture |
 | `signoff/` | Sign-off configurations of both revisions at both grades, the locked limits and the pending list |
 | `doc/` | Specification, integration notes, review table, protocol models, release history |
 | `runs/` | Run table and run records |
