@@ -600,10 +600,8 @@ cost 57 ps in the second attempt.
 Releases
 --------
 
-Release 1.3 is a candidate until a release run ends with exit status 0
-(run record release_1_3). It will replace only the ECO revision's views
-of release 1.2
-(netlist, Liberty at every corner, SPEF and GDS of ``wishram_eco``). The
+Release 1.3 (run record release_1_3) replaces only the ECO revision's
+views of release 1.2 (netlist, Liberty at every corner, SPEF and GDS of ``wishram_eco``). The
 base revision is release 1.2's, with the same final database, netlist,
 DEF, constraints and parasitics, so a top keeps its base views. The ECO
 revision's abstract, pins and outline do not change. ``URGENT_EN`` was

@@ -16,9 +16,8 @@ it and its commit.
      - Run record
      - What it changed
      - Setup at SS, base and ECO
-   * - 1.3 (candidate, described in the README; its release run ended
-       with exit status 2 in an own check, so not yet released)
-     - f457474
+   * - 1.3 (current, described in the README)
+     - 5b1987c
      - release_1_3 (``runs/release_1_3.rst``)
      - ``URGENT_EN``, software control of the walk-urgency rule, as a
        second metal-only change of the ECO revision; release 1.2's base

@@ -11,6 +11,119 @@ figure below comes from that run unless another run is named.
 The release run
 ---------------
 
+A fresh clone of commit 5b1987c beside the locked files, with ``build/``
+a link to an empty folder, ran ``make signoff`` from 01:38:27 to 05:13:18
+on 2026-12-27, pinned to cores 0 to 13. CI of the same commit (18 min
+55 s, on cores 11 to 14 at a lower priority) and the damaged-input tests
+below (on core 14) shared the machine for part of the run.
+
+.. list-table:: Stages, from the times of their output files
+   :header-rows: 1
+
+   * - Step
+     - From
+     - To
+     - Minutes
+   * - ``make base``: synthesis
+     - 01:38
+     - 01:41
+     - 3
+   * - floorplan
+     - 01:41
+     - 01:43
+     - 2
+   * - placement (spares and hook gates in)
+     - 01:43
+     - 01:55
+     - 12
+   * - clock tree
+     - 01:55
+     - 02:07
+     - 11
+   * - global route
+     - 02:07
+     - 02:19
+     - 12
+   * - detailed route and fill
+     - 02:19
+     - 02:56
+     - 38
+   * - routed repair
+     - 02:56
+     - 03:17
+     - 21
+   * - final and GDS
+     - 03:17
+     - 03:24
+     - 7
+   * - ``make eco-revision``: source and synthesis
+     - 03:24
+     - 03:27
+     - 3
+   * - walk-urgency change (``eco-patch``)
+     - 03:27
+     - 03:44
+     - 17
+   * - ``URGENT_EN`` (``eco-urgent``)
+     - 03:44
+     - 03:59
+     - 15
+   * - ``eco-fix``, final and GDS
+     - 03:59
+     - 04:08
+     - 9
+   * - ``make views`` (both revisions, both grades)
+     - 04:08
+     - 04:19
+     - 11
+   * - ``make signoff-checks`` (four configurations, own checks)
+     - 04:19
+     - 05:13
+     - 55
+
+The run ended with exit status 0 after 12,891 s (3 h 34 min 51 s). Its
+closing lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS wishram: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wishram_850: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wishram_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS wishram_eco_850: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   6 passed, 0 failed
+   6_final.odb: OK
+   6_final.v: OK
+   6_final.def: OK
+   6_final.sdc: OK
+   PASS: 4 base outputs in /work/rel13b/build/flow/results/asap7/wishram/base match flow/base_release_1_2.md5
+   6 passed, 0 failed
+   PASS: bank grants checked in all 12 runs
+   PASS: the base RTL granted as the ECO revision in every cycle compared, in all 12 runs
+   BASE BENCH ECO PASS: 12 runs on build/eco/src, 2 checks differ, each an expected one
+   PASS: macros: 13 unchanged
+   PASS: power grid shapes: 136172 unchanged
+   PASS: clock wires: 46928 shapes on 560 nets unchanged
+   47 passed, 0 failed
+   47 passed, 0 failed
+   47 passed, 0 failed
+   47 passed, 0 failed
+
+The locked files stood beside the clone, so ``lock`` was judged in all
+four runs, and ``record`` compared every recorded figure with
+``runs/signoff.csv``.
+
+The base repeated release 1.2's exactly. Its final database, netlist,
+DEF and constraints have release 1.2's MD5 sums, and so does the
+walk-urgency change's routed database (``5_4_eco_patch.odb``,
+4624bb1a...). The ``URGENT_EN`` stage wrote the same database as the
+trial and the working build (``5_5_eco_urgent.odb``, 3b1134f3...), and
+the ECO revision's final netlist has the MD5 sum of the working build's
+(a94d4dc0...). Every figure of the four sign-off reports equals the
+earlier release run's below.
+
+An earlier release run at f457474
+---------------------------------
+
 A fresh clone of commit 3ef8cdc beside the locked files, with ``build/``
 a link to an empty folder, ran ``make signoff`` from 21:39:14 on
 2026-12-26, pinned to cores 0 to 13. At 23:10:20, while the base's routed
@@ -24,123 +137,30 @@ recorded figures had moved with the new bench and logic (for example
 with ``signoff run --record`` on the working build of 3ef8cdc, where
 ``wishram_eco`` and ``wishram_eco_850`` each ended ``SIGNOFF PASS`` with
 28 passed (lock not applicable there, since that copy stood away from the
-locked files). CI, the gate-level run of the base bench, those two
-recording runs and the damaged-input tests below shared the machine for
-part of the run, so its stages took longer than release 1.2's.
+locked files).
 
-.. list-table:: Stages, from the times of their output files
-   :header-rows: 1
-
-   * - Step
-     - From
-     - To
-     - Minutes
-   * - ``make base``: synthesis
-     - 21:39
-     - 21:42
-     - 3
-   * - floorplan
-     - 21:42
-     - 21:44
-     - 2
-   * - placement (spares and hook gates in)
-     - 21:44
-     - 21:58
-     - 13
-   * - clock tree
-     - 21:58
-     - 22:10
-     - 13
-   * - global route
-     - 22:10
-     - 22:24
-     - 13
-   * - detailed route and fill
-     - 22:24
-     - 23:07
-     - 43
-   * - routed repair
-     - 23:07
-     - 23:27
-     - 20
-   * - final and GDS
-     - 23:27
-     - 23:33
-     - 5
-   * - ``make eco-revision``: source and synthesis
-     - 23:33
-     - 23:36
-     - 3
-   * - walk-urgency change (``eco-patch``)
-     - 23:36
-     - 23:53
-     - 17
-   * - ``URGENT_EN`` (``eco-urgent``)
-     - 23:53
-     - 00:07
-     - 14
-   * - ``eco-fix``, final and GDS
-     - 00:07
-     - 00:15
-     - 8
-   * - ``make views`` (both revisions, both grades)
-     - 00:15
-     - 00:25
-     - 10
-   * - ``make signoff-checks`` (four configurations, own checks)
-     - 00:25
-     - 01:23
-     - 58
-
-The run ended with exit status 2 after 13,431 s (3 h 43 min 51 s), in
-``make check-base-unchanged`` alone:
+That run ended with exit status 2 after 13,431 s (3 h 43 min 51 s), in
+``make check-base-unchanged`` alone. All four configurations ended
+``SIGNOFF PASS`` with the release bars (29, 29, 30 and 30 passed) and
+every other own check passed, with the figures below. The check had also
+summed the base's SPEF, which carries the time at which it was written,
+as the GDS does; the two files differed only in that line
+(``*DATE "23:28:23 ..."`` against ``*DATE "14:10:01 ..."``):
 
 .. code-block:: text
 
-   SIGNOFF PASS wishram: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS wishram_850: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS wishram_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   SIGNOFF PASS wishram_eco_850: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   6 passed, 0 failed
-   6 passed, 0 failed
-   47 passed, 0 failed
-   47 passed, 0 failed
-   47 passed, 0 failed
-   47 passed, 0 failed
    6_final.spef: FAILED
    FAIL: base outputs in /work/rel13/build/flow/results/asap7/wishram/base differ from flow/base_release_1_2.md5
-   PASS: bank grants checked in all 12 runs
-   PASS: the base RTL granted as the ECO revision in every cycle compared, in all 12 runs
-   BASE BENCH ECO PASS: 12 runs on build/eco/src, 2 checks differ, each an expected one
-   PASS: macros: 13 unchanged
-   PASS: power grid shapes: 136172 unchanged
-   PASS: clock wires: 46928 shapes on 560 nets unchanged
 
-The failure is a fault of our own check, not of the design. The base's
-SPEF carries the time at which it was written, as the GDS does, and the
-two files differ only in that line (``*DATE "23:28:23 ..."`` against
-``*DATE "14:10:01 ..."``, the rest identical). The commit after f457474
-leaves the SPEF out of ``flow/base_release_1_2.md5``, and the fixed check
-and its damaged case pass on this build. Every other step of the run
-passed, but a release needs the whole run to end with exit status 0, so
-release 1.3 is not released and a release run of the fixed commit is the
-next step.
-
-The locked files stood beside the clone, so ``lock`` was judged in all
-four runs, and ``record`` compared every recorded figure with
-``runs/signoff.csv``.
-
-The base repeated release 1.2's exactly. Its final database, netlist,
-DEF and constraints have release 1.2's MD5 sums, and so does the walk-urgency change's routed
-database (``5_4_eco_patch.odb``, 4624bb1a...). The ``URGENT_EN`` stage
-wrote the same database as the trial and the working build
-(``5_5_eco_urgent.odb``, 3b1134f3...), and the ECO revision's final
-netlist has the MD5 sum of the working build's (a94d4dc0...).
+Commit 5b1987c leaves the SPEF out of ``flow/base_release_1_2.md5``. That
+fault was our own check's, not the design's, but a release needs the
+whole run to end with exit status 0, so the release run above was made
+at 5b1987c.
 
 Figures
 -------
 
-.. list-table:: From the release run's sign-off reports
+.. list-table:: From the sign-off reports of the release run at 5b1987c (the same in the run at f457474)
    :header-rows: 1
 
    * - Figure
@@ -225,28 +245,29 @@ Checks of the change
        35 s on five jobs)
    * - ``make check-base-unchanged``
      - release run
-     - failed: ``6_final.spef`` differs in its ``*DATE`` line only; odb, netlist,
-       DEF and SDC match. Fixed after f457474 (SPEF left out, as the GDS),
-       and the fixed check passes on this build
+     - odb, netlist, DEF and SDC match release 1.2's MD5 sums (in the run
+       at f457474 it failed on the SPEF's ``*DATE`` line, see above)
    * - ``check-eco-grants-ignore-bit``, ``check-eco-grants-wiring-bad``,
        ``check-eco-lockstep-bad``, ``check-base-bench-eco-bad``,
        ``check-base-unchanged-bad``
-     - release build
+     - both release builds
      - each rejected its damaged input
    * - ``check-own-bad``, ``check-eco-grants-bad``, ``check-frozen-bad``,
        ``check-views-bad``
-     - release build
+     - both release builds
      - each rejected its damaged input: six own checks, the grant check on the
        base RTL, three frozen-item damages and nine view damages
 
 Coverage and mutants of the ECO configuration met their bars in both
-sign-off runs: lines 100% (589 of 589) and branches 100% (258 of 258); mutants
-29 of 30 caught (96.7%, bar 85%) and 20 of 20 in the control draw (bar
-70%), the one survivor being the ``rpt_unit`` comparison of earlier
-releases. One mutant of the control draw fell in the new
-logic (``urgent_next && urgent_en`` inverted in ``u_bank[7]``'s arbiter).
-It was caught in both runs, by ``test=lockstep,seed=2`` at 1.25 ns and as
-a hang of ``test=limits,seed=9`` at 1.176 ns. The sign-off bench sees a register
+grades' sign-off runs, in both release runs: lines 100% (589 of 589) and
+branches 100% (258 of 258); mutants 29 of 30 caught (96.7%, bar 85%) and
+20 of 20 in the control draw (bar 70%), the one survivor being the
+``rpt_unit`` comparison of earlier releases. One mutant of the control
+draw fell in the new logic (``urgent_next && urgent_en`` inverted in
+``u_bank[7]``'s arbiter). It was caught in all four runs: by
+``test=lockstep,seed=2`` at both periods in the run at 5b1987c, and in the
+run at f457474 by that test at 1.25 ns and as a hang of
+``test=limits,seed=9`` at 1.176 ns. The sign-off bench sees a register
 write only within its frame's window of about 20 core cycles, so a
 version whose bit took effect a cycle late would pass it. The grant
 check, which ``make signoff`` runs, judges that timing.
@@ -263,4 +284,4 @@ What was not run
 - The fallback of R42 (``make signoff GRADE_SIGNOFF_FLAGS=``) has never
   been run, and R45's fallback was not needed, so it has no target.
 - ``make check-held-clock`` was not run on the release build. CI at
-  f457474 ran it (13 passed, 0 failed, 0 not run).
+  5b1987c ran it (13 passed, 0 failed, 0 not run).

@@ -57,5 +57,7 @@ eco_1_2,2026-12-26,final,20.7,0.0,9.5,,0,7175.3,56838,8b2a4c9 metal-only ECO on 
 release_1_2_base,2026-12-26,final,19.9,0.0,9.6,,0,7175.3,56838,5e273b9 release run from an empty build; signoff --release at 1.176 ns (wishram_850; +93.9 ps under wishram)
 release_1_2_eco,2026-12-26,final,20.7,0.0,9.5,,0,7175.3,56838,5e273b9 release run from an empty build; signoff --release at 1.176 ns (wishram_eco_850; +94.7 ps under wishram_eco)
 urgent_trial,2026-12-26,eco,21.0,0.0,9.8,,0,7175.3,56838,2861b09 URGENT_EN metal-only on the ECO revision of release 1.2; urgent-report at 1.176 ns (+95.0 ps at 1.25 ns)
-release_1_3_base,2026-12-27,final,19.9,0.0,9.6,,0,7175.3,56838,f457474 release run from an empty build (exit 2: check-base-unchanged on the SPEF date line); signoff --release at 1.176 ns (wishram_850; +93.9 ps under wishram); MD5 sums of release 1.2's base
-release_1_3_eco,2026-12-27,final,21.0,0.0,9.4,,0,7175.3,56838,f457474 release run from an empty build (exit 2: check-base-unchanged on the SPEF date line); signoff --release at 1.176 ns (wishram_eco_850; +95.0 ps under wishram_eco); URGENT_EN on the ECO revision of release 1.2
+release_1_3_first_base,2026-12-27,final,19.9,0.0,9.6,,0,7175.3,56838,f457474 release run from an empty build (exit 2: check-base-unchanged on the SPEF date line); signoff --release at 1.176 ns (wishram_850; +93.9 ps under wishram); MD5 sums of release 1.2's base
+release_1_3_first_eco,2026-12-27,final,21.0,0.0,9.4,,0,7175.3,56838,f457474 release run from an empty build (exit 2: check-base-unchanged on the SPEF date line); signoff --release at 1.176 ns (wishram_eco_850; +95.0 ps under wishram_eco); URGENT_EN on the ECO revision of release 1.2
+release_1_3_base,2026-12-27,final,19.9,0.0,9.6,,0,7175.3,56838,5b1987c release run from an empty build (exit 0); signoff --release at 1.176 ns (wishram_850; +93.9 ps under wishram); MD5 sums of release 1.2's base
+release_1_3_eco,2026-12-27,final,21.0,0.0,9.4,,0,7175.3,56838,5b1987c release run from an empty build (exit 0); signoff --release at 1.176 ns (wishram_eco_850; +95.0 ps under wishram_eco); URGENT_EN on the ECO revision of release 1.2

@@ -22,34 +22,28 @@ change.**
 
 ![Routed layout, M3 to M7](runs/wishram_route.png)
 
-## Release 1.3 (candidate)
+## Release 1.3
 
 Release 1.3 adds `URGENT_EN` to the ECO revision as a second metal-only
 change, made on release 1.2's routed ECO revision with spares that were
 still free (Wishram-RTX plan, Software control of the walk-urgency rule).
 The base revision is release 1.2's, and its final database, netlist, DEF
 and constraints keep release 1.2's MD5 sums. The release run was one
-`make signoff` in a fresh clone of commit 3ef8cdc, fast-forwarded to
-f457474 before any check read the one file that differs
-(`runs/signoff.csv`), beside the locked files, from an empty `build/`
-(run record release_1_3 in `runs/release_1_3.rst`). All four
-configurations ended `SIGNOFF PASS` with the release bars and every other
-check passed, **but the run ended with exit status 2 after 3 h 43 min
-51 s**, because our own `make check-base-unchanged` also summed the base's
-SPEF, whose `*DATE` line differs from release 1.2's (the rest of the file
-is identical). The check is fixed in the commit after f457474 (the SPEF is
-left out, as the GDS is), and it passes on that build. **Release 1.3 is
-not released until a release run of the fixed commit ends with exit
-status 0, so release 1.2 (release history) stays the current release.**
-The commits after f457474 change that check and docs and records only. A
-top that takes release 1.3 will replace only the ECO revision's views
-(integration notes, Releases). Earlier releases, with their targets,
-status and figures, are described in the release history
-(`doc/release_history.rst`).
+`make signoff` in a fresh clone of commit 5b1987c beside the locked
+files, from an empty `build/`, and it ended with exit status 0 after
+3 h 34 min 51 s (run record release_1_3 in `runs/release_1_3.rst`): all four
+configurations `SIGNOFF PASS` with the release bars and every own check
+passed. An earlier release run, at f457474, ended with exit status 2
+because our own `make check-base-unchanged` also summed the base's SPEF,
+whose `*DATE` line is the time of writing; 5b1987c leaves the SPEF out,
+and the run record keeps both runs. A top that takes release 1.3
+replaces only the ECO revision's views (integration notes, Releases).
+Earlier releases, with their targets, status and figures, are described
+in the release history (`doc/release_history.rst`).
 
 ### Targets and results
 
-Every figure comes from the release run at f457474 (run record
+Every figure comes from the release run at 5b1987c (run record
 release_1_3). "Own" marks our own checks in that run, `make check-own` on
 the base and `make check-own-eco` on the ECO revision. They run once on
 each revision's database at the flow's period of 1.176 ns, so the 850 MHz
@@ -57,7 +51,7 @@ columns repeat them.
 
 | Target | Specification | `wishram` (800 MHz) | `wishram_850` | `wishram_eco` (800 MHz) | `wishram_eco_850` |
 |---|---|---|---|---|---|
-| Sign-off with the release bars (release run exit 2, see above) | `SIGNOFF PASS` | 29 passed | 29 passed | 30 passed | 30 passed |
+| Sign-off with the release bars (release run, exit status 0) | `SIGNOFF PASS` | 29 passed | 29 passed | 30 passed | 30 passed |
 | Core clock, setup at SS | 1.25 ns or 1.176 ns, 5% OCV, 38 ps uncertainty | +93.9 ps | +19.9 ps | +95.0 ps | +21.0 ps |
 | Hold at FF and SS | 10 ps uncertainty | +9.6 ps, +12.4 ps | the same | +9.4 ps, +12.8 ps | the same |
 | Port budgets | 500, 560, 560 and 690 ps at both grades, ring 2.5 ns | met | met | met | met |
@@ -118,18 +112,15 @@ Closed:
   `check-frozen-bad` and `check-views-bad`).
 - Base unchanged. The base's final database, netlist, DEF and
   constraints have release 1.2's MD5 sums (`make check-base-unchanged`
-  after its fix, on the release build), and `wishram` and `wishram_850`
+  in the release run), and `wishram` and `wishram_850`
   end `SIGNOFF PASS` with the release bars.
 - CI. `.ci/run` in a fresh clone with an empty HOME gave "13 passed,
-  0 failed, 0 not run" at 3ef8cdc (20:08) and at f457474 (16:54), both
-  beside the release run.
+  0 failed, 0 not run" at 5b1987c (18 min 55 s, beside the release run),
+  as it had at 3ef8cdc and f457474.
 - `signoff/pending` is empty and has no `tool:` row. No locked limit was
   found to misstate the requirements.
 
 Open:
-- The release run at f457474 ended with exit status 2 (see above). A
-  release run of the commit that fixes `check-base-unchanged` has not
-  been made, so release 1.3 is not released.
 - The sign-off bench sees a register write only within its frame's
   window of about 20 core cycles, so a version whose bit took effect a
   cycle late would pass it. The exact timing is judged by the grant check,
@@ -167,7 +158,7 @@ Murphi models need the Debian package `rumur`.
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `make lock`, then `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan, and the held-clock routing check with its damaged case; placement with the spares and hook gates; then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database at both grades (`early`, `early-850`) side by side, all in the flow variant `ci` |
 | `make synth floorplan place cts grt route repair final gds` | Flow stages into `build/flow` at the 850 MHz grade's period (`FLOW_PERIOD_PS`, 1176), each from the database of the one before; `repair` is the routed repair (`make route-repair`) on the filled database of `route`; `make base` runs them all and skips a stage whose inputs are unchanged |
-| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: the four sign-off runs with the release bars (both grades of a revision side by side), our own checks on both revisions, `check-base-unchanged`, the ECO grant, lockstep and base-bench checks, `check-frozen` and `check-views` on the four view sets (3 h 43 min 51 s from an empty `build/` at f457474, exit status 2 from `check-base-unchanged` alone; outside CI) |
+| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: the four sign-off runs with the release bars (both grades of a revision side by side), our own checks on both revisions, `check-base-unchanged`, the ECO grant, lockstep and base-bench checks, `check-frozen` and `check-views` on the four view sets (3 h 34 min 51 s from an empty `build/` at 5b1987c, exit status 0; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model, the walk-urgency change's patches and then `URGENT_EN`'s), `eco-synth`, `eco-patch` (the walk-urgency change mapped onto the base's spares and hook gates and routed in metal with the clock nets held), `eco-urgent` (`URGENT_EN` on that routed database in the same way), `eco-fix` (extracted timing; a metal-only change has no cell to swap), `eco-final`, `eco-gds` |
 | `make urgent-trial`, `make urgent-report` | `URGENT_EN` on a copy of the walk-urgency change's routed database (`URGENT_TRIAL_BASE`), and its timing at both grades, spares, repeaters, nets and layers changed (`URGENT_ODB`) |
 | `make check-own`, `make check-own-eco` | Our own sign-off scripts on the base and on the ECO database (`check-own-bad` tests them on damaged inputs) |
