@@ -705,7 +705,6 @@ check-held-clock-route-bad: held-clock-base
 CHECK_PERIOD_PS ?= $(FLOW_PERIOD_PS)
 OWN := build/check/own
 OWN_OPENROAD := openroad -exit -no_init -no_splash -threads 3
-SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
 START_ODB ?= $(RESULTS)/2_1_floorplan.odb
 FINAL_ODB ?= $(RESULTS)/6_final.odb
 SIGNOFF_REPORT ?= build/signoff/wishram/report.json
@@ -740,15 +739,16 @@ check-own-bad:
 	done; \
 	test $$failed -eq 0
 
+# The final database of the revision, written out as a netlist, from reset
 check-four-state:
-	OUT=$(OWN)/four_state tests/four_state.sh $(SYNTH_NETLIST)
+	OUT=$(OWN)/four_state tests/four_state.sh $(FINAL_ODB)
 
-# Resets shorter than the 20 ns minimum, and a netlist with the core reset cut
-check-four-state-bad:
+# On that netlist: resets shorter than the 20 ns minimum, and a copy with
+# the core reset cut
+check-four-state-bad: check-four-state
 	mkdir -p $(OWN)
-	@$(call must_fail,OUT=$(OWN)/four_state_short tests/four_state.sh $(SYNTH_NETLIST) +reset_ns=10,$(OWN)/four_state_short.log,FOUR-STATE FAIL)
-	grep -q '\.D(rst_n)' $(SYNTH_NETLIST)
-	sed "s/\.D(rst_n)/.D(1'b1)/" $(SYNTH_NETLIST) > $(OWN)/reset_cut.v
+	@$(call must_fail,OUT=$(OWN)/four_state_short tests/four_state.sh $(OWN)/four_state/netlist.v +reset_ns=10,$(OWN)/four_state_short.log,FOUR-STATE FAIL)
+	tclsh tests/cut_reset.tcl $(OWN)/four_state/netlist.v $(OWN)/reset_cut.v
 	@$(call must_fail,OUT=$(OWN)/four_state_cut tests/four_state.sh $(OWN)/reset_cut.v,$(OWN)/four_state_cut.log,FOUR-STATE FAIL)
 
 check-scan-shift:
