@@ -68,7 +68,7 @@ same way. Rows R43 to R45 come from a review of the plan for release 1.3
        occupancy, and the first enqueue into an empty ring starts its
        window.
      - Gate simulation from all-ones and random starts. Bench run
-       ``resets``.
+       ``reset_core``.
    * - R4
      - In the base, enqueue always wins its bank, so synthesis leaves it no
        hold path. The ECO would add about 76 hold multiplexers besides the
@@ -132,8 +132,9 @@ same way. Rows R43 to R45 come from a review of the plan for release 1.3
        block, back at 8 credits, counted them and sent 10 beats into an
        8-entry sink.
      - medium
-     - A credit that arrives while no beat awaits one is ignored.
-     - Bench run ``resets``.
+     - A credit counts only against a sent beat whose credit has not come
+       back, so one that arrives while the block holds all 8 is ignored.
+     - Bench run ``reset_core``.
    * - R11
      - A register frame addressed to the slice arrives while the core is
        in reset. The ring side waits for an acknowledge that never comes,
@@ -142,7 +143,7 @@ same way. Rows R43 to R45 come from a review of the plan for release 1.3
      - The core reset is synchronized into the ring domain, clears that
        side of the handshake, and the frame goes on with its done bit
        clear.
-     - Bench run ``resets``.
+     - Bench run ``reset_core``.
    * - R12
      - Bearer 0 holds SN 2 to 5 and a beat delivers 2 and 3. The free unit
        frees SN 3 first, ``occ`` falls to 3, and enqueue writes SN 6 into
@@ -181,7 +182,7 @@ same way. Rows R43 to R45 come from a review of the plan for release 1.3
      - low
      - A beat for an empty ring with no recorded SN is always ignored and
        counted.
-     - Bench runs ``registers`` and ``resets`` (``RPT_IGNORED``).
+     - Bench runs ``registers`` and ``reset_core`` (``RPT_IGNORED``).
    * - R16
      - SN 3 is retransmitted. The F1-U termination returns its credit when
        the descriptor leaves its input buffer, the fence closes, and the

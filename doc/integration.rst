@@ -89,9 +89,10 @@ design should stay well inside.
 A bearer that gets a new lost range before the done of its last
 retransmission keeps its ring held through both reads, so the reads must
 also be short against the gap between one bearer's lost ranges. For
-example, with 64 bearers and a fifth of the report beats lossy, reads of 16
-to 200 cycles kept egress at 1.000 on all 64 bench seeds, while reads of
-100 to 400 cycles took 9 of the 64 windows of 6,000 cycles below 0.99 (run
+example, with 64 bearers and a fifth of the report beats lossy, each
+losing one or a few of the SNs that it delivers (Wishram-RTX plan,
+Payload-read envelope), reads of 16 to 200 cycles kept egress at 1.000 on
+all 64 bench seeds, while reads of 100 to 400 cycles took 9 of the 64 windows of 6,000 cycles below 0.99 (run
 r20_envelope).
 
 Outside this envelope nothing is lost. The held bearer's next descriptor
@@ -107,9 +108,9 @@ Register ring
 The slices form one daisy chain on ``ring_clk``: connect ``ring_out`` and
 ``ring_out_valid`` of one slice to ``ring_in`` and ``ring_in_valid`` of the
 next. A frame is addressed by hop count, so the slices need no strap, and
-the controller sends one frame at a time. A slice adds 3 to 8 ``ring_clk``
-cycles to a frame's trip (measured 3 when it passes a frame and 6 when it
-executes one).
+the controller sends one frame at a time. The cycles that each slice adds
+to a frame's trip are given in the interface (Wishram-RTX interface,
+Register ring).
 
 Software control of the walk-urgency rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -73,7 +73,11 @@ after the pin rises.
        ``CTRL`` are kept.
 
 A frame whose last byte is sampled after ``ring_rst_n`` falls is dropped,
-and its access is not performed.
+and its access is not performed. After ``ring_rst_n`` rises, a frame whose
+first byte is sampled at the third rising edge of ``ring_clk`` after the
+rise, or later, is executed or passed on (from the fourth when the rise
+meets the synchronizer's first edge). One that starts earlier may be
+dropped.
 
 The 20 ns covers four ``ring_clk`` cycles, so that the reset of either
 domain passes the two-stage synchronizer into the other domain even when it
@@ -82,9 +86,17 @@ is the slower clock. A reset may be longer, and both may overlap in any way.
 While a domain is in reset its ports accept nothing: ``enq_ready``,
 ``rpt_ready``, ``free_valid`` and ``egr_valid`` are low during the core
 reset, ``ring_out_valid`` is low during the ring reset, and ``egr_credit``,
-``egr_done`` and ``ring_in_valid`` are ignored. The memories are not cleared. No word
-stored before a core reset is used after it, because every ring restarts
-empty.
+``egr_done`` and ``ring_in_valid`` are ignored. The outputs are low from
+the fourth rising edge of ``clk`` after ``rst_n`` falls (the fifth when the
+fall meets the synchronizer's first edge) until the core reset is
+released, and ``ring_out_valid`` from the fourth rising edge of
+``ring_clk`` after ``ring_rst_n`` falls in the same way. Before then the
+ports work as usual. Descriptors and beats taken in those cycles are
+cleared with the rest of the core state, and beats and pointers sent in
+them count as sent before the reset. A frame that the slice is sending when
+``ring_out_valid`` falls is cut short, so the next slice drops it. The
+memories are not cleared. No word stored before a core reset is used after
+it, because every ring restarts empty.
 
 Enqueue port (north)
 --------------------
@@ -271,9 +283,10 @@ SN of a bearer is settled, no pointer of that bearer is returned.
 
 The first retransmission of a beat leaves within 11 cycles of the beat,
 when nothing else is queued: a beat accepted in cycle 0 whose range holds a
-hit gives ``egr_valid`` with that hit in cycle 8, if the walk engines, the
-retransmit FIFO and the egress are idle, a credit is held, and no enqueue
-or free uses the hit's bank in its read cycle.
+hit gives ``egr_valid`` with that hit in cycle 8, if the walk engines and
+the retransmit FIFO are idle, a credit is held (new traffic waiting at
+egress does not delay it), and no enqueue or free uses the hit's bank in
+its read cycle.
 
 A beat whose range finds a walk engine free and the range queue empty
 starts its walk after the same delay as on an idle block, whatever the
@@ -311,9 +324,11 @@ Egress port (south)
 The sink takes every beat. The block sends a beat only while it holds a
 credit, and holds 8 after reset. The sink returns one credit for each beat,
 in the order of the beats, as soon as the beat leaves its input buffer.
-Credits only pace the port. A credit that arrives while no beat awaits one
-(for instance in the first cycles after a reset) is ignored, so the block
-never holds more than 8. In a cycle with a credit, a waiting retransmission
+Credits only pace the port. A credit counts only against a sent beat
+whose credit has not yet come back, and any other credit is ignored, so
+the block never holds more than 8. In particular, a credit that arrives
+while the block holds all 8 (for instance in the first cycles after a
+reset) is ignored. In a cycle with a credit, a waiting retransmission
 is sent ahead of waiting new traffic. Retransmissions count in
 ``RTX_SENT`` and new traffic in ``NEW_SENT``.
 
@@ -360,7 +375,11 @@ becomes free. The free unit reads a slot only while every accepted SN of
 its bearer is settled, so a pointer leaves no earlier than the cycle after
 the last done or miss that settles its bearer. A pointer read before a
 later beat opens its bearer's fence is still returned, because its SN was
-delivered before that beat and cannot be in the beat's range. The
+delivered before that beat and cannot be in the beat's range. When a
+fence opens, or ``FREE_EN`` is cleared, the free unit requests no further
+slot of that bearer (of any bearer, for ``FREE_EN``). A request already
+made is still served, so at most one more slot is read, and at most four
+pointers already read or requested still leave. The
 order of returned pointers is free, within a bearer and across bearers.
 Each returned pointer counts in ``FREE_COUNT``. Pointers of SNs that are
 retained but not delivered are never returned.
@@ -427,9 +446,13 @@ one (0 becomes 255). The executing slice performs the access in the core
 domain, sets the done bit, and for a read replaces the data with the
 register's value. When the core is in reset, or enters it before the
 access is acknowledged, the frame goes on with the done bit and the data as
-received, and no register changes. The first byte of the outgoing frame
-leaves between 2 and 24 ``ring_clk`` cycles after the last byte of the
-incoming one, and the six bytes are consecutive.
+received, and no register changes. The next slice samples the first byte
+of the outgoing frame 3 ``ring_clk`` cycles after this slice sampled the
+last byte of the incoming one when the slice passes the frame on, and 3 to
+8 cycles after it when the frame is addressed to this slice. That is 6
+cycles when the access is made (7 where the edges of the two clocks meet,
+and each of the two synchronizers of the handshake can add one), and 3 to
+6 when a core reset stops the access. The six bytes are consecutive.
 
 .. list-table:: Registers (32 bits, in the core domain)
    :header-rows: 1
@@ -554,7 +577,9 @@ Where requests meet
      - The walk engines wait. Nothing is lost.
    * - No credit
      - Nothing is sent until a credit returns. Enqueue stops when its egress
-       buffer is full.
+       buffer is full. With no credit held, the egress buffer holds 4
+       descriptors and the enqueue stages 3 more, so after a reset with no
+       credit returned the port takes 15 descriptors (8 of them sent).
    * - A ring frame during a core reset
      - Forwarded with done 0 and its data unchanged.
    * - A credit during or just after a core reset
@@ -661,8 +686,9 @@ it as ``contention_enqueue_rate`` without a bar). In the sustained
 workload the enqueue rate stays at 0.99 or more.
 
 The first retransmission of a beat, with no other walk or retransmission
-queued and a credit held, leaves within 16 cycles of the beat: the 11 of
-the base, plus at most 5 denials of the range's first read.
+queued and a credit held, leaves within 11 + 3 + (``WALK_ENGINES`` - 1)
+cycles of the beat (16 with three engines): the 11 of the base, plus at
+most 3 + (``WALK_ENGINES`` - 1) denials of the range's first read.
 
 Software control of the rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

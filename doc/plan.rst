@@ -412,6 +412,14 @@ its ring at ``F`` = 20, and 4% did at ``F`` = 28 (run r20_envelope).
      - n/a
      - outside, lone ranges fill
 
+In the recorded runs of these points (``payload_done`` and run
+r20_envelope), the bench draws each lossy beat's range around the SNs that
+the beat delivers, and the block cuts the range to those SNs. At 64
+bearers and full rate a beat mostly delivers one SN, so a lossy beat
+mostly loses one SN and its range holds one hit. A tenth of the lossy
+beats have a range beyond the delivered SNs and lose none, and a tenth
+have one longer than 32 SNs, which is ignored.
+
 The last 64-bearer row is the load of the sustained part of the
 ``payload_done`` test. A bearer there needs a run of about 8 ranges to fill
 its ring. With ``p`` at 0.38 that happens in about one fence in 2,500,
