@@ -607,6 +607,14 @@ FUNCTION_JOBS ?= 8
 function:
 	signoff run signoff/wishram.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(FUNCTION_JOBS)
 
+# The ECO revision's RTL and bench, from the patched copy that eco-source
+# makes (the lock target makes it where it is missing)
+.PHONY: function-eco
+FUNCTION_ECO_JOBS ?= 2
+function-eco:
+	test -f $(ECO_SOURCE)/design.json || $(MAKE) eco-source
+	signoff run signoff/wishram_eco.toml --only lock,design,bench --out build/signoff_function_eco -j $(FUNCTION_ECO_JOBS)
+
 # Locked files and design data of every configuration, both revisions at
 # both grades. Where no lock is present the lock item is not applicable, and
 # the design check keeps each run from judging nothing.
@@ -640,8 +648,9 @@ model:
 # Each step is a sub-make with -j1, because the ORFS synth recipe names
 # three goals that must run in order. Only a failed flow step stops the
 # steps after it; the others leave their verdict in build/ci.
-# The check of routing beside held clock nets builds its own small design
-# and runs beside the function checks.
+# The ECO revision's bench (function-eco) runs once the lock step has made
+# its patched copy, beside the base's function checks. The check of routing
+# beside held clock nets builds its own small design and runs beside them.
 # The flow steps build into a flow variant of their own, so that they never
 # write into the base's results, whose stages make base skips by their keys.
 # They leave out the metric reports, which no CI check reads and which took
@@ -652,11 +661,11 @@ CI_PLACE_AFTER ?= ci-step-function
 CI_VARIANT := ci
 CI_FLOW_SETTINGS := FLOW_VARIANT=$(CI_VARIANT) SKIP_REPORT_METRICS=1
 CI_CHECKS := check-floorplan spare-report $(DAMAGE_CHECKS) early early-850
-CI_STEPS := lock function check-held-clock synth floorplan place $(CI_CHECKS)
+CI_STEPS := lock function function-eco check-held-clock synth floorplan place $(CI_CHECKS)
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
 	@rm -rf build/ci; mkdir -p build/ci; \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(addprefix ci-step-,lock function check-held-clock $(CI_CHECKS)); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(addprefix ci-step-,lock function function-eco check-held-clock $(CI_CHECKS)); \
 	passed=$$(ls build/ci | grep -c '\.passed$$'); failed=$$(ls build/ci | grep -c '\.failed$$'); \
 	echo "$$passed passed, $$failed failed, $$(($(words $(CI_STEPS)) - passed - failed)) not run"; \
 	test $$passed -eq $(words $(CI_STEPS))
@@ -666,12 +675,14 @@ ci-step-function:
 	@if $(MAKE) --no-print-directory -j1 function FUNCTION_JOBS=$(CI_FUNCTION_JOBS); then touch build/ci/function.passed; \
 	else touch build/ci/function.failed; echo "== function failed"; fi
 
-ci-step-lock ci-step-check-held-clock ci-step-synth ci-step-floorplan ci-step-place $(addprefix ci-step-,$(CI_CHECKS)):
+ci-step-lock ci-step-function-eco ci-step-check-held-clock ci-step-synth ci-step-floorplan ci-step-place $(addprefix ci-step-,$(CI_CHECKS)):
 	@echo "== $(@:ci-step-%=%)"
 	@if $(MAKE) --no-print-directory -j1 $(@:ci-step-%=%) $(CI_FLOW_SETTINGS); then touch build/ci/$(@:ci-step-%=%).passed; \
 	else touch build/ci/$(@:ci-step-%=%).failed; echo "== $(@:ci-step-%=%) failed"; exit 1; fi
 
 ci-step-floorplan: ci-step-synth
+# eco-source, which the lock step runs, rewrites the ECO revision's copy
+ci-step-function-eco: | ci-step-lock
 ci-step-place: ci-step-floorplan | $(CI_PLACE_AFTER)
 $(addprefix ci-step-,$(CI_CHECKS)): ci-step-place
 

@@ -156,12 +156,12 @@ Murphi models need the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command CI runs: `make ci` |
-| `make ci` | `make lock`, then `signoff` lock, design, bench, coverage and mutants beside synthesis and the floorplan, and the held-clock routing check with its damaged case; placement with the spares and hook gates; then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database at both grades (`early`, `early-850`) side by side, all in the flow variant `ci` |
+| `make ci` | `make lock`, then `signoff` lock, design, bench, coverage and mutants of `wishram` beside synthesis and the floorplan, `signoff` lock, design and bench of `wishram_eco` on its patched copy (`make function-eco`), and the held-clock routing check with its damaged case; placement with the spares and hook gates; then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database at both grades (`early`, `early-850`) side by side, all in the flow variant `ci` |
 | `make synth floorplan place cts grt route repair final gds` | Flow stages into `build/flow` at the 850 MHz grade's period (`FLOW_PERIOD_PS`, 1176), each from the database of the one before; `repair` is the routed repair (`make route-repair`) on the filled database of `route`; `make base` runs them all and skips a stage whose inputs are unchanged |
 | `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: the four sign-off runs with the release bars (both grades of a revision side by side), our own checks on both revisions, `check-base-unchanged`, the ECO grant, lockstep and base-bench checks, `check-frozen` and `check-views` on the four view sets (3 h 34 min 51 s from an empty `build/` at 5b1987c, exit status 0; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model, the walk-urgency change's patches and then `URGENT_EN`'s), `eco-synth`, `eco-patch` (the walk-urgency change mapped onto the base's spares and hook gates and routed in metal with the clock nets held), `eco-urgent` (`URGENT_EN` on that routed database in the same way), `eco-fix` (extracted timing; a metal-only change has no cell to swap), `eco-final`, `eco-gds` |
 | `make urgent-trial`, `make urgent-report` | `URGENT_EN` on a copy of the walk-urgency change's routed database (`URGENT_TRIAL_BASE`), and its timing at both grades, spares, repeaters, nets and layers changed (`URGENT_ODB`) |
-| `make check-own`, `make check-own-eco` | Our own sign-off scripts on the base and on the ECO database (`check-own-bad` tests them on damaged inputs) |
+| `make check-own`, `make check-own-eco` | Our own sign-off scripts on the base's and on the ECO revision's final database, among them the four-state simulation of the netlist written from that database (`check-own-bad` tests them on damaged inputs) |
 | `make check-frozen`, `make check-eco-grants` | The ECO's macros, power grid and clock wires against the base; the ECO bench with the grant check in every arbiter (each has a `-bad` target that must fail; `check-eco-grants-ignore-bit` and `check-eco-grants-wiring-bad` also must fail) |
 | `make check-eco-lockstep`, `make check-base-bench-eco` | The ECO bench with the base RTL beside it, compared in every cycle until `URGENT_EN` is set; the locked base testbench on the ECO revision's RTL (`check-base-bench-eco-netlist` on its final netlist), where only the two checks that read bit 2 back may differ (each has a `-bad` target that must fail) |
 | `make check-base-unchanged` | The base's final outputs against release 1.2's MD5 sums (`flow/base_release_1_2.md5`, written by `make base-md5`; `-bad` must fail) |
