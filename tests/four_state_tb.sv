@@ -136,14 +136,15 @@ module four_state_tb;
     $fatal(1);
   end
 
-  // Control outputs and tied outputs always, data outputs while their valid is high
+  // Control outputs always, data outputs while their valid is high. scan_out is
+  // left out: in the layout it carries each chain's last flop, which has no
+  // reset, so it is defined only in shift mode.
   always @(negedge clk) begin
     if (core_checked) begin
       check("enq_ready", 80'(enq_ready));
       check("rpt_ready", 80'(rpt_ready));
       check("egr_valid", 80'(egr_valid));
       check("free_valid", 80'(free_valid));
-      check("scan_out", 80'(scan_out));
       if (egr_valid === 1'b1) begin
         check("egr_data", 80'(egr_data));
         egr_words++;
