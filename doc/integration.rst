@@ -601,6 +601,12 @@ cost 57 ps in the second attempt.
 Releases
 --------
 
+Release 1.3.1 (run record release_1_3_1) keeps both layouts of release
+1.3: its release run rebuilt them with the same final databases and
+netlists, so a top that holds release 1.3's views needs no new view. It
+states more of the interface's rules, and our own four-state check now
+simulates each revision's final netlist.
+
 Release 1.3 (run record release_1_3) replaces only the ECO revision's
 views of release 1.2 (netlist, Liberty at every corner, SPEF and GDS of ``wishram_eco``). The
 base revision is release 1.2's, with the same final database, netlist,

@@ -16,7 +16,14 @@ it and its commit.
      - Run record
      - What it changed
      - Setup at SS, base and ECO
-   * - 1.3 (current, described in the README)
+   * - 1.3.1 (current, described in the README)
+     - 48ded91
+     - release_1_3_1 (``runs/release_1_3_1.rst``)
+     - Release 1.3's layouts; our four-state check on each revision's
+       final netlist, the ECO revision's bench in CI, nine interface
+       rules stated
+     - +93.9 and +95.0 ps at 800 MHz, +19.9 and +21.0 ps at 850 MHz
+   * - 1.3
      - 5b1987c
      - release_1_3 (``runs/release_1_3.rst``)
      - ``URGENT_EN``, software control of the walk-urgency rule, as a
@@ -44,6 +51,59 @@ it and its commit.
      - release_1_0 (``runs/release_1_0.rst``)
      - The first release of both revisions
      - +14.5 and +1.2 ps
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 keeps both layouts of release 1.3, and its release run
+rebuilt them with the same MD5 sums. Our own four-state check
+(``make check-four-state``) now writes each revision's final database out
+as a netlist and simulates it from unknown state. Up to release 1.3 it
+simulated the netlist of synthesis: the base's without the scan stitch,
+spares, hook gates and repair buffers, and for the ECO revision the
+netlist that ``eco-synth`` writes from the patched RTL, which goes into
+no layout. The "Four-state reset" and "Own checks" rows of the earlier
+releases below therefore say nothing of the laid-out netlists. The
+testbench no longer checks ``scan_out``, which the layout drives from
+each chain's last flop, and which the interface defines only in shift
+mode. CI now runs the ECO revision's lock, design and bench checks, and
+the interface states rules that a reader had to guess (credits that are
+ignored, the ports at the start of a reset, the first frame after a ring
+reset, the register ring's latency, enqueue with no credit, what still
+leaves when frees stop).
+
+One ``make signoff`` in a fresh clone beside the locked files, from an
+empty ``build/``, started at fe46db8 and was fast-forwarded to 48ded91
+while the ECO revision was built. The commits between change documents,
+CI's targets and the four-state testbench, which only the checks at the
+end read. It ended with exit status 0 after 3 h 12 min 30 s on 14 pinned
+cores: all four configurations ``SIGNOFF PASS`` with the release bars
+(29, 29, 30 and 30 passed), our own checks 6 of 6 on each revision with
+the four-state simulation on both final netlists, and the base-unchanged,
+grant, lockstep, base-bench, frozen-item and views checks passed. Every
+damaged-input test rejected its input on that build (run record
+release_1_3_1). The base's final database, netlist, DEF and constraints
+have release 1.2's MD5 sums, the ECO revision's databases and final
+netlist have release 1.3's, and every figure equals release 1.3's.
+``signoff/pending`` was empty.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``URGENT_EN``, ``CTRL`` bit 2 of the ECO revision, with
+which software turns the walk-urgency rule on and off (Wishram-RTX plan,
+Software control of the walk-urgency rule). It is a second metal-only
+change, made on release 1.2's routed ECO revision with 23 spares and 48
+nets (run record urgent_trial). The base is release 1.2's. One ``make
+signoff`` in a fresh clone at commit 5b1987c, from an empty ``build/``,
+ended with exit status 0 after 3 h 34 min 51 s: all four configurations
+``SIGNOFF PASS`` with the release bars (29, 29, 30 and 30 passed), the
+base's final database, netlist, DEF and constraints with release 1.2's
+MD5 sums, and our own checks, the grant, lockstep, base-bench, frozen-item
+and views checks passed (run record release_1_3). Its figures are
+release 1.3.1's in the README. An earlier release run at f457474 ended
+with exit status 2 in our own ``check-base-unchanged``, which had also
+summed the SPEF's write time.
 
 Release 1.2
 -----------
@@ -652,8 +712,9 @@ release 1.0.1 run at deda312 compared all of them (record 40 of 40 and
      - pass (against the patched RTL)
    * - Four-state reset, scan shift
      - no unknown control output after reset; every chain shifts
-     - pass, 16 chains (own)
-     - pass, 16 chains (own)
+     - pass on the netlist of synthesis, 16 chains (own)
+     - pass on the netlist synthesized from the patched RTL, 16 chains
+       (own)
    * - Hand-off views
      - GDS, LEF, Liberty SS/TT/FF with OCV and supply pins, netlist,
        SPEF, SDC

@@ -61,3 +61,5 @@ release_1_3_first_base,2026-12-27,final,19.9,0.0,9.6,,0,7175.3,56838,f457474 rel
 release_1_3_first_eco,2026-12-27,final,21.0,0.0,9.4,,0,7175.3,56838,f457474 release run from an empty build (exit 2: check-base-unchanged on the SPEF date line); signoff --release at 1.176 ns (wishram_eco_850; +95.0 ps under wishram_eco); URGENT_EN on the ECO revision of release 1.2
 release_1_3_base,2026-12-27,final,19.9,0.0,9.6,,0,7175.3,56838,5b1987c release run from an empty build (exit 0); signoff --release at 1.176 ns (wishram_850; +93.9 ps under wishram); MD5 sums of release 1.2's base
 release_1_3_eco,2026-12-27,final,21.0,0.0,9.4,,0,7175.3,56838,5b1987c release run from an empty build (exit 0); signoff --release at 1.176 ns (wishram_eco_850; +95.0 ps under wishram_eco); URGENT_EN on the ECO revision of release 1.2
+release_1_3_1_base,2026-12-27,final,19.9,0.0,9.6,,0,7175.3,56838,48ded91 release run from an empty build (started at fe46db8; exit 0); signoff --release at 1.176 ns (wishram_850; +93.9 ps under wishram); MD5 sums of release 1.2's base
+release_1_3_1_eco,2026-12-27,final,21.0,0.0,9.4,,0,7175.3,56838,48ded91 release run from an empty build (started at fe46db8; exit 0); signoff --release at 1.176 ns (wishram_eco_850; +95.0 ps under wishram_eco); MD5 sums of release 1.3's ECO revision

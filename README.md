@@ -22,32 +22,35 @@ change.**
 
 ![Routed layout, M3 to M7](runs/wishram_route.png)
 
-## Release 1.3
+## Release 1.3.1
 
-Release 1.3 adds `URGENT_EN` to the ECO revision as a second metal-only
-change, made on release 1.2's routed ECO revision with spares that were
-still free (Wishram-RTX plan, Software control of the walk-urgency rule).
-The base revision is release 1.2's, and its final database, netlist, DEF
-and constraints keep release 1.2's MD5 sums. The release run was one
-`make signoff` in a fresh clone of commit 5b1987c beside the locked
-files, from an empty `build/`, and it ended with exit status 0 after
-3 h 34 min 51 s (run record release_1_3 in `runs/release_1_3.rst`): all four
-configurations `SIGNOFF PASS` with the release bars and every own check
-passed. An earlier release run, at f457474, ended with exit status 2
-because our own `make check-base-unchanged` also summed the base's SPEF,
-whose `*DATE` line is the time of writing; 5b1987c leaves the SPEF out,
-and the run record keeps both runs. A top that takes release 1.3
-replaces only the ECO revision's views (integration notes, Releases).
-Earlier releases, with their targets, status and figures, are described
-in the release history (`doc/release_history.rst`).
+Release 1.3.1 keeps both layouts of release 1.3, which adds `URGENT_EN`
+to the ECO revision as a second metal-only change on release 1.2's routed
+ECO revision (Wishram-RTX plan, Software control of the walk-urgency
+rule). The base revision is release 1.2's. Release 1.3.1 changes our own
+four-state check, which now simulates each revision's final netlist as
+laid out, runs the ECO revision's bench in CI, and states in the
+interface nine rules that a reader had to guess. The release run was one
+`make signoff` in a fresh clone beside the locked files, from an empty
+`build/`, started at fe46db8 and fast-forwarded to 48ded91 before its
+checks (run record release_1_3_1 in `runs/release_1_3_1.rst`). It ended
+with exit status 0 after 3 h 12 min 30 s: all four configurations
+`SIGNOFF PASS` with the release bars and every own check passed.
+It rebuilt both layouts with release 1.3's MD5 sums, so a top that holds
+release 1.3's views needs no new view (integration notes, Releases). Earlier
+releases, with their targets, status and figures, are described in the
+release history (`doc/release_history.rst`).
 
 ### Targets and results
 
-Every figure comes from the release run at 5b1987c (run record
-release_1_3). "Own" marks our own checks in that run, `make check-own` on
-the base and `make check-own-eco` on the ECO revision. They run once on
-each revision's database at the flow's period of 1.176 ns, so the 850 MHz
-columns repeat them.
+Every figure comes from the release run at 48ded91 (run record
+release_1_3_1), and each equals release 1.3's. "Own" marks our own checks
+in that run, `make check-own` on the base and `make check-own-eco` on the
+ECO revision. They run once on each revision's final database at the
+flow's period of 1.176 ns, so the 850 MHz columns repeat them. Their
+four-state simulation runs on the netlist written from that database,
+with the scan stitch, spares, hook gates, repair buffers and, in the ECO
+revision, both metal-only changes.
 
 | Target | Specification | `wishram` (800 MHz) | `wishram_850` | `wishram_eco` (800 MHz) | `wishram_eco_850` |
 |---|---|---|---|---|---|
@@ -77,7 +80,27 @@ ECO revision's `5_5_eco_urgent.odb`.
 ### Status
 
 Closed:
-- Specification. The interface (Registers, and ECO revision, Software
+- Four-state simulation as built. `make check-four-state` writes the
+  revision's final database out as a netlist and simulates it from
+  unknown state. In the release run it passed on the base and on the ECO
+  revision, with its bank urgent registers, engine counts and flags,
+  `URGENT_EN` and hook gates as laid out. `check-four-state-bad` rejected its 10 ns reset and its cut
+  core reset on both final netlists. `scan_out` is not checked, because
+  the layout drives it from each chain's last flop, which has no reset.
+- CI runs the ECO revision's bench (`make function-eco`: `signoff`
+  lock, design and bench of `wishram_eco`, 198 s on one core).
+- Specification of release 1.3.1. The interface states which credits
+  are ignored, from which edge the outputs fall after a reset pin falls
+  and what happens to transfers before then, which frame is the first
+  executed after a ring reset, the register ring's latency (once; the
+  integration notes refer to it), the 15 descriptors that the enqueue
+  port takes with no credit, what still leaves when a fence opens or
+  `FREE_EN` is cleared, the ECO first-retransmission bound for any
+  `WALK_ENGINES`, and that new traffic waiting at egress does not delay
+  the cycle-8 retransmission. The plan gives the lost-range length of its
+  lossy operating points. Review rows R3, R10, R11 and R15 name
+  `reset_core`, the bench run that covers them.
+- Specification of release 1.3. The interface (Registers, and ECO revision, Software
   control of the rule) states when a write takes effect at the banks
   (from the second core cycle after it), what a count, flag or set urgent
   register does when the bit changes, and the new cases of the table of
@@ -105,7 +128,7 @@ Closed:
   M7 and the vias V1 to V6.
 - ECO revision 1.3. `make eco-revision` builds release 1.2's change and
   then `eco-urgent` on its routed database. `check-frozen`, `check-own-eco`
-  and `check-eco-grants` pass, and every damaged-input test on the release build rejected its input
+  and `check-eco-grants` pass, and every damaged-input test on the release build of 1.3.1 rejected its input
   (`check-own-bad`, `check-eco-grants-bad`, `check-eco-grants-ignore-bit`,
   `check-eco-grants-wiring-bad`, `check-eco-lockstep-bad`,
   `check-base-bench-eco-bad`, `check-base-unchanged-bad`,
@@ -114,9 +137,9 @@ Closed:
   constraints have release 1.2's MD5 sums (`make check-base-unchanged`
   in the release run), and `wishram` and `wishram_850`
   end `SIGNOFF PASS` with the release bars.
-- CI. `.ci/run` in a fresh clone with an empty HOME gave "13 passed,
-  0 failed, 0 not run" at 5b1987c (18 min 55 s, beside the release run),
-  as it had at 3ef8cdc and f457474.
+- CI. `.ci/run` in a fresh clone with an empty HOME gave "14 passed,
+  0 failed, 0 not run" at 48ded91 in 12 min 34 s on an idle machine, and
+  at 324ee64 in 20 min 50 s on four cores beside the release run.
 - `signoff/pending` is empty and has no `tool:` row. No locked limit was
   found to misstate the requirements.
 
@@ -137,6 +160,9 @@ Open:
   spend. 518 spares and the 63 tie cells remain (run record urgent_trial).
 - The fallback of R42 (`make signoff GRADE_SIGNOFF_FLAGS=`) has never been
   run, and R45's fallback was not needed, so no target for it exists.
+- The four-state simulation leaves `URGENT_EN` at its reset value and has
+  no cell delays, and it checks `scan_out` at no time (`check-scan-shift`
+  shifts every chain).
 - Carried over: the trial of release 1.2's change left four M2 shorts on
   its trial base (run record trial_850); R20 and the limits under "What
   the sign-off run did not judge, or judged in part"; and four open items
@@ -158,7 +184,7 @@ Murphi models need the Debian package `rumur`.
 | `bash .ci/run` | The test command CI runs: `make ci` |
 | `make ci` | `make lock`, then `signoff` lock, design, bench, coverage and mutants of `wishram` beside synthesis and the floorplan, `signoff` lock, design and bench of `wishram_eco` on its patched copy (`make function-eco`), and the held-clock routing check with its damaged case; placement with the spares and hook gates; then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database at both grades (`early`, `early-850`) side by side, all in the flow variant `ci` |
 | `make synth floorplan place cts grt route repair final gds` | Flow stages into `build/flow` at the 850 MHz grade's period (`FLOW_PERIOD_PS`, 1176), each from the database of the one before; `repair` is the routed repair (`make route-repair`) on the filled database of `route`; `make base` runs them all and skips a stage whose inputs are unchanged |
-| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: the four sign-off runs with the release bars (both grades of a revision side by side), our own checks on both revisions, `check-base-unchanged`, the ECO grant, lockstep and base-bench checks, `check-frozen` and `check-views` on the four view sets (3 h 34 min 51 s from an empty `build/` at 5b1987c, exit status 0; outside CI) |
+| `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: the four sign-off runs with the release bars (both grades of a revision side by side), our own checks on both revisions, `check-base-unchanged`, the ECO grant, lockstep and base-bench checks, `check-frozen` and `check-views` on the four view sets (3 h 12 min 30 s from an empty `build/` for release 1.3.1, exit status 0; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model, the walk-urgency change's patches and then `URGENT_EN`'s), `eco-synth`, `eco-patch` (the walk-urgency change mapped onto the base's spares and hook gates and routed in metal with the clock nets held), `eco-urgent` (`URGENT_EN` on that routed database in the same way), `eco-fix` (extracted timing; a metal-only change has no cell to swap), `eco-final`, `eco-gds` |
 | `make urgent-trial`, `make urgent-report` | `URGENT_EN` on a copy of the walk-urgency change's routed database (`URGENT_TRIAL_BASE`), and its timing at both grades, spares, repeaters, nets and layers changed (`URGENT_ODB`) |
 | `make check-own`, `make check-own-eco` | Our own sign-off scripts on the base's and on the ECO revision's final database, among them the four-state simulation of the netlist written from that database (`check-own-bad` tests them on damaged inputs) |
