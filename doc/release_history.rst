@@ -20,8 +20,8 @@ it and its commit.
      - 48ded91
      - release_1_3_1 (``runs/release_1_3_1.rst``)
      - Release 1.3's layouts; our four-state check on each revision's
-       final netlist, the ECO revision's bench in CI, nine interface
-       rules stated
+       final netlist, the ECO revision's bench in CI, nine rules of the
+       interface and the plan stated
      - +93.9 and +95.0 ps at 800 MHz, +19.9 and +21.0 ps at 850 MHz
    * - 1.3
      - 5b1987c

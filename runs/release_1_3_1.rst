@@ -6,8 +6,8 @@ now simulates each revision as it is laid out, from the netlist written
 from its final database, where it had simulated the netlist of synthesis.
 For the ECO revision that was the netlist that ``eco-synth`` writes from
 the patched RTL, which goes into no layout. CI now also runs the ECO
-revision's bench, and the interface states nine rules that a reader had
-to guess. One ``make signoff`` in a fresh clone, from an empty
+revision's bench, and the interface and the plan state nine rules that a
+reader had to guess. One ``make signoff`` in a fresh clone, from an empty
 ``build/``, rebuilt both revisions and judged all four configurations with
 the release bars. Every figure below comes from that run unless another
 run is named.

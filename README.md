@@ -29,8 +29,8 @@ to the ECO revision as a second metal-only change on release 1.2's routed
 ECO revision (Wishram-RTX plan, Software control of the walk-urgency
 rule). The base revision is release 1.2's. Release 1.3.1 changes our own
 four-state check, which now simulates each revision's final netlist as
-laid out, runs the ECO revision's bench in CI, and states in the
-interface nine rules that a reader had to guess. The release run was one
+laid out, runs the ECO revision's bench in CI, and states nine rules
+that a reader had to guess, eight in the interface and one in the plan. The release run was one
 `make signoff` in a fresh clone beside the locked files, from an empty
 `build/`, started at fe46db8 and fast-forwarded to 48ded91 before its
 checks (run record release_1_3_1 in `runs/release_1_3_1.rst`). It ended
