@@ -444,15 +444,17 @@ one has come back.
 Every slice sends every complete frame on with the hop count decreased by
 one (0 becomes 255). The executing slice performs the access in the core
 domain, sets the done bit, and for a read replaces the data with the
-register's value. When the core is in reset, or enters it before the
-access is acknowledged, the frame goes on with the done bit and the data as
-received, and no register changes. The next slice samples the first byte
-of the outgoing frame 3 ``ring_clk`` cycles after this slice sampled the
-last byte of the incoming one when the slice passes the frame on, and 3 to
-8 cycles after it when the frame is addressed to this slice. That is 6
-cycles when the access is made (7 where the edges of the two clocks meet,
-and each of the two synchronizers of the handshake can add one), and 3 to
-6 when a core reset stops the access. The six bytes are consecutive.
+register's value. When the core is in reset, or its reset reaches the
+ring side before the acknowledge does, the frame goes on with the done bit
+and the data as received, and no register keeps a change: a write that the
+core made just before its reset is cleared by that reset. The next slice
+samples the first byte of the outgoing frame 3 ``ring_clk`` cycles after
+this slice sampled the last byte of the incoming one when the slice passes
+the frame on, and 3 to 8 cycles after it when the frame is addressed to
+this slice. That is 6 cycles when the access is made (7 where the edges of
+the two clocks meet, 8 where a synchronizer adds one), and 3 to 7 when a
+core reset stops the access (8 where a synchronizer adds one). The six
+bytes are consecutive.
 
 .. list-table:: Registers (32 bits, in the core domain)
    :header-rows: 1

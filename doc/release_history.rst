@@ -87,6 +87,12 @@ have release 1.2's MD5 sums, the ECO revision's databases and final
 netlist have release 1.3's, and every figure equals release 1.3's.
 ``signoff/pending`` was empty.
 
+After the release run, the interface's figure for a frame that a core
+reset stops was corrected from 3 to 6 ``ring_clk`` cycles to 3 to 7 (8
+where a synchronizer adds one), from a sweep of the ring node and its
+register bridge over clock phase and reset time (run record ring_latency).
+Only documents changed, so the layouts and figures above stand.
+
 Release 1.3
 -----------
 

@@ -100,6 +100,13 @@ Closed:
   the cycle-8 retransmission. The plan gives the lost-range length of its
   lossy operating points. Review rows R3, R10, R11 and R15 name
   `reset_core`, the bench run that covers them.
+- Register ring latency, corrected after release 1.3.1. The interface
+  now gives 3 to 7 `ring_clk` cycles (8 where a synchronizer adds one) for
+  a frame that a core reset stops, where it gave 3 to 6. A sweep of the
+  ring node, register bridge and reset synchronizers over clock phase and
+  reset time found stopped frames of 3 to 7 cycles and made accesses of 6
+  or 7 with every synchronizer on time, and none over 8 with any of them
+  a cycle late (run record ring_latency). Only documents changed.
 - Specification of release 1.3. The interface (Registers, and ECO revision, Software
   control of the rule) states when a write takes effect at the banks
   (from the second core cycle after it), what a count, flag or set urgent
