@@ -146,7 +146,8 @@ Closed:
   end `SIGNOFF PASS` with the release bars.
 - CI. `.ci/run` in a fresh clone with an empty HOME gave "14 passed,
   0 failed, 0 not run" at 48ded91 in 12 min 34 s on an idle machine, and
-  at 324ee64 in 20 min 50 s on four cores beside the release run.
+  at 324ee64 in 20 min 50 s on four cores beside the release run, and
+  at 8c2317f in 11 min 49 s on an idle machine.
 - `signoff/pending` is empty and has no `tool:` row. No locked limit was
   found to misstate the requirements.
 
