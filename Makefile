@@ -449,6 +449,32 @@ check-mutant-equiv-bad:
 	@$(call must_fail,env OUT=build/check/mutant_equiv_bad MUTANT=bad tests/mutant_equiv.sh,$(OWN)/mutant_equiv_bad.log,MUTANT EQUIV FAIL: mutant bad. not equivalent)
 	@$(call must_fail,env OUT=build/check/mutant_equiv_7bad MUTANT=7bad ECO_SOURCE=$(ECO_SOURCE) tests/mutant_equiv.sh,$(OWN)/mutant_equiv_7bad.log,MUTANT EQUIV FAIL: mutant 7bad. 4 .equiv cells unproven)
 
+# Own bench test reset_queue (tests/reset_queue.sh): the locked sign-off
+# bench with tests/reset_queue.patch, which starts a core reset while the
+# range queue reads its lists, on the base's RTL and on the ECO revision's
+# patched copy. The sign-off faults check (make faults) plants
+# tests/faults/range_queue_read_valid_reset.patch in a copy of the project,
+# where both must fail.
+.PHONY: check-reset-queue check-reset-queue-base check-reset-queue-eco faults
+check-reset-queue:
+	$(MAKE) check-reset-queue-base
+	$(MAKE) check-reset-queue-eco
+
+check-reset-queue-base:
+	tests/reset_queue.sh . build/check/reset_queue
+
+check-reset-queue-eco:
+	test -f $(ECO_SOURCE)/design.json || $(MAKE) eco-source
+	tests/reset_queue.sh $(ECO_SOURCE) build/check/reset_queue_eco
+
+faults:
+	test -f $(ECO_SOURCE)/design.json || $(MAKE) eco-source
+	status=0; \
+	for name in wishram wishram_eco; do \
+		signoff run signoff/$$name.toml --only faults --out build/signoff_faults/$$name || status=1; \
+	done; \
+	exit $$status
+
 # Hand-off views of both revisions, each against its own final database
 # and the other's abstract and pins
 BASE_VIEWS = $(VIEWS_DIR)/wishram
@@ -649,23 +675,24 @@ model:
 # three goals that must run in order. Only a failed flow step stops the
 # steps after it; the others leave their verdict in build/ci.
 # The ECO revision's bench (function-eco) runs once the lock step has made
-# its patched copy, beside the base's function checks. The check of routing
+# its patched copy, beside the base's function checks, and so does the
+# faults check of both revisions (make faults). The check of routing
 # beside held clock nets builds its own small design and runs beside them.
 # The flow steps build into a flow variant of their own, so that they never
 # write into the base's results, whose stages make base skips by their keys.
 # They leave out the metric reports, which no CI check reads and which took
 # six of CI's minutes.
-CI_JOBS ?= 5
+CI_JOBS ?= 6
 CI_FUNCTION_JOBS ?= 3
 CI_PLACE_AFTER ?= ci-step-function
 CI_VARIANT := ci
 CI_FLOW_SETTINGS := FLOW_VARIANT=$(CI_VARIANT) SKIP_REPORT_METRICS=1
 CI_CHECKS := check-floorplan spare-report $(DAMAGE_CHECKS) early early-850
-CI_STEPS := lock function function-eco check-held-clock synth floorplan place $(CI_CHECKS)
+CI_STEPS := lock function function-eco faults check-held-clock synth floorplan place $(CI_CHECKS)
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
 	@rm -rf build/ci; mkdir -p build/ci; \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(addprefix ci-step-,lock function function-eco check-held-clock $(CI_CHECKS)); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(addprefix ci-step-,lock function function-eco faults check-held-clock $(CI_CHECKS)); \
 	passed=$$(ls build/ci | grep -c '\.passed$$'); failed=$$(ls build/ci | grep -c '\.failed$$'); \
 	echo "$$passed passed, $$failed failed, $$(($(words $(CI_STEPS)) - passed - failed)) not run"; \
 	test $$passed -eq $(words $(CI_STEPS))
@@ -675,7 +702,7 @@ ci-step-function:
 	@if $(MAKE) --no-print-directory -j1 function FUNCTION_JOBS=$(CI_FUNCTION_JOBS); then touch build/ci/function.passed; \
 	else touch build/ci/function.failed; echo "== function failed"; fi
 
-ci-step-lock ci-step-function-eco ci-step-check-held-clock ci-step-synth ci-step-floorplan ci-step-place $(addprefix ci-step-,$(CI_CHECKS)):
+ci-step-lock ci-step-function-eco ci-step-faults ci-step-check-held-clock ci-step-synth ci-step-floorplan ci-step-place $(addprefix ci-step-,$(CI_CHECKS)):
 	@echo "== $(@:ci-step-%=%)"
 	@if $(MAKE) --no-print-directory -j1 $(@:ci-step-%=%) $(CI_FLOW_SETTINGS); then touch build/ci/$(@:ci-step-%=%).passed; \
 	else touch build/ci/$(@:ci-step-%=%).failed; echo "== $(@:ci-step-%=%) failed"; exit 1; fi
@@ -683,6 +710,7 @@ ci-step-lock ci-step-function-eco ci-step-check-held-clock ci-step-synth ci-step
 ci-step-floorplan: ci-step-synth
 # eco-source, which the lock step runs, rewrites the ECO revision's copy
 ci-step-function-eco: | ci-step-lock
+ci-step-faults: | ci-step-lock
 ci-step-place: ci-step-floorplan | $(CI_PLACE_AFTER)
 $(addprefix ci-step-,$(CI_CHECKS)): ci-step-place
 

@@ -93,6 +93,15 @@ where a synchronizer adds one), from a sweep of the ring node and its
 register bridge over clock phase and reset time (run record ring_latency).
 Only documents changed, so the layouts and figures above stand.
 
+Later, our bench test ``reset_queue`` was added for a fault that every
+CI test let pass: ``read_valid`` of the range queue without its reset,
+which walks a range read just before a core reset after it. The sign-off
+bench is locked, so the test runs on a copy of it with
+``tests/reset_queue.patch``, and the fault is a ``[[fault]]`` of both
+revisions that sign-off's faults check plants (``make faults``, in CI).
+No RTL, layout or locked file changed, so the layouts and figures above
+stand; the release run did not run the test or the faults check.
+
 Release 1.3
 -----------
 

@@ -16,3 +16,11 @@ vars = { CORE_PERIOD_PS = "1250" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "1250" }
+
+# The range queue's read_valid without its reset; the own bench test
+# reset_queue must catch it (tests/reset_queue.sh)
+[[fault]]
+name = "range_queue_read_valid_reset"
+patch = "tests/faults/range_queue_read_valid_reset.patch"
+command = "make check-reset-queue-base"
+says = "egress beats after the core reset"

@@ -11,3 +11,12 @@ vars = { CORE_PERIOD_PS = "1250" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "1250" }
+
+# The range queue's read_valid without its reset, in the ECO revision's
+# patched copy; the own bench test reset_queue must catch it
+[[fault]]
+name = "range_queue_read_valid_reset"
+patch = "tests/faults/range_queue_read_valid_reset.patch"
+build = "make eco-source"
+command = "make check-reset-queue-eco"
+says = "egress beats after the core reset"

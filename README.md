@@ -107,6 +107,21 @@ Closed:
   reset time found stopped frames of 3 to 7 cycles and made accesses of 6
   or 7 with every synchronizer on time, and none over 8 with any of them
   a cycle late (run record ring_latency). Only documents changed.
+- Range queue after a core reset, tested after release 1.3.1. A one-line
+  fault that drops the reset of `read_valid` in `rtl/range_queue.sv`
+  passed every CI test at 8e2e943, because no run of the sign-off bench
+  starts a core reset while the range queue holds ranges. The sign-off
+  bench is locked, so our bench test `reset_queue` adds that case to a copy
+  of it. With the egress credits held, three walks of 31 SNs fill the FIFO
+  and 37 ranges of one or two SNs queue behind them; the credits are given
+  back, and a core reset starts at each of 48 cycle offsets of the drain.
+  After each reset no egress beat may leave, since no beat follows, and
+  every counter must read as the model's. The fault is a `[[fault]]` of
+  `wishram` and `wishram_eco` (`tests/faults/`), and `make faults`
+  (`signoff run --only faults` of both, in CI) requires the test to pass
+  without it and fail with it. It did so in CI at CI_COMMIT: with the fault, a
+  range read from the lists just before a reset is walked after it and
+  its retransmissions leave. No RTL, layout or locked file changed.
 - Specification of release 1.3. The interface (Registers, and ECO revision, Software
   control of the rule) states when a write takes effect at the banks
   (from the second core cycle after it), what a count, flag or set urgent
@@ -166,6 +181,12 @@ Open:
 - Setup at 850 MHz is +19.9 ps on the base and +21.0 ps on the ECO
   revision, so a later metal-only change at that grade has about 20 ps to
   spend. 518 spares and the 63 tie cells remain (run record urgent_trial).
+- `reset_queue` is not a run of the sign-off bench, which is locked, so
+  sign-off's bench, coverage and mutant checks do not count it, and it has
+  run on the RTL only, never on a netlist (sign-off's gate simulation runs
+  only the sign-off bench). It sees only the ports, so it cannot show that
+  a given reset met a list read; that it reaches the case rests on the
+  fault that it catches.
 - The fallback of R42 (`make signoff GRADE_SIGNOFF_FLAGS=`) has never been
   run, and R45's fallback was not needed, so no target for it exists.
 - The four-state simulation leaves `URGENT_EN` at its reset value and has
@@ -190,7 +211,7 @@ Murphi models need the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command CI runs: `make ci` |
-| `make ci` | `make lock`, then `signoff` lock, design, bench, coverage and mutants of `wishram` beside synthesis and the floorplan, `signoff` lock, design and bench of `wishram_eco` on its patched copy (`make function-eco`), and the held-clock routing check with its damaged case; placement with the spares and hook gates; then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database at both grades (`early`, `early-850`) side by side, all in the flow variant `ci` |
+| `make ci` | `make lock`, then `signoff` lock, design, bench, coverage and mutants of `wishram` beside synthesis and the floorplan, `signoff` lock, design and bench of `wishram_eco` on its patched copy (`make function-eco`), the `signoff` faults check of both revisions (`make faults`), and the held-clock routing check with its damaged case; placement with the spares and hook gates; then the floorplan check, the spare report, the floorplan check's three damaged-copy tests and `signoff --early` on the placed database at both grades (`early`, `early-850`) side by side, all in the flow variant `ci` |
 | `make synth floorplan place cts grt route repair final gds` | Flow stages into `build/flow` at the 850 MHz grade's period (`FLOW_PERIOD_PS`, 1176), each from the database of the one before; `repair` is the routed repair (`make route-repair`) on the filled database of `route`; `make base` runs them all and skips a stage whose inputs are unchanged |
 | `make signoff` | Both revisions from a clean checkout (`make base`, `make eco-revision`, `make views`), then `make signoff-checks`: the four sign-off runs with the release bars (both grades of a revision side by side), our own checks on both revisions, `check-base-unchanged`, the ECO grant, lockstep and base-bench checks, `check-frozen` and `check-views` on the four view sets (3 h 12 min 30 s from an empty `build/` for release 1.3.1, exit status 0; outside CI) |
 | `make eco-revision` | The ECO revision beside the base: `eco-source` (patched copy of RTL, bench and model, the walk-urgency change's patches and then `URGENT_EN`'s), `eco-synth`, `eco-patch` (the walk-urgency change mapped onto the base's spares and hook gates and routed in metal with the clock nets held), `eco-urgent` (`URGENT_EN` on that routed database in the same way), `eco-fix` (extracted timing; a metal-only change has no cell to swap), `eco-final`, `eco-gds` |
@@ -199,6 +220,7 @@ Murphi models need the Debian package `rumur`.
 | `make check-frozen`, `make check-eco-grants` | The ECO's macros, power grid and clock wires against the base; the ECO bench with the grant check in every arbiter (each has a `-bad` target that must fail; `check-eco-grants-ignore-bit` and `check-eco-grants-wiring-bad` also must fail) |
 | `make check-eco-lockstep`, `make check-base-bench-eco` | The ECO bench with the base RTL beside it, compared in every cycle until `URGENT_EN` is set; the locked base testbench on the ECO revision's RTL (`check-base-bench-eco-netlist` on its final netlist), where only the two checks that read bit 2 back may differ (each has a `-bad` target that must fail) |
 | `make check-base-unchanged` | The base's final outputs against release 1.2's MD5 sums (`flow/base_release_1_2.md5`, written by `make base-md5`; `-bad` must fail) |
+| `make check-reset-queue`, `make faults` | Our bench test `reset_queue` (`tests/reset_queue.sh`), a core reset while the range queue reads its lists, on a copy of the locked sign-off bench with `tests/reset_queue.patch`, on the base's RTL (`check-reset-queue-base`) and the ECO revision's patched copy (`check-reset-queue-eco`); `signoff run --only faults` of `wishram` and `wishram_eco`, which plants each `[[fault]]` of their configurations (`tests/faults/`) in a copy of the project and requires the named test to pass without it and fail with it |
 | `make check-held-clock` | `check-held-clock-route` routes five nets of the flow's example design `gcd` beside its held clock nets with the stored pin access cleared, and must leave every clock wire in place; `-bad` keeps the pin access, and the router must stop |
 | `make views`, `make check-views` | Hand-off views of each revision in `build/views/REVISION` (800 MHz) and `build/views/REVISION_850` (the same files with the SDCs at 1.176 ns): Liberty at SS, TT and FF, LEF abstract, netlist, SDC of both modes, GDS and SPEF; and their check against each grade's limits |
 | `make grade-source`, `make lock` | The 850 MHz grade's design data (`build/grade/design.json`); lock and design checks of all four configurations |
@@ -223,4 +245,4 @@ and every result rebuilds from the committed files.
 | `signoff/` | Sign-off configurations of both revisions at both grades, the locked limits and the pending list |
 | `doc/` | Specification, integration notes, review table, protocol models, release history |
 | `runs/` | Run table and run records |
-| `tests/` | Our own checks (floorplan and scan targets, four-state and scan shift simulation, SLVT share, utilization, clock skew and insertion delay, latency) |
+| `tests/` | Our own checks (floorplan and scan targets, four-state and scan shift simulation, SLVT share, utilization, clock skew and insertion delay, latency, the bench test `reset_queue`) and the planted faults of the sign-off faults check (`tests/faults/`) |
