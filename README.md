@@ -119,7 +119,7 @@ Closed:
   every counter must read as the model's. The fault is a `[[fault]]` of
   `wishram` and `wishram_eco` (`tests/faults/`), and `make faults`
   (`signoff run --only faults` of both, in CI) requires the test to pass
-  without it and fail with it. It did so in CI at CI_COMMIT: with the fault, a
+  without it and fail with it. It did so in CI at 6dc1f4e: with the fault, a
   range read from the lists just before a reset is walked after it and
   its retransmissions leave. No RTL, layout or locked file changed.
 - Specification of release 1.3. The interface (Registers, and ECO revision, Software
@@ -162,7 +162,9 @@ Closed:
 - CI. `.ci/run` in a fresh clone with an empty HOME gave "14 passed,
   0 failed, 0 not run" at 48ded91 in 12 min 34 s on an idle machine, and
   at 324ee64 in 20 min 50 s on four cores beside the release run, and
-  at 8c2317f in 11 min 49 s on an idle machine.
+  at 8c2317f in 11 min 49 s on an idle machine. With the faults step
+  added it gave "15 passed, 0 failed, 0 not run" at 6dc1f4e in 12 min
+  33 s on an idle machine.
 - `signoff/pending` is empty and has no `tool:` row. No locked limit was
   found to misstate the requirements.
 
